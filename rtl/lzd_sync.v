@@ -1,0 +1,26 @@
+// Two-flop synchronizer for a level from another clock domain.
+module lzd_sync #(
+  parameter RESET_VALUE = 1'b0
+) (
+  input  wire clk,
+  input  wire rst_n,   // synchronous, of the destination domain
+  input  wire d,
+  output wire q
+);
+
+  reg stage1;
+  reg stage2;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stage1 <= RESET_VALUE;
+      stage2 <= RESET_VALUE;
+    end else begin
+      stage1 <= d;
+      stage2 <= stage1;
+    end
+  end
+
+  assign q = stage2;
+
+endmodule
