@@ -3,15 +3,60 @@ Aare-LZD plan
 
 Aare-LZD is a four-engine LZMA decompression cluster in ASAP7 at 900 MHz
 (1.111 ns). One engine, ``lzd_engine``, is hardened once and placed four times
-under ``lzd_top``, which holds the shared compressed-input buffer, the
+under ``lzd_top``, which holds the common compressed-input buffer, the
 dispatcher, the output merger and the APB registers. The ports and registers
 are specified in ``doc/interface.rst``.
 
-.. note::
+The design holds about 103,000 placed cells (22,000 in each engine and 15,000
+at the top) and 36 SRAM macros (``fakeram_256x128``), eight in each engine and
+four in the input buffer. Sizes, delays and powers in this document are
+estimates from the plan unless they are read from the kit's LEF or Liberty
+files, in which case the file is named. Measured figures are kept with the
+runs in ``runs/``.
 
-   The floorplan, clocking, budget and power sections are still to be
-   written. This file holds the engine's internal interfaces and the
-   probability packing, which the RTL and the reference model share.
+Data flow
+---------
+
+A record arrives as a descriptor on ``s_desc`` and a run of compressed beats
+on ``s_axis``.
+
+- The dispatcher checks each descriptor and queues it. A descriptor with a
+  field out of range becomes a discard entry.
+- The input buffer writes the beats into 256-byte pages in descriptor order,
+  whether or not the record has an engine yet.
+- When the oldest queued record can start, the dispatcher hands it to the
+  lowest-numbered idle engine and streams its words from the buffer into that
+  engine's ``in_*`` port.
+- The engine decodes into its 16 KB window. Each completed 16-byte word leaves
+  on ``out_*``, so the window drains as it fills.
+- The merger takes one beat a cycle from the four engines and the discard
+  path, adds the record's tag and status, and drives ``m_axis``.
+- Each closing beat taken on ``m_axis`` is counted in the APB registers, which
+  run on ``pclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Contents
+   * - ``lzd_engine`` (``u_engine0`` to ``u_engine3``)
+     - ``clk``, gated at the root
+     - Range decoder, probability store, sequencer, copier and window, with
+       eight SRAM banks
+   * - ``lzd_input_buffer``
+     - ``clk``
+     - Four SRAM banks of 64 pages, free-page mask, page links
+   * - ``lzd_dispatcher``
+     - ``clk``
+     - Descriptor checks and queue, engine assignment, reads into the four
+       ``in_*`` ports, root clock gate control
+   * - ``lzd_merger``
+     - ``clk``
+     - Round-robin beat arbiter, tags, ``m_axis`` register slice
+   * - ``lzd_apb_regs``
+     - ``pclk``
+     - APB slave, register map, clock-domain crossings
 
 Engine partition
 ----------------
@@ -117,7 +162,7 @@ Units
 Copy command queue
 ~~~~~~~~~~~~~~~~~~
 
-The sequencer issues one command per literal, per match and per record end
+The sequencer sends one command per literal, per match and per record end
 into a queue of four entries at the copier's input.
 
 .. list-table::
@@ -157,7 +202,7 @@ into a queue of four entries at the copier's input.
 
 The returns come in command order. A literal whose state is 7 or more, or
 which follows a COPY, waits for the return of the last COPY before the read of
-its first probability is issued. A new record starts with ``blk_start`` (one
+its first probability is started. A new record starts with ``blk_start`` (one
 cycle) to the copier and the window, which sets the write position to zero.
 END flushes the last partial word with ``out_last`` and its status, or marks
 the last full word when no bytes are pending, or sends an empty closing beat
@@ -258,3 +303,876 @@ to 4.
 
 All slots are set to 1,024 in 256 cycles at the start of a record, one word
 of each bank per cycle, while the range decoder takes its five first bytes.
+
+Rates
+~~~~~
+
+The rates hold at ``COPY_BYTES`` = 16 while ``out_*`` is not back-pressured
+and ``in_*`` keeps up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Binary decision or direct bit
+     - 2
+   * - Literal, plain or matched (one match decision and eight literal
+       decisions)
+     - 18
+   * - Probability reset at the start of a record
+     - 256, while the range decoder takes its first five bytes
+   * - Copy, for each aligned 16-byte output word that it touches
+     - 1 (up to 2 at ``COPY_BYTES`` = 8)
+   * - Stall when a copier read targets the window word being written in that
+       cycle (base revision)
+     - 1, at the first word of a copy only
+
+A copy fills one aligned write word a cycle, so a copy that starts or ends
+inside a word spends a whole cycle on each partial word. A 273-byte match that
+starts on a word boundary takes 18 cycles.
+
+.. list-table:: Copy sources by distance
+   :header-rows: 1
+
+   * - Distance
+     - Source of each output word
+     - Window reads after the first word
+   * - 1 to 15
+     - The last bytes written, from the write-register input and the previous
+       write word, replicated across the word
+     - None
+   * - 16 to 47
+     - The write-register input and the previous write word
+     - None
+   * - 48 and above
+     - The held window word and one new window read
+     - One per output word
+
+Every band runs at 16 bytes a cycle once the first word is written. The
+one-cycle stall of the base revision can only fall on that first word, and
+the B stepping removes it (see `Changes after freeze`_).
+
+A literal that follows a COPY starts its first read in the cycle after the
+copier's return for that COPY (``rt_valid``). The copier returns the two bytes
+once it has read the source words that hold them. When the distance is longer
+than the match these are the last source words of the copy, so the literal
+waits for about the whole copy plus the copier's pipeline of about four cycles
+(estimate). The workload run measures the cycles per literal.
+
+Top units
+---------
+
+lzd_input_buffer
+~~~~~~~~~~~~~~~~
+
+The buffer holds 1,024 words of 16 bytes in four ``lzd_sram_256x128`` banks,
+with word w in bank w mod 4. Page p is words 16p to 16p + 15.
+
+- Free pages are kept in a 64-bit mask, and the lowest free page is taken
+  first.
+- Beats pass a two-entry FIFO at the port, so ``s_axis_tready`` comes from a
+  register at full rate.
+- One beat is written a cycle, into the current page of the record that
+  receives beats. A beat that starts a page takes a free page and links it to
+  the record. Beats of a discard entry are taken and dropped without a page.
+- ``s_axis_tready`` is high when the FIFO has room and a record or a discard
+  entry still waits for a beat that the FIFO does not already hold, and the
+  core is out of reset and past its 16-cycle hold. A beat leaves the FIFO
+  when its page has room or a page is free.
+- One word is read a cycle at most, for the dispatcher. A write takes its bank
+  first, and a record whose next word sits in the bank being written is not
+  offered for reading in that cycle. Consecutive writes move to the next bank,
+  so the read goes through a cycle later.
+- A page returns to the free mask in the cycle after its last word, or the
+  record's last word, is read.
+- Each record keeps the position of its TLAST beat and the number of ones in
+  that beat's TKEEP, which go out as ``in_last`` and ``in_bytes``.
+
+An engine reads and drops a record's input up to ``in_last`` even after the
+record has ended, so every page of every record comes back through the normal
+read path. There is no separate flush.
+
+lzd_dispatcher
+~~~~~~~~~~~~~~
+
+- Each descriptor is checked against the ranges in ``doc/interface.rst`` and
+  becomes a record entry or a discard entry. ``s_desc_ready`` is low while
+  four entries wait, while the core is in reset and during the 16-cycle hold
+  after it.
+- A record entry waits until it starts on an engine. A discard entry waits
+  until its TLAST beat has been dropped and its closing beat (its tag, TKEEP
+  all zero, status 1) has been handed to the merger's discard path. Neither
+  ``PAUSE`` nor the record order holds a discard entry back.
+- Eight record slots cover the four waiting entries and the four records on
+  the engines. A record's page links and word counts belong to its slot, so a
+  record that starts before all its beats have arrived keeps receiving them.
+  Beats always go to the oldest entry, started or not, whose TLAST has not
+  been taken.
+- Records start in arrival order. The oldest waiting record starts when
+  ``CTRL.PAUSE`` is clear and an engine is free, on the lowest-numbered free
+  engine. Its root clock gate opens, ``cmd_valid`` rises three cycles later,
+  and its tag is stored for the merger.
+- Each engine's ``in_*`` port is driven from a one-word register. The read
+  arbiter serves the engines round robin, and reads a word for an engine
+  whose register is empty and whose record has a word stored.
+- An engine is ignored after reset until the 16-cycle hold has ended and its
+  ``sts_idle`` is high. ``STATUS.BUSY`` is set from the cycle an engine is
+  picked until its ``sts_idle`` returns, so it stays set after the closing
+  beat until the record's input has been read up to TLAST.
+
+lzd_merger
+~~~~~~~~~~
+
+- Each engine's beats enter a two-entry FIFO, so ``out_ready`` comes from a
+  register at full rate. The record's tag is stored with each beat, because
+  the engine can take its next record while its closing beat still waits.
+- The five sources are the four FIFOs and the discard path. The arbiter grants
+  one beat a cycle, round robin by beat, into a two-entry register slice at
+  ``m_axis``, so ``m_axis_tready`` only steers the slice's loads.
+- TUSER carries ``sts_code`` on the closing beat and zero on other beats.
+- ``m_axis_tvalid`` is ANDed with the core reset synchronizer's output. It
+  stays low during the 16-cycle hold, since no record can have started.
+- When a closing beat is taken, its status and engine number are passed to the
+  crossing into the APB domain.
+
+lzd_apb_regs
+~~~~~~~~~~~~
+
+The APB slave answers every transfer with one wait state and holds the
+register map of ``doc/interface.rst``. Status crosses the clock domains as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+     - Delay
+   * - Closing-beat events and ``BUSY[3:0]``
+     - ``clk`` to ``pclk``
+     - The core side counts closing beats and error beats and collects status
+       bits in pending registers. When events are pending or ``BUSY`` has
+       changed, it loads a transfer word and raises a request. The request
+       and its acknowledge each pass an ``lzd_sync`` (four-phase handshake),
+       and the APB side takes the held word one cycle after it sees the
+       request.
+     - 8 ``pclk`` cycles at most
+   * - Core ready (``STATUS.CORE_RESET``)
+     - ``clk`` to ``pclk``
+     - ``lzd_sync``
+     - 3 ``pclk`` cycles
+   * - ``CTRL.PAUSE``
+     - ``pclk`` to ``clk``
+     - ``lzd_sync``
+     - 3 ``clk`` cycles
+   * - APB reset
+     - ``pclk`` to ``clk``
+     - The APB reset synchronizer's output through ``lzd_sync``. While it is
+       low the core side drops its pending events and raises no request.
+     - 3 ``clk`` cycles
+
+A four-phase round trip passes four synchronizers, two on each clock, and
+takes at most about 49 ns. An event taken just after a request has left waits
+for that round trip and then for its own request, about 30 ns more, so it
+reaches the registers about 8 ``pclk`` cycles after its beat. That is at the
+specification's limit, with almost no margin. At most one
+closing beat is taken a cycle, so a round trip gathers about 45 events, and
+the 10-bit pending counts cannot overflow. After a core reset the core side
+raises no request for 32 cycles, so that a request cut short by the reset is
+never seen with a changing word.
+
+Two weaknesses follow from the pending registers and are accepted:
+
+- A closing beat taken in the last round trip before ``rst_n`` falls can be
+  lost from the counts, because the pending registers reset with the core.
+- A closing beat taken within a few cycles of either edge of ``presetn`` may
+  or may not be counted, because the core side sees the APB reset through a
+  synchronizer.
+
+``irq`` is the OR of ``ERR_STATUS`` bits 2:0 ANDed with ``IRQ_MASK`` bits 2:0,
+registered on ``pclk``.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Registers
+   * - ``clk``
+     - 1.111 ns
+     - 10 ns
+     - Engines, input buffer, dispatcher, merger, core side of the crossings
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - APB registers
+
+The core clock enters on the south edge and runs up the spine to its centre,
+where one root gate (``lzd_clock_gate``) for each engine drives that engine's
+clock pin. The engine's clock pin sits at the middle of its east edge, so the
+four gates drive equal wires. A root gate opens when the dispatcher picks its
+engine, three cycles before ``cmd_valid``, and closes once ``sts_idle`` has
+been high for two cycles with no command pending. It is also held open while
+the core reset is asserted and for 16 cycles after it is released, because
+every engine register resets synchronously and needs clock edges to do so.
+
+Registers at both levels are gated by synthesis. Yosys's ``clockgate`` pass
+turns each group of at least four registers that share a load enable into an
+ICGx1 and plain flops. This matters most at the top, whose registers keep
+their clock while the engines' roots are shut. Port registers and slices load
+on valid, and the descriptor slots, page links and merger FIFOs on their
+enables. Two rules come with it:
+
+- Every register is written with its synchronous reset ahead of its load
+  enable. The reset then becomes part of the inferred enable, so a gated
+  register still sees its reset edges.
+- The pass ties the SE pin of each gate low. The scan step connects SE of
+  every gate, inferred or instantiated, to ``test_mode``.
+
+SRAM clock pins are connected after CTS, each on its own driver from the
+register tree, at both levels. A 25 fF SRAM clock pin
+(``fakeram_256x128.lib``) on a leaf that also drives flops would push the
+clock slew past the 60 ps that the clock check allows in ASAP7.
+
+The top's tree is balanced against each engine's insertion delay, taken from
+the engine's timing view (its Liberty model), so the engine's port registers
+and the top's registers across the channel are clocked together.
+
+``pclk`` enters on the west edge with the APB pins and clocks only the APB
+block, about 300 registers (estimate). It has no root gate.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronizer
+     - Place
+     - Acts on
+   * - ``rst_n``
+     - ``lzd_reset_sync`` on ``clk``
+     - South end of the spine
+     - Engines, input buffer, dispatcher, merger, core side of the crossings
+   * - ``presetn``
+     - ``lzd_reset_sync`` on ``pclk``
+     - APB block
+     - APB registers, APB side of the crossings
+
+Each synchronizer asserts asynchronously and releases on the second edge of
+its clock. Its two flops are the only asynchronous flops in the design. Every
+other register resets synchronously, because the ASAP7 scan flop has no reset
+pin. The core synchronizer's output reaches each top unit and each engine
+through one register per unit, so they all leave reset on the same edge, and
+each engine registers ``rst_n`` again at its port like every other input.
+
+After ``rst_n`` is released, a 16-cycle counter holds the engines' root gates
+open and keeps ``s_axis_tready``, ``s_desc_ready`` and ``m_axis_tvalid`` low.
+Those three outputs are also ANDed with the core synchronizer's output, and
+``pready``, ``pslverr``, ``prdata`` and ``irq`` with the APB synchronizer's
+output, so each falls without waiting for a clock edge when its reset is
+asserted. ``pready`` stays low for two ``pclk`` cycles after ``presetn``
+rises, because the synchronizer releases on its second edge.
+
+Every path from ``rst_n`` and ``presetn`` is bounded with ``set_max_delay``
+(the reasons are written in the constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Bound
+   * - ``rst_n``
+     - ``s_axis_tready``, ``s_desc_ready``, ``m_axis_tvalid``
+     - 0.3 ns
+   * - ``presetn``
+     - ``pready``, ``pslverr``, ``prdata``, ``irq``
+     - 2.0 ns
+   * - ``rst_n``, ``presetn``
+     - Registers behind the synchronizer
+     - One period of its clock
+
+A register that misses the first edge after the synchronizer's output falls
+is reset on the next one, since that output stays low for at least two
+cycles. The bound to the outputs sets how early a reset must be asserted for
+the next edge to see them low, which is given in ``doc/integration.rst``.
+
+Test
+----
+
+The design has full scan. The project's own scan script works on the
+database, because the kit's scan replacement fails on ASAP7. It replaces every
+DFFHQNx1 with SDFHx1, which inverts like the flop it replaces, and stitches
+the chains by location after the first placement, with each clock domain cut
+into chains of equal length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers
+     - Length (estimate)
+   * - 0 to 15
+     - Engine e holds chains 4e to 4e + 3, through its ``scan_in[3:0]`` and
+       ``scan_out[3:0]``
+     - About 600 (2,400 flops per engine)
+   * - 16 to 18
+     - The top's ``clk`` registers
+     - About 600
+   * - 19
+     - The top's ``pclk`` registers
+     - About 300
+
+No chain crosses between ``clk`` and ``pclk``, so no lockup latch is needed.
+The flops of ``lzd_reset_sync`` (DFFASRHQN) have no scan twin and stay out of
+the chains. The flops of ``lzd_sync`` are scanned, but no chain ends on a
+synchronizer's first stage, so that stage is never observed at a scan output.
+A shift of the longest chain takes about 7 us at 100 MHz.
+
+Every clock gate has SE on ``test_mode``, so every gate is open while
+``test_mode`` is high.
+
+.. list-table:: Timing modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Notes
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 1.111 ns, ``pclk`` 10 ns
+     - Scan inputs cut by case analysis on ``scan_en``. Scan outputs carry a
+       false path, since they are observed only in shift.
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` and ``pclk`` 10 ns
+     - Every port has 4.0 ns in and out.
+
+Capture runs at the shift clock with ``test_mode`` high. It is not a timing
+mode of its own, because ``func`` at 1.111 ns is the harder setup case and
+hold does not depend on the period.
+
+Floorplan
+---------
+
+Utilization is the area of standard cells, taps and macros over the core
+area, as OpenROAD reports it. Macro sizes come from ``fakeram_256x128.lef``
+(16.72 x 84 um, all pins on one long edge in M4, address and control pins
+within 6 um of one end).
+
+Engine outline
+~~~~~~~~~~~~~~
+
+We size the engine from its cell count and its eight macros.
+
+#. Scan flops: 2,400 SDFHx1 of 1.35 x 0.27 um take 875 um2.
+#. Other cells: 19,600 at about 0.09 um2 each (about six poly pitches in a
+   0.27 um row) take about 1,760 um2.
+#. Clock tree, hold and repair buffers add 20%, so the standard cells come to
+   1.2 x 2,640, about 3,200 um2.
+#. Taps and end caps at 25 um spacing, at every row end and at every macro
+   edge, come to about 5,500 cells of 0.029 um2, about 160 um2.
+#. The macros take 8 x 16.72 x 84 = 11,236 um2.
+#. The sum is 3,200 + 160 + 11,236 = 14,596 um2, which at 46% needs about
+   31,700 um2.
+#. A 3:2 outline with the long edge vertical is then sqrt(31,700 / 1.5) = 145
+   um wide and 218 um high. On the placement grid it is 145.152 x 217.62 um,
+   which is 31,588 um2 at 46.2%.
+
+The outline is fixed at RTL freeze from the synthesized cell area, and the
+channel widths below follow from it.
+
+Engine arrangement
+~~~~~~~~~~~~~~~~~~
+
+The engine is drawn as the west copy, with every port on its east edge. The
+macros stand upright as R0 or MY, so their pins face a channel.
+
+- The west group holds the probability banks P0 to P3 as a 2 x 2 block
+  around a vertical channel at least 24 um wide. The range decoder and the
+  probability store's datapath sit in that channel, next to every bank's
+  pins.
+- The east group holds the window banks W0 to W3 the same way, with the
+  copier's network and the window control in its channel. About 1,000 data
+  wires (512 read and 512 write) meet in this channel, which makes it the
+  first to widen if congestion appears.
+- Bands about 24 um high along the north and south edges hold the sequencer
+  and the copy command queue and carry every route between the groups, since
+  only M5 crosses a macro.
+- A strip 18 um wide along the east edge holds the port registers and the
+  input and output FIFOs.
+
+.. list-table:: Width budget (west to east)
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+   * - Four macro columns, 4 x 16.72
+     - 66.88
+   * - Two channels at their minimum, 2 x 24
+     - 48
+   * - Gap between the groups, covered by both groups' 2 um halos
+     - 3
+   * - Port strip
+     - 18
+   * - Slack
+     - 9.1
+   * - Total
+     - 145
+
+The floorplan script gives each channel half of the width left after the
+macros, the gap and the strip, so the channels take the slack and are about
+28.6 um wide at the present outline. Their widths follow from the outline
+fixed at RTL freeze. The channels reach their 24 um minimum at a width of
+135.9 um, where a 3:2 outline at 46% holds only about 1,340 um2 of standard
+cells, so the arrangement holds unless the cell area comes in more than half
+below the estimate.
+
+.. list-table:: Height budget (south to north)
+   :header-rows: 1
+
+   * - Item
+     - Height (um)
+   * - South band
+     - 23.7
+   * - Lower macro row
+     - 84
+   * - Gap between the rows
+     - 2.2
+   * - Upper macro row
+     - 84
+   * - North band
+     - 23.7
+   * - Total
+     - 217.6
+
+The bands take what the macro rows leave.
+
+The address pins of the two rows in a group are about 86 um apart, so the
+address net from the select in the channel spans that height and crosses the
+channel, about 110 um of wire.
+
+The engine's 324 ports sit on its east edge in M4, in groups. From the
+south they are the output stream (4% to 44% of the height), the status, the
+clock and test controls at mid-height (48% to 53%), the command, and the
+input stream (62% to 96%), which runs over the north band to the range
+decoder. The output stream comes first because the merger is at the south end
+of the spine. The supply pins are the M5 straps. The engine routes M1 to M5.
+
+Top outline
+~~~~~~~~~~~
+
+Two engines stand on each side of a central spine 60 um wide, with a plain
+channel of 12 um between each engine and the spine and between the two
+engines of a side.
+
+- Width: 145 + 12 + 60 + 12 + 145 = 374 um.
+- Height: 218 + 12 + 218 = 448 um, with a 2 um margin at the north and south
+  edges, so 452 um.
+- Area: 374 x 452 = 169,048 um2. The engines take 126,440 um2 and the buffer
+  banks 5,618 um2, which leaves about 37,000 um2 of spine and channels for the
+  top's 15,000 cells (about 2,200 um2 at the engine's average). The top is
+  sized by its routes, not by its cell area.
+
+``u_engine0`` (south-west) and ``u_engine2`` (north-west) are placed R0.
+``u_engine1`` (south-east) and ``u_engine3`` (north-east) are placed MY, so
+every engine's ports face the spine across its channel.
+
+The spine contains:
+
+- the four buffer banks as a 2 x 2 block at mid-height (33.4 x 170 um, from
+  141 to 311 um), placed against the spine's east side, with their pins facing
+  a channel of about 14 um between the columns
+- the root clock gates at the centre of that channel
+- the APB block in the strip of about 12 um left on the spine's west side, at
+  the spine end of the channel between ``u_engine0`` and ``u_engine2``, whose
+  mouth on the west edge takes the APB pins
+- the dispatcher, the merger, the stream port registers and the core reset
+  synchronizer at the south end
+
+A path across an engine boundary runs from a register in the engine's port
+strip, across the 12 um channel, to a register in the spine. The longest are
+the north engines' output streams to the merger, about 300 um, which route on
+M6 and M7 with repeaters within the top's half of the cycle (see `Port
+budgets`_).
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Layers
+   * - South
+     - ``s_axis_*``, ``s_desc_*``, ``m_axis_*``, ``clk``, ``rst_n``
+     - 398
+     - M5 within the spine and channels, M7 anywhere
+   * - West, at the mouth of the channel between ``u_engine0`` and
+       ``u_engine2``
+     - APB ports, ``pclk``, ``presetn``, test ports
+     - 126
+     - M4 within the channel, M6 anywhere
+
+The top routes signals on M1 to M7 and uses M6 and M7 over the engines. M8 and
+M9 carry power only.
+
+Timing budget
+-------------
+
+Every budget is taken at the SS corner with 30 ps of setup uncertainty and a
+5% derate. The scan flop's clock-to-Q is about 95 ps and its setup about
+36 ps. The SRAM's clock-to-Q is 218 ps and its setup and hold 50 ps in
+``fakeram_256x128.lib``, which has only a typical view, so we take 240 ps and
+55 ps with the 10% derate that such a view gets. Every path through an SRAM is
+therefore an estimate until a real SRAM model replaces it. The derate on the
+clock paths is left out, since the common part of the tree cancels and the
+rest is short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Arithmetic
+     - Left for logic and wire
+   * - Flop to flop
+     - (1.111 - 0.030 - 0.036) / 1.05 - 0.095
+     - 0.90 ns
+   * - Flop to SRAM pin
+     - (1.111 - 0.030 - 0.055) / 1.05 - 0.095
+     - 0.88 ns
+   * - SRAM to flop
+     - (1.111 - 0.030 - 0.240 - 0.036) / 1.05
+     - 0.77 ns
+
+.. list-table:: Critical paths
+   :header-rows: 1
+
+   * - Path
+     - Contents
+     - Budget
+   * - Cycle A
+     - p register to the bound register: 21 x 11 multiply, carry-save out
+     - 0.90 ns
+   * - Cycle B
+     - Bound and code to the range and code registers and the address pins:
+       three-input compare with the subtracts in parallel, select, normalize,
+       2:1 address select, about 110 um of wire
+     - 0.88 ns
+   * - Probability read
+     - SRAM read to the successor register: forwarding merge, register
+     - 0.77 ns
+   * - Window read
+     - SRAM read through the network to the write register: bank select,
+       rotate over the 32-byte window in five levels, byte mask, register
+     - 0.77 ns
+
+Cycle B is the tightest path. The resolved bit fans out to 64 select bits of
+range and code, to the probability update and to the address select. We plan
+it as about 0.35 ns for the compare, 0.25 ns for the fan-out and the selects
+and 0.15 ns for the address wire and its buffers, which leaves about 0.13 ns
+(estimates). The normalize test is made on both candidates before the select,
+so the resolved bit drives only two levels of select. In the probability read
+the write-back register's address compare is made a cycle ahead, so only a
+2:1 select per bit follows the SRAM.
+
+At FF the SRAM's 50 ps of hold and the 10 ps hold uncertainty must be
+covered by the launching flop's clock-to-Q and wire, plus any early arrival of
+the SRAM's separately driven clock pin. Hold repair pads what remains.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, and
+drivers are BUFx4_ASAP7_75t_R with 5 fF loads. Every core port is registered
+next to its pin, and the pins sit within about 30 um of their registers at the
+south end of the spine (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside, in and out
+     - Left inside for an input
+     - Left inside for an output
+   * - ``s_axis``, ``s_desc``
+     - 0.5 ns
+     - 1.111 - 0.5 - 0.030 - 0.036 = 0.545 ns
+     - 1.111 - 0.5 - 0.030 - 0.095 = 0.486 ns
+   * - ``m_axis``
+     - 0.45 ns
+     - 0.595 ns
+     - 0.536 ns
+   * - APB (``pclk``)
+     - 4.0 ns
+     - 5.93 ns
+     - 5.88 ns
+   * - Test ports (``shift``)
+     - 4.0 ns
+     - 5.93 ns
+     - 5.88 ns
+
+The engine's ports split the cycle evenly, 0.555 ns outside in and out,
+because each is registered in the engine's port strip and again in the spine.
+Inside the engine that leaves 1.111 - 0.555 - 0.030 - 0.036 = 0.490 ns from
+an input pin to its register, and 1.111 - 0.555 - 0.030 - 0.095 = 0.431 ns
+from a register to an output pin, for the port strip. On the top's side the
+same paths have 0.555 - 0.095 = 0.460 ns into an engine and
+0.555 - 0.036 = 0.519 ns out of it, for the 12 um channel and up to about
+300 um of spine. Since the top's tree is balanced against the engine's
+insertion delay, the two halves add up to one period.
+
+Power and IR
+------------
+
+Each engine's grid has M1 and M2 rails and M5 straps, which also run over
+the banks and meet their M4 supply bars. The straps are the engine's supply
+pins. The top's grid runs on M8 and M9 and reaches the engines' M5 straps
+through M6 and M7. The top's own rows get the same rails and straps in the
+spine and channels.
+
+The 3% static drop is split into 1% inside an engine and 2% at the top,
+because the drops of the two levels add. At 0.63 V these are 6.3 mV and
+12.6 mV. Each SRAM is taken at 3 mW at full activity, since its model carries
+no realistic power.
+
+.. list-table:: Current at full load (estimates)
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Current at 0.63 V
+     - Grid resistance allowed
+   * - Engine
+     - 8 x 3 mW SRAM + about 2.5 mW cells = 26.5 mW
+     - 42 mA
+     - 6.3 mV / 42 mA = 0.15 ohm
+   * - Top
+     - 4 engines + 4 x 3 mW SRAM + about 2 mW cells = 120 mW
+     - 190 mA
+     - 12.6 mV / 190 mA = 0.066 ohm
+
+The SRAMs draw most of the current at both levels, so straps run over every
+macro column.
+
+Idle power
+~~~~~~~~~~
+
+Idle power is the standard-cell power with clocks running and nothing queued.
+It must be at most 15% of the full-load standard-cell power. The reasoning
+behind the plan is:
+
+- At idle the four root gates are shut. What remains is leakage, the clock
+  trunk up to the gates and the registers that stay clocked.
+- Leakage does not fall at idle and is largest at SS (100 C), so the target is
+  judged there. Full load at SS is about 12 mW of standard-cell power
+  (estimate), which allows about 1.8 mW at idle.
+- At SS an SLVT cell leaks about 45 times as much as an RVT cell. At the 25%
+  SLVT cap, leakage is near 2 mW (estimate), which with the clock trunk puts
+  idle near 18%.
+- We keep SLVT near 15%. Leakage then falls in the ratio (0.15 x 45 + 0.85) /
+  (0.25 x 45 + 0.75) = 7.6 / 12, to about 1.3 mW.
+- The top's roughly 2,000 registers would take about 1.5 mW of clock power
+  if they were clocked at idle, so they are gated. A few hundred stay clocked
+  (the APB block, the gate control and the reset counter), about 0.2 mW at
+  0.75 uW each, plus the trunk.
+
+Idle then comes to about 1.6 mW against an allowance of about 1.7 mW (with
+the lower leakage the full load also falls a little). The margin is thin, so
+idle and full load are measured from the same netlist, at SS and at the
+typical corner, on the placed and on the routed design. If idle misses, the
+next steps are fewer SLVT cells off the critical paths and finer gating of
+the top's registers.
+
+Verification plan
+-----------------
+
+The specification (``doc/interface.rst``) and the reference model come before
+the RTL. The top-level testbench is self-checking and is written from the
+specification alone, independently of the RTL.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/lzd_model.py`` decodes a raw LZMA record with its lc, lp, pb and
+``unc_len`` and returns the bytes and the status code, with the normal end,
+exhausted input and early end marker handled as the specification states. It
+is the reference for every byte and status that the testbench checks. Test
+streams are made with Python's ``lzma`` module in raw LZMA1 form, so on every
+valid stream the model's bytes are also compared with the data that was
+compressed. The model's own tests are in ``tests/model``.
+
+``model/packing.py`` builds the probability packing of this document and
+proves the one-read rule for every decision kind and every pb from 0 to 4. It
+also holds a set of deliberately broken packings (``--broken``), on which it
+must fail, so the proof is known to catch a broken table. CI runs both.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Shows
+   * - ``+test=workload``
+     - Sustained traffic on all four engines, every byte and status checked.
+       Measures cycles per literal and copy bytes per cycle, and writes the
+       activity used for full-load power.
+   * - ``+test=copy_sweep``
+     - Distances 1 to 64 with long matches, a match at distance 90 followed
+       by one at 20, and short-distance matches followed by literals
+       ("abcabcabcX"). Reports bytes per cycle for each distance band. Runs on
+       the base and on the ECO revision.
+   * - ``+test=contexts``
+     - Every allowed lc, lp and pb, long runs in one literal context, and
+       matches and reps at each pb.
+   * - ``+test=errors``
+     - Rejected descriptors (each field out of range) between good ones,
+       truncated records (status 2), end markers before the length (status 3),
+       end markers after the length and trailing bytes (status 0), last beats
+       of 0 bytes, and records that end before their first byte.
+   * - ``+test=many_blocks``
+     - At least 64 records in a row, error records among them, which would
+       use up the 64 pages if any record leaked one. Also fills the
+       descriptor queue.
+   * - ``+test=backpressure``
+     - Random and long stalls on ``m_axis_tready``, gaps on ``s_axis``, the
+       page pool full while four engines run, and beats held stable while
+       ``m_axis_tready`` is low.
+   * - ``+test=core_reset``
+     - ``rst_n`` falling between edges in mid-traffic with all four engines
+       busy. No transfer completes after it falls, the handshake outputs stay
+       low for 16 cycles after it rises, ``STATUS.CORE_RESET`` reads 1, a
+       descriptor offered in the first cycle after the hold is taken, and a
+       record then decodes correctly on each engine.
+   * - ``+test=apb_reset``
+     - ``presetn`` in mid-traffic. The core keeps decoding, ``pready`` is low
+       during the reset and for 2 ``pclk`` cycles after, an access in the first
+       cycle after the reset completes correctly, ``CTRL.PAUSE`` reads 0.
+   * - ``+test=apb``
+     - Every register and field, RO, RW and RW1C access, ``pslverr`` outside
+       the map, the wait state, ``PAUSE`` timing, counters, ``irq`` and its
+       mask, and a write of 1 that meets a setting event.
+
+Unit benches
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Covers
+   * - ``tb/unit/decoder``
+     - Range decoder, probability store and sequencer against the model's
+       decision trace, slot by slot, with three decisions in a row on one
+       word and the write-back forwarding.
+   * - ``tb/unit/copier``
+     - Copier and window at ``COPY_BYTES`` 8 and 16. Every distance band, the
+       returned bytes, the first-word stall and the closing-beat rules.
+   * - ``tb/unit/top``
+     - Input buffer, dispatcher, merger and APB registers, with the engines'
+       ports driven by the bench.
+
+Sign-off
+~~~~~~~~
+
+``signoff`` runs on ``lzd_engine`` and ``lzd_top``, and on each level of the
+ECO revision with its own configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Checks
+   * - Function
+     - bench, gatesim, coverage, mutants
+   * - Logic
+     - size, equiv, rtl, structure, crossings, frozen (ECO revision)
+   * - Timing
+     - corners, parasitics, slack, clocks, electrical, sdc, constrained,
+       exceptions
+   * - Layout
+     - placement, macros, grid, routing, antenna, power, ir
+   * - Decks
+     - drc, lvs
+   * - Project
+     - lock, levels, goals, faults, rebuilt, record
+
+Own scripts
+~~~~~~~~~~~
+
+The project's own scripts cover what the command does not measure:
+
+- a scan shift simulation of the final netlist through every chain, at both
+  levels
+- a four-state Icarus simulation of the final netlist, in which no control
+  output is unknown after reset
+- flat timing across the hierarchy in OpenSTA, with each level's netlist and
+  parasitics, since sign-off times the top through the engine's Liberty
+  model
+- utilization of each level against the floorplan
+- the SLVT share of each level
+- idle power against full load, from the same netlist at SS and at the
+  typical corner
+- the IR drop of each level against its share, and their sum against 3%
+- a floorplan check in CI that holds the placed design and the flow settings
+  to utilization, keep-outs, pin sides, macro orientation, scan chains and
+  routing layers.
+
+CI runs the model's tests, the packing proof, the lock, design and bench
+checks (with mutants once the testbench passes), the flow through global
+placement of ``lzd_engine``, an early sign-off run on each level and the
+floorplan check.
+
+Changes after freeze
+--------------------
+
+Two ECOs are planned. Each is a script on the routed databases that adds at
+most 150 cells and moves or resizes at most 300 existing cells at each level.
+New flops join existing clock leaves and scan chains, and whitespace for them
+is left near the copier, the sequencer and the APB block.
+
+B stepping
+~~~~~~~~~~
+
+A copier read that targets the window word being written in that cycle takes
+the network's write-register input instead of stalling for one cycle. The base
+already feeds that input from whichever register holds the word that the
+window writes in the cycle, including a write held back by a bank conflict,
+and loads the held word from the network's selected source. The ECO changes
+only the source select and removes the stall, in ``lzd_copier``.
+
+Distance check
+~~~~~~~~~~~~~~
+
+A match, rep or not, whose distance exceeds the bytes decoded before it stops
+the record. The stop takes the base's early-end path, the same one that an
+end marker before the length takes:
+
+- decoding stops, and the copies already queued finish
+- the record closes with TLAST and status 4 (DISTANCE_ERROR), with an empty
+  closing beat only if no byte was written
+- the engine drops its input up to ``in_last``.
+
+The engine's bit in ``ERR_STATUS`` bits 11:8 is set, and ``irq`` is raised
+when ``IRQ_MASK`` bit 8 is set. ``BLOCK_COUNT`` and ``ERROR_COUNT`` count the
+record like any other.
+
+The base prepares for it. The sequencer keeps the distance of the current
+match and the count of bytes decoded in registers, with the distance held
+wide enough to tell any value above 16,384. Status code 4, the four
+``ERR_STATUS`` bits, the ``IRQ_MASK`` bit and their lanes in the status
+crossing are reserved and read as zero.
+

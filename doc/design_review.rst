@@ -1,0 +1,185 @@
+Aare-LZD design review
+======================
+
+The plan in ``doc/plan.rst`` was reviewed against the targets before design
+work began, by working concrete cases through it. Findings R1 to R14 come from
+that review. S1 to S3 come from a second review of the plan after the
+early-end and reset changes. Every fix below is in the plan or in
+``doc/interface.rst``. A covering test or script marked planned does not
+exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An engine's root gate opened only while the engine held a record. At
+       power-up, or on a core reset in mid-traffic, the gate is shut and the
+       engine's synchronously reset registers see at most one edge, so stale
+       beats leave after the reset and control outputs stay unknown in a
+       four-state simulation.
+     - Serious
+     - Every root gate is held open while the core reset is asserted and for
+       16 cycles after. Inferred gates open on reset because each register's
+       reset comes ahead of its load enable. The dispatcher ignores an engine
+       until ``sts_idle`` is high.
+     - ``+test=core_reset`` (four engines busy, then a record on
+       each). Four-state Icarus simulation (planned).
+   * - R2
+     - Nodes 1 to 7 of a literal tree share one word. Node 2's update was
+       built on the successor copy read before node 1's update, so writing it
+       back restored node 1's old value. The length coder's low and mid trees
+       fail alike, and decoding diverges by the second literal of a context.
+     - Serious
+     - The write-back register keeps the newest copy of its word. Updates to
+       that word are built on it, and every update is forwarded into the
+       successor word and into reads.
+     - ``tb/unit/decoder`` (three decisions in a row on one word,
+       slot by slot). ``+test=contexts``.
+   * - R3
+     - is_rep[st] is followed by choice or is_rep_g0[st], and choice is common
+       to all 12 states, so 13 slots would need one 8-slot word. is_rep_g1,
+       is_rep0_long and choice2 fail alike, and some is_match pairs straddle
+       a word at pb 3 and 4.
+     - Serious
+     - The probabilities that follow many nodes, or would straddle a word,
+       move to flip-flops (56 in all). The packing proof checks the one-read
+       rule for every decision kind and every pb from 0 to 4.
+     - packing proof (``model/packing.py``) in CI, including a broken
+       packing that it must reject. ``+test=contexts``.
+   * - R4
+     - In "abcabcabcX" the literal X follows a match of length 6 at distance
+       3. Its previous byte and match byte (positions 8 and 6) are written by
+       the copier several cycles after the literal's first read must be
+       started.
+     - Serious
+     - The copier returns both bytes for every COPY, and the literal waits
+       for the return before its first read. The plan states the wait.
+     - ``+test=copy_sweep`` (that stream and short distances followed
+       by literals). ``+test=workload`` (cycles per literal).
+   * - R5
+     - A descriptor with lc = 4 and lp = 0 is rejected, but its 125 beats
+       still arrive. Either ``s_axis_tready`` stays low for good, or its
+       pages are never read and every later record is shifted by one.
+     - Serious
+     - A rejected descriptor is a discard entry in queue order. Its beats are
+       dropped up to TLAST and one closing beat with status 1 goes out.
+       Pages belong to the record, and ``s_axis_tready`` is low only while no
+       page is free or nothing waits for beats.
+     - ``+test=errors`` (rejected descriptors between good ones).
+       ``+test=backpressure`` (page pool full while four engines
+       run).
+   * - R6
+     - A stream with an end marker after the stated length leaves bytes
+       unread, so its pages never return and the next record on that engine
+       starts in leftover bytes. A truncated record waits on ``in_*`` forever.
+     - Serious
+     - ``in_*`` carries ``in_last`` and ``in_bytes``. A record ends at its
+       length and its engine reads and drops the input up to ``in_last``.
+       Exhausted input closes the record with status 2 (see S1).
+     - ``+test=errors`` (with and without end marker, trailing bytes,
+       truncated). ``+test=many_blocks`` (64 records in a row, no
+       page leak).
+   * - R7
+     - ``rst_n`` falls between edges. The registered ``s_axis_tready`` still
+       shows 1 at the next edge, the source counts a beat and the reset drops
+       it. ``s_desc_ready`` and ``m_axis_tvalid`` behave alike.
+     - Serious
+     - The three outputs are ANDed with the core reset synchronizer's
+       output, which asserts asynchronously, and the path from ``rst_n`` is
+       bounded at 0.3 ns. The guarantee holds for a fall at least 0.8 ns
+       before the edge (``doc/integration.rst``).
+     - ``+test=core_reset`` (fall between edges, access in the first
+       cycle after). Sign-off constrained check.
+   * - R8
+     - The first ECO as a one-condition select copies wrong data. At distance
+       20 the held register loads from a read that was never made. A match
+       at distance 90 followed by one at 20 leaves the word being written in
+       the window's conflict register, not the copier's write register.
+     - Serious for the B stepping
+     - The base feeds the network's write-register input from whichever
+       register holds the word that the window writes in that cycle, and
+       loads the held word from the network's selected source.
+     - ``+test=copy_sweep`` (distances 1 to 64, then 90 followed by
+       20) on both revisions. ``tb/unit/copier``.
+   * - R9
+     - At SS the top's 2,000 or so ungated registers take about 1.5 mW of
+       clock power at idle, and leakage at the 25% SLVT cap is about 2.1 mW.
+       Against a full load of about 10 mW plus leakage, idle comes to 15% to
+       35%.
+     - Serious
+     - The top's registers are gated, SLVT is kept near 15%, and idle and
+       full load are measured from the same netlist at SS and at the typical
+       corner.
+     - Idle-power script on the placed and routed netlists (planned).
+       SLVT-share script (planned).
+   * - R10
+     - At distance 20 every other copier read targets the word being
+       written and stalls, so two words take three cycles (10.7 bytes a
+       cycle).
+     - Moderate
+     - The previous write word is a fourth network source. Distances 16 to
+       47 need no window read after the first word, and the stall can only
+       fall on a copy's first word.
+     - ``+test=copy_sweep`` (bytes per cycle for each distance band).
+   * - R11
+     - Two macro groups with 28 um channels beside the 18 um port strip left
+       about 2 um of the 145 um width, so an outline slightly narrower than
+       estimated could not hold them.
+     - Moderate
+     - The channels are at least 24 um and take the 9 um of slack. Their
+       widths follow from the outline fixed at RTL freeze, and they reach
+       24 um only if the cell area comes in more than half below the
+       estimate.
+     - Floorplan check in CI (planned).
+   * - R12
+     - At ``COPY_BYTES`` = 8, a copy from byte 12 of a word needs two window
+       words and lands across two write words, which a network with
+       2 x ``COPY_BYTES`` inputs cannot form.
+     - Moderate
+     - The network always takes a 32-byte source window and places
+       ``COPY_BYTES`` bytes into the 16-byte write word under a byte mask.
+     - ``tb/unit/copier`` at ``COPY_BYTES`` 8 and 16.
+   * - R13
+     - Case analysis on ``scan_en`` does not cut the path from a chain's last
+       flop to ``scan_out``, so mode ``func`` has unconstrained endpoints.
+     - Moderate
+     - In ``func`` the scan outputs carry a false path with its reason, and
+       the scan inputs are cut by case analysis.
+     - Sign-off constrained and exceptions checks in ``func``. Early
+       sign-off run in CI (planned).
+   * - R14
+     - A 25 fF SRAM clock pin on a BUFx4 leaf that also drives flops gives
+       about 94 ps of slew at the typical corner, against 60 ps.
+     - Moderate
+     - Each SRAM clock pin gets its own driver on the register tree.
+     - Sign-off clocks check at both levels.
+   * - S1
+     - The early-end path that the distance check relies on did not exist in
+       the base. An input error fed zero bytes to the length instead of
+       stopping.
+     - Serious
+     - On exhausted input the base stops decoding, lets the queued copies
+       finish, closes the record with TLAST and status 2, and drops the input
+       up to ``in_last``. The distance check only triggers this path.
+     - ``+test=errors`` (truncated records).
+   * - S2
+     - An end marker before the stated length had no defined outcome and
+       could hang the engine.
+     - Serious
+     - The record closes with status 3 (LENGTH_ERROR) and a closing beat, and
+       the input is dropped, as in ``doc/interface.rst`` (Decoding).
+     - ``+test=errors`` (end marker before the length).
+   * - S3
+     - APB writes could be accepted and lost while the APB registers are in
+       reset, since only the core handshakes were gated.
+     - Moderate
+     - ``pready`` is ANDed with the APB reset synchronizer's output and held
+       low for 2 ``pclk`` cycles after ``presetn`` rises.
+     - ``+test=apb_reset`` (access in the first cycle after the
+       reset).
