@@ -102,6 +102,10 @@ that wait for an engine, besides the four records that the engines decode.
 ``cmp_len`` is checked against its range only. TLAST, not ``cmp_len``, ends a
 record's compressed bytes.
 
+A discard entry's closing beat leaves after its beats have been dropped up to
+TLAST, whether ``CTRL.PAUSE`` is set or not. An accepted descriptor counts
+against the queue until an engine takes it.
+
 Compressed input
 ----------------
 
@@ -141,7 +145,8 @@ beats is not accepted.
 
 Compressed bytes are held in a 16 KB buffer of 64 pages of 256 bytes.
 ``s_axis_tready`` is low only while no page is free or no queue entry waits
-for beats. A record's pages return to the free list as its engine reads them,
+for beats, give or take a pipeline latency of three cycles. A record's first
+beat can be taken from the third cycle after its descriptor. A record's pages return to the free list as its engine reads them,
 and when a record ends for any reason its remaining beats are dropped up to
 TLAST and its remaining pages returned.
 
@@ -227,11 +232,16 @@ Normal end
    compressed bytes are dropped up to TLAST. Status 0.
 
 Exhausted input
-   The range decoder takes one compressed byte in each normalization. When a
-   normalization needs a byte after the last byte of the record, the
-   decision in progress completes, but no further decision starts. Every
-   literal and match completed before that point is output, the symbol in
-   progress is dropped, and the record closes with status 2.
+   The range decoder takes its five first bytes at the start and then
+   normalizes once after every decision, taking one compressed byte when
+   range is below 2^24. When a normalization needs a byte after the last
+   byte of the record, the decision in progress completes, but no further
+   decision starts. Every literal and match completed by then is output, so
+   a symbol whose last decision is that one counts as complete, and the
+   symbol in progress is dropped. The record closes with status 2, unless
+   ``unc_len`` bytes were reached by then (status 0) or the completed symbol
+   is an end marker (status 3). A record of fewer than five compressed bytes
+   closes with status 2 and no byte.
 
 End marker before the length
    A match whose distance decodes as 0xFFFFFFFF is an end marker. If it comes
@@ -315,8 +325,10 @@ APB registers
      - ``STATUS``
      - RO
      - 0
-     - Bits 3:0 ``BUSY``, one per engine, set while the engine holds a
-       record. Bit 8 ``CORE_RESET``, set while the core domain is in reset.
+     - Bits 3:0 ``BUSY``, one per engine, set from the record's assignment
+       until the engine is idle again, which is after its closing beat and
+       after its input has been read up to TLAST. Bit 8 ``CORE_RESET``, set
+       while the core domain is in reset or in its hold after reset.
    * - 0x00C
      - ``ERR_STATUS``
      - RW1C
@@ -348,11 +360,12 @@ reserved bits change nothing.
 
 Status reaches the APB registers through a handshake across the clock
 domains, so ``ERR_STATUS``, ``BLOCK_COUNT`` and ``ERROR_COUNT`` follow a closing
-beat after a delay of at most 8 ``pclk`` cycles once it is taken on ``m_axis``.
+beat after a delay of at most 10 ``pclk`` cycles once it is taken on ``m_axis``.
 ``STATUS`` follows the engines within the same delay. No event is lost while
-both domains are out of reset. A write of 1 to an ``ERR_STATUS`` bit in the
+both domains are out of reset, except as stated under `Resets`_. A write of 1 to an ``ERR_STATUS`` bit in the
 same ``pclk`` cycle as an event that sets it leaves the bit set. ``CTRL.PAUSE``
-reaches the core within 4 ``clk`` cycles after the write completes.
+reaches the core within 4 ``clk`` cycles after the write completes. A write
+takes effect on the ``pclk`` edge that completes it.
 
 Resets
 ------
@@ -360,27 +373,40 @@ Resets
 Core reset (``rst_n`` low)
    While ``rst_n`` is low, ``s_axis_tready``, ``s_desc_ready`` and
    ``m_axis_tvalid`` are low. They fall as soon as ``rst_n`` falls, without
-   waiting for a clock edge, so no transfer completes on the edge after
+   waiting for a clock edge. The path from ``rst_n`` to each of them is at
+   most 0.3 ns, so with the port budgets (0.5 ns, and 0.45 ns on ``m_axis``)
+   no transfer completes on a ``clk`` edge that comes 0.8 ns or more after
    ``rst_n`` falls. Queued descriptors, buffered beats and records in the
-   engines are dropped, and no closing beat is sent for them. After
-   ``rst_n`` rises, the three handshake outputs stay low for 16 ``clk``
-   cycles while the engines finish their own reset, then the block takes
-   descriptors and beats again. The APB registers are not reset by the core
-   reset. ``STATUS.CORE_RESET`` reads 1 from within 4 ``pclk`` cycles after
-   ``rst_n`` falls until the core is ready again, and ``BUSY`` reads 0 then.
-   Events of records dropped by the reset are not counted. APB accesses
-   during a core reset complete normally.
+   engines are dropped, and no closing beat is sent for them.
+
+   After ``rst_n`` rises, the three handshake outputs stay low while the
+   engines finish their own reset (a hold of 16 cycles behind the
+   synchronizer and the port registers), and rise on the 21st ``clk`` edge
+   after ``rst_n`` rises. From then on the block takes descriptors and beats
+   again.
+
+   The APB registers are not reset by the core reset. ``STATUS.CORE_RESET``
+   reads 1 from within 4 ``pclk`` cycles after ``rst_n`` falls until the
+   hold after reset ends, and ``BUSY`` reads 0 then. APB accesses during a
+   core reset complete normally. Events of records dropped by the reset are
+   not counted, and closing beats taken in the 64 ``clk`` cycles before
+   ``rst_n`` falls may not be counted either, because their events are still
+   on the core side. After the reset the core starts no status transfer for
+   32 ``clk`` cycles.
 
 APB reset (``presetn`` low)
    While ``presetn`` is low, ``pready``, ``pslverr``, ``prdata`` and ``irq``
-   are low, and ``pready`` falls as soon as ``presetn`` falls, so no APB
-   transfer completes on the edge after it falls. Every register returns to
-   its reset value. ``pready`` stays low for 2 ``pclk`` cycles after
-   ``presetn`` rises, so an access that starts in the first cycle after the
-   reset ends waits and then completes correctly. The core domain goes on
-   decoding the records it holds and takes new ones. ``CTRL.PAUSE`` reads 0
-   and the core sees it clear within 4 ``clk`` cycles. Closing beats sent
-   while ``presetn`` is low are not counted.
+   are low, and they fall as soon as ``presetn`` falls, so no APB transfer
+   completes on the edge after it falls. Every register returns to its reset
+   value. ``pready`` stays low for 2 ``pclk`` cycles after ``presetn`` rises,
+   so an access that starts in the first cycle after the reset ends waits
+   and then completes correctly.
+
+   The core domain goes on decoding the records it holds and takes new ones.
+   ``CTRL.PAUSE`` clears on the first ``pclk`` edge with ``presetn`` low, and
+   the core sees it clear within 4 ``clk`` cycles of that edge. Closing beats
+   taken while ``presetn`` is low, or within 4 ``pclk`` cycles after it rises,
+   are not counted.
 
 Test ports
 ----------
