@@ -1,7 +1,5 @@
 // Aare-LZD top level with four decompression engines, the shared input buffer and the APB registers.
-module lzd_top #(
-  parameter COPY_BYTES = 16
-) (
+module lzd_top (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         pclk,
@@ -199,9 +197,7 @@ module lzd_top #(
     .gclk     (engine_clk[0])
   );
 
-  lzd_engine #(
-    .COPY_BYTES(COPY_BYTES)
-  ) u_engine0 (
+  lzd_engine u_engine0 (
     .clk        (engine_clk[0]),
     .rst_n      (engine_reset_n[0]),
     .test_mode  (test_mode),
@@ -235,9 +231,7 @@ module lzd_top #(
     .gclk     (engine_clk[1])
   );
 
-  lzd_engine #(
-    .COPY_BYTES(COPY_BYTES)
-  ) u_engine1 (
+  lzd_engine u_engine1 (
     .clk        (engine_clk[1]),
     .rst_n      (engine_reset_n[1]),
     .test_mode  (test_mode),
@@ -271,9 +265,7 @@ module lzd_top #(
     .gclk     (engine_clk[2])
   );
 
-  lzd_engine #(
-    .COPY_BYTES(COPY_BYTES)
-  ) u_engine2 (
+  lzd_engine u_engine2 (
     .clk        (engine_clk[2]),
     .rst_n      (engine_reset_n[2]),
     .test_mode  (test_mode),
@@ -307,9 +299,7 @@ module lzd_top #(
     .gclk     (engine_clk[3])
   );
 
-  lzd_engine #(
-    .COPY_BYTES(COPY_BYTES)
-  ) u_engine3 (
+  lzd_engine u_engine3 (
     .clk        (engine_clk[3]),
     .rst_n      (engine_reset_n[3]),
     .test_mode  (test_mode),
