@@ -361,7 +361,7 @@ def length_leaf(coder, pos_state, length, next_match):
 
 # PROOF
 
-# The read issued as node j resolves fetches the children of node j + 1, so
+# The read launched as node j resolves fetches the children of node j + 1, so
 # the rule holds when the two children of every node come from one read.
 
 def name(key):

@@ -139,7 +139,7 @@ module lzd_copier #(
   reg [13:0] plan_src;
   reg [8:0]  plan_left;
   reg        held_valid;
-  reg [9:0]  held_index;           // word that held_word holds once the issued item has run
+  reg [9:0]  held_index;           // word that held_word holds once the launched item has run
   reg [2:0]  credits;
 
   wire       plan_active = (queue_count != 3'd0) & ~ended;
@@ -195,20 +195,20 @@ module lzd_copier #(
   wire       read_bank_busy = read_need & cw_pend_valid & (read_word[1:0] == cw_pend_word[1:0]) & ~read_hits_write;
   wire       stall = read_hits_write | read_bank_busy;
 
-  // output beats are reserved at issue
+  // output beats are reserved at launch
   wire       completes = (head_literal & (pos_lane == 4'd15)) | (head_copy & ~bubble & ({1'b0, pos_lane} + chunk == 5'd16));
   wire       end_beat = head_end & ((pos_lane != 4'd0) | ~record_any);
   wire       credit_ok = (credits != 3'd0) | cw_credit;
   wire       credit_wait = (completes | end_beat) & ~credit_ok;
 
-  wire       issue = plan_active & ~stall & ~credit_wait;
-  wire       issue_literal = issue & head_literal;
-  wire       issue_chunk = issue & head_copy & ~bubble;
-  wire       issue_bubble = issue & head_copy & bubble;
-  wire       issue_end = issue & head_end;
+  wire       launch = plan_active & ~stall & ~credit_wait;
+  wire       launch_literal = launch & head_literal;
+  wire       launch_chunk = launch & head_copy & ~bubble;
+  wire       launch_bubble = launch & head_copy & bubble;
+  wire       launch_end = launch & head_end;
 
-  assign pop = issue_literal | issue_end | (issue_chunk & chunk_last);
-  assign cw_read_valid = issue & read_need;
+  assign pop = launch_literal | launch_end | (launch_chunk & chunk_last);
+  assign cw_read_valid = launch & read_need;
   assign cw_read_word = read_word;
 
   // byte lanes of the chunk
@@ -255,7 +255,7 @@ module lzd_copier #(
 
   // held_word reloads only from a complete word that may be needed again
   wire       held_from_high = need_high & ~bubble;
-  wire       held_load = (issue_chunk | issue_bubble) & (held_from_high ? (high_prev | high_read) : (low_prev | low_read));
+  wire       held_load = (launch_chunk | launch_bubble) & (held_from_high ? (high_prev | high_read) : (low_prev | low_read));
   wire [9:0] held_load_index = held_from_high ? src_word_next : src_word;
 
   always @(posedge clk) begin
@@ -272,17 +272,17 @@ module lzd_copier #(
       copy_started <= 1'b0;
       held_valid <= 1'b0;
     end else begin
-      if (issue_end)
+      if (launch_end)
         ended <= 1'b1;
-      if (issue_literal | issue_chunk)
+      if (launch_literal | launch_chunk)
         record_any <= 1'b1;
-      if (issue_literal)
+      if (launch_literal)
         plan_pos <= plan_pos + 14'd1;
-      else if (issue_chunk)
+      else if (launch_chunk)
         plan_pos <= plan_pos + {9'd0, chunk};
-      if (issue_chunk)
+      if (launch_chunk)
         copy_started <= ~chunk_last;
-      else if (issue_bubble)
+      else if (launch_bubble)
         copy_started <= 1'b1;
       if (held_load)
         held_valid <= 1'b1;
@@ -291,10 +291,10 @@ module lzd_copier #(
 
   // copy progress, pure data behind copy_started
   always @(posedge clk) begin
-    if (issue_chunk) begin
+    if (launch_chunk) begin
       plan_src <= src + {9'd0, chunk};
       plan_left <= left - {4'd0, chunk};
-    end else if (issue_bubble) begin
+    end else if (launch_bubble) begin
       plan_src <= src;
       plan_left <= left;
     end
@@ -310,7 +310,7 @@ module lzd_copier #(
     if (!rst_n)
       credits <= OUT_DEPTH;
     else
-      credits <= credits + {2'b00, cw_credit} - {2'b00, issue & (completes | end_beat)};
+      credits <= credits + {2'b00, cw_credit} - {2'b00, launch & (completes | end_beat)};
   end
 
   // EXECUTE STAGE
@@ -343,19 +343,19 @@ module lzd_copier #(
       ex_end <= 1'b0;
       ex_rt <= 1'b0;
     end else begin
-      ex_net_mask <= issue_chunk ? chunk_mask : 16'd0;
-      ex_literal_mask <= issue_literal ? (16'd1 << pos_lane) : 16'd0;
-      ex_complete <= issue & completes;
+      ex_net_mask <= launch_chunk ? chunk_mask : 16'd0;
+      ex_literal_mask <= launch_literal ? (16'd1 << pos_lane) : 16'd0;
+      ex_complete <= launch & completes;
       ex_held_load <= held_load;
-      ex_more <= (issue_literal | issue_chunk) & (pos_lane == 4'd0);
-      ex_end <= issue_end;
-      ex_rt <= issue_chunk & chunk_last;
+      ex_more <= (launch_literal | launch_chunk) & (pos_lane == 4'd0);
+      ex_end <= launch_end;
+      ex_rt <= launch_chunk & chunk_last;
     end
   end
 
   // item fields, pure data qualified by the flags above
   always @(posedge clk) begin
-    if (issue) begin
+    if (launch) begin
       ex_literal <= queue_length[0][7:0];
       ex_sel <= lane_sel;
       ex_low_src <= low_src;

@@ -353,7 +353,7 @@ module lzd_dispatcher (
   reg  [1:0] read_last_engine;
   reg  [1:0] read_engine;
   reg  [1:0] read_engine_q;
-  reg        read_issued;
+  reg        read_launched;
   wire [3:0] read_upper = read_eligible & ~((4'd2 << read_last_engine) - 4'd1);
 
   always @* begin : read_decode
@@ -384,13 +384,13 @@ module lzd_dispatcher (
     if (!rst_n) begin
       read_pending <= 4'd0;
       read_last_engine <= 2'd0;
-      read_issued <= 1'b0;
+      read_launched <= 1'b0;
       read_engine_q <= 2'd0;
       in_valid <= 4'd0;
       in_last <= 4'd0;
       in_bytes <= 20'd0;
     end else begin
-      read_issued <= read_valid;
+      read_launched <= read_valid;
       if (read_valid) begin
         read_last_engine <= read_engine;
         read_engine_q <= read_engine;
@@ -398,9 +398,9 @@ module lzd_dispatcher (
       for (i = 0; i < 4; i = i + 1) begin
         if (read_valid & (read_engine == i[1:0]))
           read_pending[i] <= 1'b1;
-        else if (read_issued & (read_engine_q == i[1:0]))
+        else if (read_launched & (read_engine_q == i[1:0]))
           read_pending[i] <= 1'b0;
-        if (read_issued & (read_engine_q == i[1:0])) begin
+        if (read_launched & (read_engine_q == i[1:0])) begin
           in_valid[i] <= 1'b1;
           in_last[i] <= read_last;
           in_bytes[i * 5 +: 5] <= read_bytes;
@@ -414,7 +414,7 @@ module lzd_dispatcher (
   always @(posedge clk) begin : read_data_load
     integer i;
     for (i = 0; i < 4; i = i + 1)
-      if (read_issued & (read_engine_q == i[1:0]))
+      if (read_launched & (read_engine_q == i[1:0]))
         in_data[i * 128 +: 128] <= read_data;
   end
 

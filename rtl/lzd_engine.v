@@ -93,7 +93,7 @@ module lzd_engine #(
   wire         starve;
   wire         init_busy;
   wire         rd_cycle;
-  wire         issue;
+  wire         launch;
   wire [10:0]  prob;
   wire [1:0]   cand0_low_bank;
   wire [1:0]   cand0_high_bank;
@@ -166,7 +166,7 @@ module lzd_engine #(
     .adv_a          (adv_a),
     .adv_b          (adv_b),
     .rd_cycle       (rd_cycle),
-    .issue          (issue),
+    .launch          (launch),
     .bit_value      (bit_value),
     .cand0_low_bank (cand0_low_bank),
     .cand0_high_bank(cand0_high_bank),
@@ -206,7 +206,7 @@ module lzd_engine #(
     .starve         (starve),
     .init_busy      (init_busy),
     .rd_cycle       (rd_cycle),
-    .issue          (issue),
+    .launch          (launch),
     .cand0_low_bank (cand0_low_bank),
     .cand0_high_bank(cand0_high_bank),
     .cand0_addr_lit (cand0_addr_lit),

@@ -11,7 +11,7 @@ module lzd_prob_store (
   input  wire        adv_a,
   input  wire        adv_b,
   input  wire        rd_cycle,         // the edge ending this cycle reads
-  input  wire        issue,            // read after a gap, no decision completes
+  input  wire        launch,            // read after a gap, no decision completes
   input  wire        bit_value,
 
   // READ CANDIDATES, ONE PER VALUE OF THE BIT
@@ -100,7 +100,7 @@ module lzd_prob_store (
   endgenerate
 
   // SUCCESSOR LOAD WITH FORWARDING
-  // A read issued before the pending write-back takes the write-back copy of its word.
+  // A read launched before the pending write-back takes the write-back copy of its word.
   wire [127:0] low_rdata = rdata[read_low_tag[9:8]];
   wire [127:0] high_rdata = rdata[read_high_tag[9:8]];
   wire         low_hit = wb_valid && (read_low_tag == wb_tag);
@@ -174,7 +174,7 @@ module lzd_prob_store (
       read_high_tag <= 10'd0;
       child_loc0 <= 8'd0;
       child_loc1 <= 8'd0;
-    end else if (rd_cycle && (adv_b || issue)) begin
+    end else if (rd_cycle && (adv_b || launch)) begin
       read_low_valid <= (low_bank != 2'd3);
       read_high_valid <= (high_bank != 2'd0);
       read_low_tag <= {low_bank, addr_lit};

@@ -28,7 +28,7 @@ module lzd_sequencer (
   // PROBABILITY STORE
   input  wire        init_busy,
   output wire        rd_cycle,
-  output wire        issue,
+  output wire        launch,
   output reg  [1:0]  cand0_low_bank,
   output reg  [1:0]  cand0_high_bank,
   output reg  [7:0]  cand0_addr_lit,
@@ -78,7 +78,7 @@ module lzd_sequencer (
   localparam [2:0] PHASE_IDLE   = 3'd0;
   localparam [2:0] PHASE_INIT   = 3'd1;
   localparam [2:0] PHASE_GAP    = 3'd2;
-  localparam [2:0] PHASE_ISSUE  = 3'd3;
+  localparam [2:0] PHASE_LAUNCH  = 3'd3;
   localparam [2:0] PHASE_A      = 3'd4;
   localparam [2:0] PHASE_B      = 3'd5;
   localparam [2:0] PHASE_FINISH = 3'd6;
@@ -755,8 +755,8 @@ module lzd_sequencer (
 
   assign adv_a = (phase == PHASE_A) && !starved;
   assign adv_b = (phase == PHASE_B) && byte_ok && !(may_complete && cq_valid);
-  assign rd_cycle = (phase == PHASE_B) || (phase == PHASE_ISSUE);
-  assign issue = (phase == PHASE_ISSUE);
+  assign rd_cycle = (phase == PHASE_B) || (phase == PHASE_LAUNCH);
+  assign launch = (phase == PHASE_LAUNCH);
   assign flush = (phase == PHASE_DRAIN);
   assign idle = (phase == PHASE_IDLE);
 
@@ -808,11 +808,11 @@ module lzd_sequencer (
             end_status <= STATUS_INPUT;
             phase <= PHASE_FINISH;
           end else if (!rt_wait) begin
-            phase <= PHASE_ISSUE;
+            phase <= PHASE_LAUNCH;
           end
         end
 
-        PHASE_ISSUE: begin
+        PHASE_LAUNCH: begin
           phase <= PHASE_A;
         end
 

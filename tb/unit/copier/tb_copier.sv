@@ -253,7 +253,7 @@ module tb_copier;
       hit_stalls++;
     if (rst_n && u_copier.read_bank_busy)
       bank_stalls++;
-    if (rst_n && u_copier.issue_bubble)
+    if (rst_n && u_copier.launch_bubble)
       bubbles++;
   end
 

@@ -30,7 +30,7 @@ module tb_decoder;
   logic         starve;
   logic         init_busy;
   logic         rd_cycle;
-  logic         issue;
+  logic         launch;
   logic [10:0]  prob;
   logic [1:0]   cand0_low_bank;
   logic [1:0]   cand0_high_bank;
@@ -86,7 +86,7 @@ module tb_decoder;
     .adv_a          (adv_a),
     .adv_b          (adv_b),
     .rd_cycle       (rd_cycle),
-    .issue          (issue),
+    .launch          (launch),
     .bit_value      (bit_value),
     .cand0_low_bank (cand0_low_bank),
     .cand0_high_bank(cand0_high_bank),
@@ -126,7 +126,7 @@ module tb_decoder;
     .starve         (starve),
     .init_busy      (init_busy),
     .rd_cycle       (rd_cycle),
-    .issue          (issue),
+    .launch          (launch),
     .cand0_low_bank (cand0_low_bank),
     .cand0_high_bank(cand0_high_bank),
     .cand0_addr_lit (cand0_addr_lit),
