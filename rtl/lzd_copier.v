@@ -39,6 +39,7 @@ module lzd_copier #(
   localparam QUEUE_DEPTH = 4;
   localparam OUT_DEPTH = 4;            // beats held by lzd_window, out_* included
   localparam SEL_BITS = 5 * COPY_BYTES;
+  localparam [5:0] COPY_WIDTH = COPY_BYTES;   // six bits, to keep the remainders narrow
 
   // source one-hot bits
   localparam SRC_CUR = 0;
@@ -48,15 +49,19 @@ module lzd_copier #(
   localparam SRC_BANK = 4;
 
   // value mod (rep + 1), for rep up to 15
+  // Five-bit divisor, so that each unrolled remainder stays five bits wide.
   function [4:0] small_mod;
     input [4:0] value;
     input [3:0] rep;
     integer k;
+    reg [4:0] divisor;
     begin
       small_mod = value;
-      for (k = 0; k < 16; k = k + 1)
+      for (k = 0; k < 16; k = k + 1) begin
+        divisor = k + 1;
         if (rep == k)
-          small_mod = value % (k + 1);
+          small_mod = value % divisor;
+      end
     end
   endfunction
 
@@ -226,7 +231,7 @@ module lzd_copier #(
   generate
     for (gj = 0; gj < COPY_BYTES; gj = gj + 1) begin : g_sel
       wire [5:0] offset_wide = gj + 2 * COPY_BYTES - pos_lane;
-      wire [4:0] offset = offset_wide % COPY_BYTES;
+      wire [4:0] offset = offset_wide % COPY_WIDTH;
       wire [4:0] phase = distance_small ? small_mod(offset, head_rep0[3:0]) : offset;
       assign lane_sel[5*gj +: 5] = {1'b0, src_lane} + phase;
     end

@@ -20,4 +20,4 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   "$BUILD/fakeram_256x128.v" > "$BUILD/build.log" 2>&1 || { tail -40 "$BUILD/build.log"; exit 1; }
 
 "$BUILD/obj/Vtb_copier" +seed="$SEED" | tee "$BUILD/run.log"
-tail -1 "$BUILD/run.log" | grep -q '^BENCH PASS$'
+grep -v '^- ' "$BUILD/run.log" | tail -n 1 | grep -q '^BENCH PASS$'
