@@ -49,19 +49,28 @@ module lzd_copier #(
   localparam SRC_BANK = 4;
 
   // value mod (rep + 1), for rep up to 15
-  // Five-bit divisor, so that each unrolled remainder stays five bits wide.
-  function [4:0] small_mod;
+  function automatic [4:0] small_mod;
     input [4:0] value;
     input [3:0] rep;
-    integer k;
-    reg [4:0] divisor;
     begin
-      small_mod = value;
-      for (k = 0; k < 16; k = k + 1) begin
-        divisor = k + 1;
-        if (rep == k)
-          small_mod = value % divisor;
-      end
+      case (rep)
+        4'd0: small_mod = value % 5'd1;
+        4'd1: small_mod = value % 5'd2;
+        4'd2: small_mod = value % 5'd3;
+        4'd3: small_mod = value % 5'd4;
+        4'd4: small_mod = value % 5'd5;
+        4'd5: small_mod = value % 5'd6;
+        4'd6: small_mod = value % 5'd7;
+        4'd7: small_mod = value % 5'd8;
+        4'd8: small_mod = value % 5'd9;
+        4'd9: small_mod = value % 5'd10;
+        4'd10: small_mod = value % 5'd11;
+        4'd11: small_mod = value % 5'd12;
+        4'd12: small_mod = value % 5'd13;
+        4'd13: small_mod = value % 5'd14;
+        4'd14: small_mod = value % 5'd15;
+        4'd15: small_mod = value % 5'd16;
+      endcase
     end
   endfunction
 
@@ -383,7 +392,7 @@ module lzd_copier #(
   reg [127:0] prev_word;               // completed word before it
   reg [127:0] held_word;               // source word kept from the previous item
 
-  function [127:0] pick_word;
+  function automatic [127:0] pick_word;
     input [7:0]   sel;
     input [127:0] cur;
     input [127:0] last;

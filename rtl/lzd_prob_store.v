@@ -117,7 +117,7 @@ module lzd_prob_store (
   // NEXT PROBABILITY
   // Both candidates use plain selects, not indexed part-selects, so that
   // synthesis cannot share one shifter between them behind the decision bit.
-  function [10:0] slot_of;
+  function automatic [10:0] slot_of;
     input [127:0] word;
     input [2:0]   slot;
     integer       k;
@@ -129,7 +129,7 @@ module lzd_prob_store (
     end
   endfunction
 
-  function [10:0] value_at;
+  function automatic [10:0] value_at;
     input [7:0]          loc;
     input [127:0]        low_word;
     input [127:0]        high_word;

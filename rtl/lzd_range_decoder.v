@@ -108,7 +108,7 @@ module lzd_range_decoder (
   assign init_starved = (init_count != 3'd5) && !avail && exhausted;
 
   // BOUND MULTIPLY, CARRY-SAVE
-  function [31:0] csa_sum;
+  function automatic [31:0] csa_sum;
     input [31:0] x;
     input [31:0] y;
     input [31:0] z;
@@ -117,7 +117,7 @@ module lzd_range_decoder (
     end
   endfunction
 
-  function [31:0] csa_carry;
+  function automatic [31:0] csa_carry;
     input [31:0] x;
     input [31:0] y;
     input [31:0] z;
@@ -165,7 +165,7 @@ module lzd_range_decoder (
   // CYCLE B: COMPARE, SELECT, NORMALIZE
   // The carries are written out as a Kogge-Stone network rather than with +,
   // so that synthesis cannot turn this loop path into a ripple adder.
-  function [34:0] prefix_add;
+  function automatic [34:0] prefix_add;
     input [33:0] x;
     input [33:0] y;
     input        carry_in;

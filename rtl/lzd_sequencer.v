@@ -116,7 +116,7 @@ module lzd_sequencer (
   localparam [7:0] WORD_ALIGN     = 8'd246;
 
   // HELPERS
-  function [3:0] literal_state;
+  function automatic [3:0] literal_state;
     input [3:0] value;
     begin
       if (value < 4'd4)
@@ -131,7 +131,7 @@ module lzd_sequencer (
   // Shifts by a variable amount are written as selects throughout this module,
   // because synthesis shares shifters between the two next-state copies and
   // the read candidates with the decision bit as select.
-  function [2:0] context_of;
+  function automatic [2:0] context_of;
     input [2:0] position;
     input [2:0] previous;       // top bits of the previous byte
     input [1:0] lc_bits;
@@ -153,7 +153,7 @@ module lzd_sequencer (
     end
   endfunction
 
-  function [31:0] one_hot;
+  function automatic [31:0] one_hot;
     input [4:0] index;
     integer     i;
     begin
@@ -163,7 +163,7 @@ module lzd_sequencer (
   endfunction
 
   // is_match[st][ps] sits in bank 3 word st * 2 + ps[3], except ps 0 and 8 in flip-flops
-  function [7:0] is_match_loc;
+  function automatic [7:0] is_match_loc;
     input [3:0] st;
     input [3:0] ps;
     begin
