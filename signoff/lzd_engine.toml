@@ -17,3 +17,11 @@ sdc = ["constraints/lzd_engine.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+
+# Scan is stitched by the flow after synthesis: the chains and their ports exist only in the
+# placed netlist, and functional mode holds both test controls at 0.
+[[inserted]]
+hold = { test_mode = 0, scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis; test_mode and scan_en are 0 in functional mode"

@@ -23,3 +23,11 @@ name = "lzd_engine"
 lef = "build/lzd_engine/views/lzd_engine.lef"
 gds = "build/lzd_engine/final.gds"
 lib = { slow = "build/lzd_engine/views/lzd_engine_slow.lib", fast = "build/lzd_engine/views/lzd_engine_fast.lib", typical = "build/lzd_engine/views/lzd_engine_typical.lib" }
+
+# Scan is stitched by the flow after synthesis: the chains and their ports exist only in the
+# placed netlist, and functional mode holds both test controls at 0.
+[[inserted]]
+hold = { test_mode = 0, scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis; test_mode and scan_en are 0 in functional mode"
