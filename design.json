@@ -23,7 +23,8 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb"
+      "+test=apb",
+      "+test=copy_queue"
     ]
   },
   "spec": "doc/interface.rst",

@@ -29,7 +29,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_engine0",
-    "plusargs": ["+test=workload", "+test=copy_sweep", "+test=contexts", "+test=errors", "+test=core_reset"]
+    "plusargs": ["+test=workload", "+test=copy_sweep", "+test=contexts", "+test=errors", "+test=core_reset", "+test=copy_queue"]
   },
   "spec": "doc/plan.rst",
   "model": "model/lzd_model.py",

@@ -41,6 +41,10 @@ Case sets:
     reset        four records of 2 to 4 KB, then four short records that a
                  testbench sends after a reset in mid-traffic
     apb          one record of each status
+    copy_queue   words of up to two literals, a match at a distance of 3 to
+                 16 or 65 to 79, and a literal in byte 15, for a testbench
+                 that holds m_axis back so that matches wait in the copier's
+                 command queue
 
 The records' compressed bytes come from liblzma through Python's lzma module,
 so another liblzma version can write different but equally valid streams.
@@ -237,7 +241,36 @@ def apb():
     return cases
 
 
-BUILDERS = [workload, copy_sweep, contexts, errors, many_blocks, reset, apb]
+def aligned_copies(seed, words, distances):
+    rng = random.Random(seed)
+    out = bytearray(streams.random_bytes(96, seed))
+    for _ in range(words):
+        lead = rng.choice((0, 1, 1, 2, 2))
+        out += bytes(rng.getrandbits(8) for _ in range(lead))
+        distance = rng.choice(distances)
+        for _ in range(15 - lead):
+            out.append(out[-distance])
+        out.append(rng.getrandbits(8))
+    return bytes(out)
+
+
+# Each word holds up to two literals, a match and a literal in byte 15. With
+# m_axis held back, that last literal waits for an output credit while the
+# next word's literals and match are decoded and queued behind it, so the
+# match moves up the copier's command queue before it runs. The distances sit
+# where one flipped bit of the queued distance changes the copy: 65 to 79,
+# and 3 to 16 with the match longer than the distance.
+def copy_queue():
+    cases = CaseSet('copy_queue', 0x8000)
+    groups = [[65, 66, 67, 68], [65, 69, 72, 75, 79], [3, 4, 7, 8], [11, 12, 15, 16], [65, 3, 70, 7]]
+    for index in range(10):
+        lc, lp, pb = SETTINGS[(7 * index + 2) % len(SETTINGS)]
+        distances = groups[index % len(groups)]
+        cases.add_plain(aligned_copies(1100 + index, 58, distances), lc, lp, pb, 'aligned copies')
+    return cases
+
+
+BUILDERS = [workload, copy_sweep, contexts, errors, many_blocks, reset, apb, copy_queue]
 
 
 # CHECKS OF INTENT
@@ -309,6 +342,15 @@ def check(cases, records):
         marker = records[cases.notes.index('end marker early')]
         require(len(marker.output) == 4000, 'errors: early end marker after %d bytes' % len(marker.output))
         require(records[cases.notes.index('truncated')].output, 'errors: truncated record has no bytes')
+    if name == 'copy_queue':
+        for record in records:
+            position = 0
+            aligned = 0
+            for command in record.result.commands:
+                if command[0] == 'COPY' and position % 16 + command[1] == 15 and command[1] >= 13:
+                    aligned += 1
+                position += command[1] if command[0] == 'COPY' else 1
+            require(aligned >= 50, 'copy_queue: %d matches end in byte 14 of a word in a record' % aligned)
     if name == 'apb':
         require({record.status for record in records} == {OK, REJECTED, INPUT_ERROR, LENGTH_ERROR},
                 'apb: statuses %s' % sorted({record.status for record in records}))

@@ -34,6 +34,7 @@ localparam int READY_ALWAYS  = 0;
 localparam int READY_MOSTLY  = 1;
 localparam int READY_RANDOM  = 2;
 localparam int READY_STRETCH = 3;
+localparam int READY_BURSTS  = 4;   // stalls, then a few cycles of ready toggling
 
 // CLOCKS AND RESETS
 real  period_ns = 1.111;
@@ -401,13 +402,23 @@ end
 // OUTPUT READY
 initial begin : ready_driver
   int stretch;
+  bit bursting;
   stretch = 0;
+  bursting = 1'b0;
   forever begin
     @(negedge clk);
     case (ready_mode)
       READY_ALWAYS:  m_axis_tready = 1'b1;
       READY_MOSTLY:  m_axis_tready = $urandom_range(0, 31) != 0;
       READY_RANDOM:  m_axis_tready = $urandom_range(0, 99) < 55;
+      READY_BURSTS: begin
+        if (stretch == 0) begin
+          bursting = !bursting;
+          stretch = bursting ? int'($urandom_range(2, 6)) : int'($urandom_range(60, 120));
+        end
+        m_axis_tready = bursting && !m_axis_tready;
+        stretch--;
+      end
       default: begin
         if (stretch == 0) begin
           m_axis_tready = !m_axis_tready;
@@ -995,6 +1006,15 @@ task automatic test_many_blocks();
   check_registers_idle();
 endtask
 
+// m_axis is held back most of the time, so the engines wait for output
+// credits and their matches are queued behind the literal that waits.
+task automatic test_copy_queue();
+  ready_mode = READY_BURSTS;
+  run_set(0, record_count - 1);
+  ready_mode = READY_ALWAYS;
+  check_registers_idle();
+endtask
+
 task automatic test_backpressure();
   ready_mode = READY_STRETCH;
   pad_beats = 128;
@@ -1302,7 +1322,8 @@ initial begin : main
     record_of_tag[i] = -1;
   note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
   case (test_name)
-    "workload", "copy_sweep", "contexts", "errors", "many_blocks", "backpressure", "core_reset", "apb_reset", "apb": ;
+    "workload", "copy_sweep", "contexts", "errors", "many_blocks", "backpressure", "core_reset", "apb_reset", "apb",
+    "copy_queue": ;
     default: begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
@@ -1319,6 +1340,7 @@ initial begin : main
     "backpressure": test_backpressure();
     "core_reset":   test_core_reset();
     "apb_reset":    test_apb_reset();
+    "copy_queue":   test_copy_queue();
     default:        test_apb();
   endcase
   note($sformatf("%0d records closed, %0d output beats, %0d cycles", closed_count, output_beats_seen, cycle));
