@@ -3,10 +3,10 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: ci cases model-test packing signoff-function signoff-early
+.PHONY: ci cases model-test packing signoff-function signoff-mutants
 
 # CI ENTRY
-ci: model-test packing signoff-function
+ci: model-test packing signoff-function signoff-mutants
 
 # REFERENCE MODEL
 cases:
@@ -20,7 +20,14 @@ packing:
 
 # SIGN-OFF, FUNCTION GROUP
 signoff-function:
-	$(SIGNOFF) run signoff/lzd_engine.toml --only lock,design,bench --out build/signoff/lzd_engine-function
-	$(SIGNOFF) run signoff/lzd_top.toml --only lock,design,bench --out build/signoff/lzd_top-function
+	$(SIGNOFF) run signoff/lzd_engine.toml --only lock,design,bench,coverage --out build/signoff/lzd_engine-function
+	$(SIGNOFF) run signoff/lzd_top.toml --only lock,design,bench,coverage --out build/signoff/lzd_top-function
+
+# The mutant analysis flattens the whole level; at the top it peaks near 6 GB. The cap keeps a
+# runaway proof from taking the machine.
+signoff-mutants:
+	ulimit -v 30000000; $(SIGNOFF) run signoff/lzd_engine.toml --only mutants -j 4 --out build/signoff/lzd_engine-mutants
+	ulimit -v 30000000; $(SIGNOFF) run signoff/lzd_top.toml --only mutants -j 4 --out build/signoff/lzd_top-mutants
 
 -include flow/flow.mk
+-include scripts/checks.mk

@@ -1,0 +1,80 @@
+# PROJECT CHECKS
+# Included by the root Makefile. Each target prints one PASS or FAIL line and fails the make
+# when its check fails or cannot run.
+PYTHON        ?= python3
+CHECKS_BUILD  ?= build/checks
+CHECK_RESULTS ?= build/flow/results/asap7
+CHECK_STAGE   ?= 3_place
+CHECK_ENGINE_ODB ?= $(CHECK_RESULTS)/lzd_engine/base/$(CHECK_STAGE).odb
+CHECK_TOP_ODB    ?= $(CHECK_RESULTS)/lzd_top/base/$(CHECK_STAGE).odb
+CHECK_SCRIPTS  = scripts
+
+.PHONY: check-tests check-four-state check-four-state-netlist check-scan-engine check-scan-top \
+  check-vt-engine check-vt-top check-util-engine check-util-top check-activity \
+  check-idle-power-engine check-idle-power-top
+
+# FOUR-STATE START-UP
+check-four-state:
+	$(PYTHON) $(CHECK_SCRIPTS)/check_four_state.py --work $(CHECKS_BUILD)/four_state_rtl $(wildcard rtl/*.v)
+
+check-four-state-netlist:
+	$(PYTHON) $(CHECK_SCRIPTS)/check_four_state.py --work $(CHECKS_BUILD)/four_state_netlist \
+	  --odb $(CHECK_TOP_ODB) --odb $(CHECK_ENGINE_ODB)
+
+# SCAN CHAINS
+check-scan-engine:
+	$(PYTHON) $(CHECK_SCRIPTS)/check_scan.py --work $(CHECKS_BUILD)/scan_engine --top lzd_engine --chains 4 \
+	  --odb $(CHECK_ENGINE_ODB)
+
+check-scan-top:
+	$(PYTHON) $(CHECK_SCRIPTS)/check_scan.py --work $(CHECKS_BUILD)/scan_top --top lzd_top --chains 20 \
+	  --odb $(CHECK_TOP_ODB) --odb $(CHECK_ENGINE_ODB)
+
+# VT SHARE AND UTILIZATION
+# The top is sized by its routes, so its utilization target is set per floorplan.
+CHECK_ENGINE_UTIL ?= 46
+CHECK_TOP_UTIL    ?=
+
+check-vt-engine:
+	$(PYTHON) $(CHECK_SCRIPTS)/check_vt.py --odb $(CHECK_ENGINE_ODB)
+
+check-vt-top:
+	$(PYTHON) $(CHECK_SCRIPTS)/check_vt.py --odb $(CHECK_TOP_ODB)
+
+check-util-engine:
+	$(PYTHON) $(CHECK_SCRIPTS)/check_utilization.py --odb $(CHECK_ENGINE_ODB) --target $(CHECK_ENGINE_UTIL)
+
+check-util-top:
+	@test -n "$(CHECK_TOP_UTIL)" || { echo "check_utilization: FAIL no CHECK_TOP_UTIL target for lzd_top"; exit 1; }
+	$(PYTHON) $(CHECK_SCRIPTS)/check_utilization.py --odb $(CHECK_TOP_ODB) --target $(CHECK_TOP_UTIL)
+
+# IDLE POWER
+# The activity comes from the RTL, and parasitics are estimated unless CHECK_*_SPEF names a file.
+CHECK_ACTIVITY    = $(CHECKS_BUILD)/activity
+CHECK_ENGINE_SPEF ?=
+CHECK_TOP_SPEF    ?=
+comma := ,
+
+$(CHECK_ACTIVITY)/full.saif $(CHECK_ACTIVITY)/idle.saif &: $(wildcard rtl/*.v) tb/lzd_top_tb.sv \
+    $(CHECK_SCRIPTS)/four_state_tb.sv $(CHECK_SCRIPTS)/power_tb.sv $(CHECK_SCRIPTS)/power_tb.vlt
+	$(PYTHON) $(CHECK_SCRIPTS)/activity.py --work $(CHECK_ACTIVITY) --bench tb/lzd_top_tb.sv --rtl $(wildcard rtl/*.v)
+
+check-activity: $(CHECK_ACTIVITY)/full.saif $(CHECK_ACTIVITY)/idle.saif
+
+check-idle-power-engine: check-activity
+	$(PYTHON) $(CHECK_SCRIPTS)/check_idle_power.py --work $(CHECKS_BUILD)/power_engine \
+	  --odb $(CHECK_ENGINE_ODB) --sdc constraints/lzd_engine.func.sdc $(if $(CHECK_ENGINE_SPEF),--spef $(CHECK_ENGINE_SPEF)) \
+	  --full $(CHECK_ACTIVITY)/full.saif --full-scope power_tb/bench/dut/u_engine0 \
+	  --idle $(CHECK_ACTIVITY)/idle.saif --idle-scope four_state_tb/dut/u_engine0
+
+check-idle-power-top: check-activity
+	$(PYTHON) $(CHECK_SCRIPTS)/check_idle_power.py --work $(CHECKS_BUILD)/power_top \
+	  --odb $(CHECK_TOP_ODB) --sdc constraints/lzd_top.func.sdc $(if $(CHECK_TOP_SPEF),--spef $(CHECK_TOP_SPEF)) \
+	  --rc flow/lzd_top.rc.tcl \
+	  --block lzd_engine=$(CHECK_ENGINE_ODB),constraints/lzd_engine.func.sdc$(if $(CHECK_ENGINE_SPEF),$(comma)$(CHECK_ENGINE_SPEF)) \
+	  --full $(CHECK_ACTIVITY)/full.saif --full-scope power_tb/bench/dut \
+	  --idle $(CHECK_ACTIVITY)/idle.saif --idle-scope four_state_tb/dut
+
+# OWN TESTS
+check-tests:
+	$(PYTHON) -m pytest tests/checks -q

@@ -1,0 +1,18 @@
+// Clock gate of the kit for Verilator, which cannot read the kit's primitive tables.
+module ICGx1_ASAP7_75t_R (
+  output wire GCLK,
+  input  wire ENA,
+  input  wire SE,
+  input  wire CLK
+);
+
+  reg open;
+
+  always @* begin
+    if (!CLK)
+      open = ENA | SE;
+  end
+
+  assign GCLK = CLK & open;
+
+endmodule

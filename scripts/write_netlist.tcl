@@ -1,0 +1,2 @@
+read_db $::env(CHECK_ODB)
+write_verilog $::env(CHECK_NETLIST)
