@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 .PHONY: ci cases model-test packing signoff-function signoff-mutants
 
 # CI ENTRY
-ci: model-test packing signoff-function signoff-mutants
+ci: model-test packing check-tests check-four-state signoff-function signoff-mutants
 
 # REFERENCE MODEL
 cases:
