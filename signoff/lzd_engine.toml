@@ -25,3 +25,22 @@ hold = { test_mode = 0, scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; test_mode and scan_en are 0 in functional mode"
+
+# ENGINE PORTS
+# The partition's ports are registered on both sides of the top's channel, so each side takes
+# half the cycle.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -31,3 +31,12 @@ hold = { test_mode = 0, scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; test_mode and scan_en are 0 in functional mode"
+
+# The scan inputs keep a functional budget, so that every input has an input delay; case
+# analysis on scan_en cuts their paths in func.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

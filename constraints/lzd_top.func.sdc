@@ -1,0 +1,2 @@
+set sdc_mode func
+source constraints/lzd_top.sdc

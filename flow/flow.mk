@@ -1,0 +1,185 @@
+# Physical flow of lzd_engine and lzd_top on OpenROAD-flow-scripts, run from the project's root.
+FLOW_HOME  ?= /opt/orfs/flow
+BUILD      ?= build
+FLOW_BUILD ?= $(BUILD)/flow
+FLOW_CORES ?= 6
+OPENROAD   ?= openroad
+SIGNOFF    ?= signoff
+
+# The platform sets DONT_USE_CELLS with '=', so it only gives way to the command line. DFFHQx4
+# has no scan twin. SDF* and ICG* stay out of mapping and repair and are placed by our own scripts.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ENGINE_ORFS = $(ORFS) DESIGN_CONFIG=flow/lzd_engine.mk
+TOP_ORFS    = $(ORFS) DESIGN_CONFIG=flow/lzd_top.mk LZD_VIEWS=$(abspath $(VIEWS))
+
+ENGINE_RESULTS = $(FLOW_BUILD)/results/asap7/lzd_engine/base
+ENGINE_LOGS    = $(FLOW_BUILD)/logs/asap7/lzd_engine/base
+TOP_RESULTS    = $(FLOW_BUILD)/results/asap7/lzd_top/base
+TOP_LOGS       = $(FLOW_BUILD)/logs/asap7/lzd_top/base
+
+# Hand-off copies at the paths that the sign-off configurations name.
+ENGINE_OUT = $(BUILD)/lzd_engine
+TOP_OUT    = $(BUILD)/lzd_top
+VIEWS      = $(ENGINE_OUT)/views
+
+ENGINE_ONLY_RTL = rtl/lzd_engine.v rtl/lzd_range_decoder.v rtl/lzd_prob_store.v rtl/lzd_sequencer.v \
+  rtl/lzd_copier.v rtl/lzd_window.v
+TOP_ONLY_RTL = rtl/lzd_top.v rtl/lzd_input_buffer.v rtl/lzd_dispatcher.v rtl/lzd_merger.v rtl/lzd_apb_regs.v
+ENGINE_RTL = $(filter-out $(TOP_ONLY_RTL),$(wildcard rtl/*.v))
+TOP_RTL    = $(filter-out $(ENGINE_ONLY_RTL),$(wildcard rtl/*.v))
+
+# ENGINE STAGES
+# Each stage starts again from the database of the one before when its own scripts change.
+# A changed configuration restarts at the floorplan, and engine-resynth forces synthesis.
+$(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_RTL) flow/synth.tcl
+	$(ENGINE_ORFS) clean_synth
+	$(ENGINE_ORFS) synth
+	@mkdir -p $(ENGINE_OUT)
+	cp $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_OUT)/synth.v
+	@touch $@
+
+# A changed SDC enters at the floorplan, which reads the synthesis copy.
+$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb flow/lzd_engine.mk flow/lzd_engine.pins.tcl \
+    flow/lzd_engine.macros.tcl flow/lzd_engine.pdn.tcl flow/scan_replace.tcl \
+    constraints/lzd_engine.sdc constraints/lzd_engine.func.sdc
+	cp constraints/lzd_engine.func.sdc $(ENGINE_RESULTS)/1_synth.sdc
+	$(ENGINE_ORFS) do-floorplan
+
+$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl
+	$(ENGINE_ORFS) do-place
+	cp $@ $(ENGINE_OUT)/placed.odb
+
+.PHONY: engine-synth engine-resynth engine-floorplan engine-place
+engine-synth: $(ENGINE_RESULTS)/1_synth.odb
+engine-resynth:
+	rm -f $(ENGINE_RESULTS)/1_synth.odb
+	$(MAKE) -f flow/flow.mk engine-synth
+engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
+engine-place: $(ENGINE_RESULTS)/3_place.odb
+
+# ENGINE VIEWS
+# The top reads the engine through an abstract LEF and a Liberty model for each corner,
+# taken from the placed engine until a routed one exists.
+ENGINE_VIEW_STAGE ?= 3_place
+
+$(VIEWS)/lzd_engine.lef: $(ENGINE_RESULTS)/$(ENGINE_VIEW_STAGE).odb flow/engine_views.tcl \
+    constraints/lzd_engine.sdc
+	$(ENGINE_ORFS) run RUN_SCRIPT=flow/engine_views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  CORNERS=slow LZD_VIEW_STAGE=$(ENGINE_VIEW_STAGE) LZD_VIEWS=$(abspath $(VIEWS))
+	$(ENGINE_ORFS) run RUN_SCRIPT=flow/engine_views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  CORNERS=fast LZD_VIEW_STAGE=$(ENGINE_VIEW_STAGE) LZD_VIEWS=$(abspath $(VIEWS))
+	$(ENGINE_ORFS) run RUN_SCRIPT=flow/engine_views.tcl RUN_LOG_NAME_STEM=views_typical \
+	  CORNERS=typical LZD_VIEW_STAGE=$(ENGINE_VIEW_STAGE) LZD_VIEWS=$(abspath $(VIEWS))
+
+# The top's synthesis reads the engine's port list as a black box, cut from its RTL.
+$(VIEWS)/lzd_engine_stub.v: rtl/lzd_engine.v
+	@mkdir -p $(VIEWS)
+	{ echo "(* blackbox *)"; sed -n '/^module lzd_engine/,/^);/p' $<; echo "endmodule"; } > $@
+
+.PHONY: engine-views
+engine-views: $(VIEWS)/lzd_engine.lef $(VIEWS)/lzd_engine_stub.v
+
+# TOP STAGES
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(VIEWS)/lzd_engine_stub.v flow/synth.tcl
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+	@mkdir -p $(TOP_OUT)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_OUT)/synth.v
+	@touch $@
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(VIEWS)/lzd_engine.lef flow/lzd_top.mk \
+    flow/lzd_top.pins.tcl flow/lzd_top.macros.tcl \
+    flow/lzd_top.gates.tcl flow/lzd_top.pdn.tcl flow/lzd_top.rc.tcl flow/scan_replace.tcl \
+    constraints/lzd_top.sdc constraints/lzd_top.func.sdc
+	cp constraints/lzd_top.func.sdc $(TOP_RESULTS)/1_synth.sdc
+	$(TOP_ORFS) do-floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl
+	$(TOP_ORFS) do-place
+	cp $@ $(TOP_OUT)/placed.odb
+
+.PHONY: top-synth top-resynth top-floorplan top-place
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-resynth:
+	rm -f $(TOP_RESULTS)/1_synth.odb
+	$(MAKE) -f flow/flow.mk top-synth
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+
+# FLOW CHECKS
+# The flow's 'run' target pipes openroad into tee, which hides its exit status, so each
+# check is judged by the last line of its own log. A missing log fails too.
+.PHONY: check-engine-flow check-top-flow
+check-engine-flow: $(ENGINE_RESULTS)/3_place.odb
+	rm -f $(ENGINE_LOGS)/check_placed.log
+	$(ENGINE_ORFS) run RUN_SCRIPT=flow/check/placed.tcl RUN_LOG_NAME_STEM=check_placed \
+	  LZD_CHECK_DB=$(abspath $<)
+	grep -q "^placed check: passed" $(ENGINE_LOGS)/check_placed.log
+	! grep -H -E "STA-[0-9]+\] ([a-z ]+ '[^']*' not found|no valid objects)" $(ENGINE_LOGS)/1_synth.log $(ENGINE_LOGS)/2_1_floorplan.log \
+	  $(ENGINE_LOGS)/check_placed.log
+
+check-top-flow: $(TOP_RESULTS)/3_place.odb
+	rm -f $(TOP_LOGS)/check_placed.log
+	$(TOP_ORFS) run RUN_SCRIPT=flow/check/placed.tcl RUN_LOG_NAME_STEM=check_placed \
+	  LZD_CHECK_DB=$(abspath $<)
+	grep -q "^placed check: passed" $(TOP_LOGS)/check_placed.log
+	! grep -H -E "STA-[0-9]+\] ([a-z ]+ '[^']*' not found|no valid objects)" $(TOP_LOGS)/1_synth.log $(TOP_LOGS)/2_1_floorplan.log \
+	  $(TOP_LOGS)/check_placed.log
+
+# FLOORPLAN AND SCAN CHECK
+.PHONY: check-floorplan check-floorplan-top check-floorplan-selftest
+check-floorplan: $(ENGINE_RESULTS)/3_place.odb
+	rm -f $(ENGINE_LOGS)/check_floorplan.log
+	$(ENGINE_ORFS) run RUN_SCRIPT=flow/check/floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  LZD_CHECK_DB=$(abspath $<)
+	grep -q "^floorplan check: passed" $(ENGINE_LOGS)/check_floorplan.log
+
+check-floorplan-top: $(TOP_RESULTS)/3_place.odb
+	rm -f $(TOP_LOGS)/check_floorplan.log
+	$(TOP_ORFS) run RUN_SCRIPT=flow/check/floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  LZD_CHECK_DB=$(abspath $<)
+	grep -q "^floorplan check: passed" $(TOP_LOGS)/check_floorplan.log
+
+# The check must fail on a database with a flipped bank and a moved pin, and on a setting
+# that lets the engine route above M5. Those two sessions are expected to fail, so make
+# goes on past them and judges their logs.
+check-floorplan-selftest: $(ENGINE_RESULTS)/3_place.odb
+	rm -f $(ENGINE_LOGS)/selftest_*.log
+	$(ENGINE_ORFS) run RUN_SCRIPT=flow/check/spoil.tcl RUN_LOG_NAME_STEM=selftest_spoil \
+	  LZD_CHECK_DB=$(abspath $<) LZD_SPOILED_DB=$(abspath $(ENGINE_RESULTS))/selftest_spoiled.odb
+	-$(ENGINE_ORFS) run RUN_SCRIPT=flow/check/floorplan.tcl RUN_LOG_NAME_STEM=selftest_layout \
+	  LZD_CHECK_DB=$(abspath $(ENGINE_RESULTS))/selftest_spoiled.odb
+	grep -q "^floorplan check: [0-9]* failures" $(ENGINE_LOGS)/selftest_layout.log
+	grep -q "FAIL: .* stands MX" $(ENGINE_LOGS)/selftest_layout.log
+	grep -q "FAIL: pin .* on the north edge" $(ENGINE_LOGS)/selftest_layout.log
+	-$(ENGINE_ORFS) run RUN_SCRIPT=flow/check/floorplan.tcl RUN_LOG_NAME_STEM=selftest_setting \
+	  LZD_CHECK_DB=$(abspath $<) MAX_ROUTING_LAYER=M7
+	grep -q "FAIL: MAX_ROUTING_LAYER is M7" $(ENGINE_LOGS)/selftest_setting.log
+	@echo "check-floorplan-selftest: the check failed on every spoiled input"
+
+# EARLY SIGN-OFF
+.PHONY: early early-engine early-top
+early: early-engine early-top
+early-engine: $(ENGINE_RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/lzd_engine.toml --early $(ENGINE_OUT)/placed.odb
+
+early-top: $(TOP_RESULTS)/1_synth.odb
+	$(SIGNOFF) run signoff/lzd_top.toml --early $(if $(wildcard $(TOP_OUT)/placed.odb),$(TOP_OUT)/placed.odb,$(TOP_OUT)/synth.v)
+
+# LAYOUT PICTURES
+# The viewer skips cells smaller than a pixel, so the picture is drawn large and then scaled
+# down. Needs xvfb-run and Python's PIL (Debian: xvfb, python3-pil).
+.PHONY: engine-image top-image
+engine-image: $(ENGINE_RESULTS)/3_place.odb
+	LZD_IMAGE_DB=$< LZD_IMAGE_PNG=$(abspath $(ENGINE_OUT))/placed_full.png LZD_IMAGE_WIDTH=1100 \
+	  xvfb-run -a $(OPENROAD) -gui -no_init flow/layout_image.tcl
+	/usr/bin/python3 flow/shrink_image.py $(ENGINE_OUT)/placed_full.png $(ENGINE_OUT)/placed.png 0.6
+
+top-image: $(TOP_RESULTS)/3_place.odb
+	LZD_IMAGE_DB=$< LZD_IMAGE_PNG=$(abspath $(TOP_OUT))/placed_full.png LZD_IMAGE_WIDTH=1600 \
+	  xvfb-run -a $(OPENROAD) -gui -no_init flow/layout_image.tcl
+	/usr/bin/python3 flow/shrink_image.py $(TOP_OUT)/placed_full.png $(TOP_OUT)/placed.png 0.5

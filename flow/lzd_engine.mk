@@ -1,0 +1,62 @@
+export DESIGN_NAME     = lzd_engine
+export DESIGN_NICKNAME = lzd_engine
+export PLATFORM        = asap7
+
+# SOURCES
+LZD_TOP_ONLY = rtl/lzd_top.v rtl/lzd_input_buffer.v rtl/lzd_dispatcher.v rtl/lzd_merger.v rtl/lzd_apb_regs.v
+export VERILOG_FILES = $(filter-out $(LZD_TOP_ONLY),$(sort $(wildcard rtl/*.v)))
+export SDC_FILE      = constraints/lzd_engine.func.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# CORNERS
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT   = RVT LVT SLVT
+
+# SYNTHESIS
+export SYNTH_SCRIPT           = flow/synth.tcl
+export SYNTH_ARGS             = -noabc
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_DONT_USE_CELLS   = *_ASAP7_75t_SL
+export ADDER_MAP_FILE         =
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# FLOORPLAN
+# Outline of 3:2, long edge vertical, for 46% at the end of placement: 11,236 um2 of banks,
+# 160 um2 of taps and 5,540 um2 of cells (4,347 at the first synthesis, 270 more for scan,
+# and 20% for the tree and repair).
+export LZD_ENGINE_WIDTH  ?= 156.384
+export LZD_ENGINE_HEIGHT ?= 235.44
+export DIE_AREA  = 0 0 $(LZD_ENGINE_WIDTH) $(LZD_ENGINE_HEIGHT)
+# The core stands two rows and eight sites in from the die edge, so the rails end inside it
+# and the supply pins are the M5 straps alone.
+export CORE_AREA := 0.432 0.54 $(shell echo "$(LZD_ENGINE_WIDTH) - 0.432" | bc) $(shell echo "$(LZD_ENGINE_HEIGHT) - 0.54" | bc)
+
+export FOOTPRINT_TCL       = flow/lzd_engine.pins.tcl
+export MACRO_PLACEMENT_TCL = flow/lzd_engine.macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export POST_FLOORPLAN_TCL  = flow/scan_replace.tcl
+export PDN_TCL             = flow/lzd_engine.pdn.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M5
+
+# PLACEMENT
+export LZD_SCAN_PORTS                = 0 1 2 3
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = flow/place_repair.tcl
+export LZD_FLOW_TEST_FREE            = 1
+export PLACE_DENSITY                 = 0.55
+
+# TIMING REPAIR
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 20
+export TNS_END_PERCENT    = 100
