@@ -3,10 +3,15 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: ci cases model-test packing signoff-function signoff-mutants
+.PHONY: ci ci-function ci-flow cases model-test packing signoff-function signoff-mutants
 
 # CI ENTRY
-ci: model-test packing check-tests check-four-state signoff-function signoff-mutants
+# The two halves share nothing, so CI runs them side by side (make -j2).
+ci: ci-function ci-flow
+
+ci-function: model-test packing check-tests check-four-state signoff-function signoff-mutants
+
+ci-flow: check-engine-flow check-floorplan check-floorplan-selftest early
 
 # REFERENCE MODEL
 cases:

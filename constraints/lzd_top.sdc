@@ -141,8 +141,10 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # The synchronizers' outputs also clear the handshake outputs through ANDs as soon as a reset
 # falls, so no transfer completes on the next edge. Timing does not follow a flop's clear
 # arc, so the segment from the synchronizer flops to those pins, which the asynchronous drop
-# shares, is bounded here. Each bound counts the port's output delay, which leaves the
-# registered outputs' own share of the cycle on chip (611 ps for the core, 6000 ps for APB).
+# shares, is bounded here. Each bound counts the port's output delay and leaves 300 ps on
+# chip for the core outputs and 2000 ps for the APB outputs, the figures that the interface
+# states.
 set reset_syncs [get_cells * -filter "ref_name =~ DFFASRHQN*"]
-set_max_delay 1111 -from $reset_syncs -to [get_ports {s_axis_tready s_desc_ready m_axis_tvalid}]
-set_max_delay 10000 -from $reset_syncs -to [get_ports {pready pslverr prdata[*] irq}]
+set_max_delay 800 -ignore_clock_latency -from $reset_syncs -to [get_ports {s_axis_tready s_desc_ready}]
+set_max_delay 750 -ignore_clock_latency -from $reset_syncs -to [get_ports m_axis_tvalid]
+set_max_delay 6000 -ignore_clock_latency -from $reset_syncs -to [get_ports {pready pslverr prdata[*] irq}]

@@ -5,8 +5,7 @@ The plan in ``doc/plan.rst`` was reviewed against the targets before design
 work began, by working concrete cases through it. Findings R1 to R14 come from
 that review. S1 to S3 come from a second review of the plan after the
 early-end and reset changes. Every fix below is in the plan or in
-``doc/interface.rst``. A covering test or script marked planned does not
-exist yet.
+``doc/interface.rst``. A covering run marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +28,8 @@ exist yet.
        reset comes ahead of its load enable. The dispatcher ignores an engine
        until ``sts_idle`` is high.
      - ``+test=core_reset`` (four engines busy, then a record on
-       each). Four-state Icarus simulation (planned).
+       each). Four-state Icarus simulation (``make check-four-state``,
+       RTL and placed netlists).
    * - R2
      - Nodes 1 to 7 of a literal tree share one word. Node 2's update was
        built on the successor copy read before node 1's update, so writing it
@@ -39,8 +39,9 @@ exist yet.
      - The write-back register keeps the newest copy of its word. Updates to
        that word are built on it, and every update is forwarded into the
        successor word and into reads.
-     - ``tb/unit/decoder`` (three decisions in a row on one word,
-       slot by slot). ``+test=contexts``.
+     - ``tb/unit/decoder`` (long runs of one literal context; with any one
+       forwarding path removed, 237 of its 252 records fail).
+       ``+test=contexts``.
    * - R3
      - is_rep[st] is followed by choice or is_rep_g0[st], and choice is common
        to all 12 states, so 13 slots would need one 8-slot word. is_rep_g1,
@@ -116,8 +117,10 @@ exist yet.
      - The top's registers are gated, SLVT is kept near 15%, and idle and
        full load are measured from the same netlist at SS and at the typical
        corner.
-     - Idle-power script on the placed and routed netlists (planned).
-       SLVT-share script (planned).
+     - Idle-power script (``make check-idle-power-engine`` and
+       ``check-idle-power-top``): 6.1% and 8.9% at SS on the placed netlists,
+       from RTL activity with estimated parasitics. The routed netlists are
+       not measured yet. Vt-share script (``make check-vt-engine``).
    * - R10
      - At distance 20 every other copier read targets the word being
        written and stalls, so two words take three cycles (10.7 bytes a
@@ -136,7 +139,8 @@ exist yet.
        widths follow from the outline fixed at RTL freeze, and they reach
        24 um only if the cell area comes in more than half below the
        estimate.
-     - Floorplan check in CI (planned).
+     - Floorplan check in CI (``make check-floorplan``), with its test on
+       spoiled inputs.
    * - R12
      - At ``COPY_BYTES`` = 8, a copy from byte 12 of a word needs two window
        words and lands across two write words, which a network with
@@ -152,13 +156,14 @@ exist yet.
      - In ``func`` the scan outputs carry a false path with its reason, and
        the scan inputs are cut by case analysis.
      - Sign-off constrained and exceptions checks in ``func``. Early
-       sign-off run in CI (planned).
+       sign-off run in CI (``make early``).
    * - R14
      - A 25 fF SRAM clock pin on a BUFx4 leaf that also drives flops gives
        about 94 ps of slew at the typical corner, against 60 ps.
      - Moderate
      - Each SRAM clock pin gets its own driver on the register tree.
-     - Sign-off clocks check at both levels.
+     - Sign-off clocks check at both levels (planned: no clock tree is built
+       yet).
    * - S1
      - The early-end path that the distance check relies on did not exist in
        the base. An input error fed zero bytes to the length instead of

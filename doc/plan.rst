@@ -694,6 +694,13 @@ We size the engine from its cell count and its eight macros.
 The outline is fixed at RTL freeze from the synthesized cell area, and the
 channel widths below follow from it.
 
+The first synthesis gave 38,091 cells and 4,347 um2 of standard cells, above
+the estimate. Scan adds about 270 um2 and tree and repair 20%, so the cells
+come to about 5,540 um2. With the macros and taps, 46% then needs about
+36,800 um2, and the outline in use is 156.384 x 235.44 um (channels 33.8 um,
+bands 32.1 um). Run 1 in ``runs/`` records the derivation. The sections below
+keep the plan's figures, which the present outline exceeds everywhere.
+
 Engine arrangement
 ~~~~~~~~~~~~~~~~~~
 
@@ -785,6 +792,10 @@ engines of a side.
   banks 5,618 um2, which leaves about 37,000 um2 of spine and channels for the
   top's 15,000 cells (about 2,200 um2 at the engine's average). The top is
   sized by its routes, not by its cell area.
+
+With the engine at 156.384 x 235.44 um, the top in use has channels of
+11.88 um on each side of a 63.9 um spine and a 10.8 um channel between the
+engine rows, 400.5 x 481.7 um of core.
 
 ``u_engine0`` (south-west) and ``u_engine2`` (north-west) are placed R0.
 ``u_engine1`` (south-east) and ``u_engine3`` (north-east) are placed MY, so
@@ -1065,6 +1076,10 @@ Testbench runs
      - Every register and field, RO, RW and RW1C access, ``pslverr`` outside
        the map, the wait state, ``PAUSE`` timing, counters, ``irq`` and its
        mask, and a write of 1 that meets a setting event.
+   * - ``+test=copy_queue``
+     - Matches queued behind a literal that waits for an output credit, under
+       bursts of ``m_axis_tready`` low, so that COPY commands pass through every
+       slot of the copier's command queue.
 
 Unit benches
 ~~~~~~~~~~~~

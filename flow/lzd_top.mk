@@ -33,11 +33,11 @@ export ADDER_MAP_FILE         =
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # FLOORPLAN
-# Two engines on each side of a 64 um spine, 12 um channels, and a 10.8 um channel between
+# Two engines on each side of a 64 um spine, 11.88 um channels, and a 10.8 um channel between
 # the engine rows that carries the APB nets from the west edge.
 export LZD_ENGINE_WIDTH  ?= 156.384
 export LZD_ENGINE_HEIGHT ?= 235.44
-export LZD_CHANNEL       ?= 12.096
+export LZD_CHANNEL       ?= 11.88
 export LZD_SPINE         ?= 63.936
 export LZD_ROW_CHANNEL   ?= 10.8
 LZD_TOP_WIDTH  := $(shell echo "2 * $(LZD_ENGINE_WIDTH) + 2 * $(LZD_CHANNEL) + $(LZD_SPINE)" | bc)

@@ -74,6 +74,15 @@ if {$::env(MAX_ROUTING_LAYER) ne $top_layer} {
 } else {
   pass "signal routing up to $top_layer"
 }
+if {$design eq "lzd_top"} {
+  foreach setting {LZD_CHANNEL LZD_ROW_CHANNEL} {
+    if {$::env($setting) > 12.0} {
+      fail "$setting is $::env($setting) um, above 12"
+    } else {
+      pass "$setting $::env($setting) um"
+    }
+  }
+}
 set highest 0
 foreach net [$block getNets] {
   set wire [$net getWire]
