@@ -1,8 +1,8 @@
 Aare-LZD integration notes
 ==========================
 
-``lzd_top`` is a hard block of about 374 x 452 um in ASAP7 (estimate from the
-plan) that decompresses raw LZMA records of up to 16 KB with four engines. It
+``lzd_top`` is a hard block of 401.3 x 483.0 um in ASAP7 (the die of the
+present placement; the outline is fixed at RTL freeze) that decompresses raw LZMA records of up to 16 KB with four engines. It
 runs its data ports on ``clk`` at 900 MHz and its APB registers on ``pclk`` at
 100 MHz. The ports and registers are specified in ``doc/interface.rst`` and
 the design in ``doc/plan.rst``. These notes cover what the chip must provide

@@ -84,7 +84,7 @@ $(VIEWS)/lzd_engine_stub.v: rtl/lzd_engine.v
 engine-views: $(VIEWS)/lzd_engine.lef $(VIEWS)/lzd_engine_stub.v
 
 # TOP STAGES
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(VIEWS)/lzd_engine_stub.v flow/synth.tcl
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(VIEWS)/lzd_engine_stub.v $(VIEWS)/lzd_engine.lef flow/synth.tcl
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 	@mkdir -p $(TOP_OUT)
