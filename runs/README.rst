@@ -1,0 +1,89 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. The table gives
+the stage each run reached and its figures at the slow corner (SS, 0.63 V,
+100 C) with 5% derates and 30 ps of setup uncertainty. Clocks are ideal up to
+placement. Slack is given before and after the setup repair that follows
+detailed placement. Hold, detailed routing and DRC are not reached yet, so
+those columns read "not run".
+
+All runs below were made on the RTL of commit f983a38. Runs 1 to 8 used the
+flow scripts committed in 56fc6aa, runs 9 and 10 those of 85a181c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 1
+     - lzd_engine
+     - detailed placement
+     - -142.2, then +0.6
+     - -4,494, then 0
+     - not run
+     - 0 (global route)
+     - not run
+     - 4,347 um2 of cells at synthesis
+     - ``engine_first_placement.rst``
+   * - 2
+     - lzd_engine
+     - detailed placement
+     - -94.4, then +0.5
+     - -31,734, then 0
+     - not run
+     - not run
+     - not run
+     - 44% utilization
+     - ``engine_test_controls.rst``
+   * - 3
+     - lzd_engine
+     - detailed placement
+     - -60.5, then +0.3
+     - -24,954, then 0
+     - not run
+     - 0 (global route)
+     - not run
+     - 43.7% utilization
+     - ``engine_test_controls.rst``
+   * - 4 to 8
+     - lzd_top
+     - pin placement to detailed placement (five attempts)
+     - -263.4, then +0.1 (attempt 8)
+     - -35,805, then 0
+     - not run
+     - 0 (global route)
+     - not run
+     - 81% utilization, engines included
+     - ``top_first_placement.rst``
+   * - 9
+     - lzd_engine
+     - detailed placement
+     - -65.3, then +1.1
+     - -23,516, then 0
+     - not run
+     - not run
+     - not run
+     - 44% utilization
+     - ``top_channels.rst``
+   * - 10
+     - lzd_top
+     - detailed placement, 11.88 um channels
+     - -116.7, then +0.9
+     - -14,481, then 0
+     - not run
+     - not run
+     - not run
+     - 81% utilization, engines included
+     - ``top_channels.rst``
+
+Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
+``top_placed.png``.
