@@ -44,8 +44,8 @@ in that table.
 | Setup and hold, routed, all corners | no negative slack | not routed yet | |
 
 `COPY_BYTES` is 16, as planned. The engine came out at 38,091 cells at its
-first synthesis against the estimate of 22,000. A copier of 8 bytes would save about 3,350
-cells per engine (copier unit synthesis), which still leaves the engine far
+first synthesis against the estimate of 22,000. A copier of 8 bytes would save
+about 3,350 cells per engine (copier unit synthesis), which still leaves the engine far
 above the estimate, and at 8 bytes the base revision's read-write stall, which
 the first planned change replaces, did not occur in the copier's unit bench
 (362 records; 11 stalls at 16 bytes). We therefore keep 16 and report the
@@ -91,7 +91,8 @@ Other targets:
 | `rtl/` | Verilog RTL, one module per file |
 | `tb/` | top-level testbench, unit benches in `tb/unit/` |
 | `model/` | reference decoder, packing proof, case generator |
-| `tests/` | generated cases (`tests/cases/`) and model tests |
+| `tests/` | generated cases (`tests/cases/`), model tests, tests of the project checks |
+| `scripts/` | the project's own checks (four-state, scan, Vt share, utilization, idle power) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow configuration and Tcl hooks, floorplan check |
 | `signoff/` | sign-off configurations and locked limits |
@@ -107,9 +108,10 @@ Other targets:
   into the window bank address) and the input buffer's page allocation.
 - The engine is 73% over its cell estimate (38,091 against 22,000); the top is
   on its estimate. The engine outline grew to 156.4 x 235.4 um and the top to
-  401.8 x 483.0 um.
-- The engine's utilization is 43.7% at placement against the 46% target, which
-  counts tree and repair cells that are not there yet.
+  401.3 x 483.0 um.
+- The engine's utilization is 44% at placement (run 9) against the 46% target,
+  which counts tree and repair cells that are not there yet. It stands in
+  `signoff/pending`.
 - Cells are placed in the top's 11.88 um channels and in the whitespace kept
   for later changes, because the channel blockages had to be soft.
 - Synthesis does not infer clock gates on registers whose reset has priority
