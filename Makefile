@@ -3,7 +3,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: ci ci-function ci-flow cases model-test packing signoff-function signoff-mutants
+.PHONY: ci ci-function ci-flow cases model-test packing signoff-function signoff-mutants \
+  signoff signoff-engine signoff-top signoff-checks
 
 # CI ENTRY
 # The two halves share nothing, so CI runs them side by side (make -j2).
@@ -11,7 +12,9 @@ ci: ci-function ci-flow
 
 ci-function: model-test packing check-tests check-four-state signoff-function signoff-mutants
 
-ci-flow: check-engine-flow check-floorplan check-floorplan-selftest early
+# CI's flow stops at placement, so the top reads the placed engine's views.
+ci-flow:
+	$(MAKE) ENGINE_VIEW_STAGE=3_place check-engine-flow check-floorplan check-floorplan-selftest early
 
 # REFERENCE MODEL
 cases:
@@ -33,6 +36,25 @@ signoff-function:
 signoff-mutants:
 	ulimit -v 30000000; $(SIGNOFF) run signoff/lzd_engine.toml --only mutants -j 4 --out build/signoff/lzd_engine-mutants
 	ulimit -v 30000000; $(SIGNOFF) run signoff/lzd_top.toml --only mutants -j 4 --out build/signoff/lzd_top-mutants
+
+# FULL SIGN-OFF
+# Both levels from a clean checkout to GDS, the command at each level, then the project's own
+# checks on the routed databases. make -k goes on past a failing level, so every miss shows.
+SIGNOFF_OUT = build/signoff
+
+signoff:
+	$(MAKE) -k signoff-engine signoff-top signoff-checks
+
+signoff-engine: engine-final engine-views
+	ulimit -v 30000000; $(SIGNOFF) run signoff/lzd_engine.toml -j 4 --out $(SIGNOFF_OUT)/lzd_engine
+
+signoff-top: top-final
+	ulimit -v 30000000; $(SIGNOFF) run signoff/lzd_top.toml -j 4 --out $(SIGNOFF_OUT)/lzd_top
+
+signoff-checks: engine-final top-final
+	$(MAKE) -k CHECK_STAGE=6_final check-four-state check-four-state-netlist \
+	  check-scan-engine check-scan-top check-vt-engine check-vt-top check-util-engine check-util-top \
+	  check-idle-power-engine check-idle-power-top
 
 -include flow/flow.mk
 -include scripts/checks.mk

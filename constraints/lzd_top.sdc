@@ -43,6 +43,10 @@ if {$mode eq "func"} {
     # shift cycle of 10 ns, so their paths get nine clk cycles.
     set_multicycle_path -setup 9 -from [get_ports {test_mode scan_en}]
     set_multicycle_path -hold 8 -from [get_ports {test_mode scan_en}]
+
+    # Their paths into the pclk registers would otherwise take the one-period bound of the
+    # clk to pclk crossing below, which outranks a multicycle path.
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports {test_mode scan_en}] -to [get_clocks pclk]
   }
 } else {
   # Shift mode opens every clock gate and selects the scan inputs.

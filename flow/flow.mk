@@ -2,7 +2,7 @@
 FLOW_HOME  ?= /opt/orfs/flow
 BUILD      ?= build
 FLOW_BUILD ?= $(BUILD)/flow
-FLOW_CORES ?= 6
+FLOW_CORES ?= 8
 OPENROAD   ?= openroad
 SIGNOFF    ?= signoff
 
@@ -53,27 +53,49 @@ $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/2_floorplan.odb flow/scan_stitc
 	$(ENGINE_ORFS) do-place
 	cp $@ $(ENGINE_OUT)/placed.odb
 
-.PHONY: engine-synth engine-resynth engine-floorplan engine-place
+$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
+	$(ENGINE_ORFS) do-cts
+
+$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb
+	$(ENGINE_ORFS) do-grt
+
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
+	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/5_route.odb
+	$(ENGINE_ORFS) do-finish
+	$(ENGINE_ORFS) do-gds
+	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_OUT)/final.odb
+	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_OUT)/final.gds
+	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_OUT)/final.v
+
+.PHONY: engine-synth engine-resynth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final
 engine-synth: $(ENGINE_RESULTS)/1_synth.odb
 engine-resynth:
 	rm -f $(ENGINE_RESULTS)/1_synth.odb
 	$(MAKE) -f flow/flow.mk engine-synth
 engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
 engine-place: $(ENGINE_RESULTS)/3_place.odb
+engine-cts: $(ENGINE_RESULTS)/4_cts.odb
+engine-grt: $(ENGINE_RESULTS)/5_1_grt.odb
+engine-route: $(ENGINE_RESULTS)/5_route.odb
+engine-final: $(ENGINE_RESULTS)/6_final.gds
 
 # ENGINE VIEWS
-# The top reads the engine through an abstract LEF and a Liberty model for each corner,
-# taken from the placed engine until a routed one exists.
-ENGINE_VIEW_STAGE ?= 3_place
+# The top reads the engine through an abstract LEF and a Liberty model for each corner, taken
+# from the routed engine. CI's placement-only flow takes them from the placed engine instead.
+ENGINE_VIEW_STAGE ?= 6_final
+ENGINE_VIEW_ODB    = $(ENGINE_RESULTS)/$(ENGINE_VIEW_STAGE).$(if $(filter 6_final,$(ENGINE_VIEW_STAGE)),gds,odb)
 
-$(VIEWS)/lzd_engine.lef: $(ENGINE_RESULTS)/$(ENGINE_VIEW_STAGE).odb flow/engine_views.tcl \
-    constraints/lzd_engine.sdc
-	$(ENGINE_ORFS) run RUN_SCRIPT=flow/engine_views.tcl RUN_LOG_NAME_STEM=views_slow \
-	  CORNERS=slow LZD_VIEW_STAGE=$(ENGINE_VIEW_STAGE) LZD_VIEWS=$(abspath $(VIEWS))
-	$(ENGINE_ORFS) run RUN_SCRIPT=flow/engine_views.tcl RUN_LOG_NAME_STEM=views_fast \
-	  CORNERS=fast LZD_VIEW_STAGE=$(ENGINE_VIEW_STAGE) LZD_VIEWS=$(abspath $(VIEWS))
-	$(ENGINE_ORFS) run RUN_SCRIPT=flow/engine_views.tcl RUN_LOG_NAME_STEM=views_typical \
-	  CORNERS=typical LZD_VIEW_STAGE=$(ENGINE_VIEW_STAGE) LZD_VIEWS=$(abspath $(VIEWS))
+VIEW_CORNERS = slow fast typical
+define write_views
+	$(foreach corner,$(VIEW_CORNERS),$(1) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
+	  CORNERS=$(corner) LZD_VIEW_STAGE=$(2) LZD_VIEWS=$(abspath $(3))
+	)
+endef
+
+$(VIEWS)/lzd_engine.lef: $(ENGINE_VIEW_ODB) flow/views.tcl constraints/lzd_engine.sdc
+	$(call write_views,$(ENGINE_ORFS),$(ENGINE_VIEW_STAGE),$(VIEWS))
 
 # The top's synthesis reads the engine's port list as a black box, cut from its RTL.
 $(VIEWS)/lzd_engine_stub.v: rtl/lzd_engine.v
@@ -84,7 +106,7 @@ $(VIEWS)/lzd_engine_stub.v: rtl/lzd_engine.v
 engine-views: $(VIEWS)/lzd_engine.lef $(VIEWS)/lzd_engine_stub.v
 
 # TOP STAGES
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(VIEWS)/lzd_engine_stub.v $(VIEWS)/lzd_engine.lef flow/synth.tcl
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(VIEWS)/lzd_engine_stub.v flow/synth.tcl | $(VIEWS)/lzd_engine.lef
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 	@mkdir -p $(TOP_OUT)
@@ -102,13 +124,61 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl 
 	$(TOP_ORFS) do-place
 	cp $@ $(TOP_OUT)/placed.odb
 
-.PHONY: top-synth top-resynth top-floorplan top-place
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl \
+    flow/lzd_top.cts_pre.tcl flow/lzd_top.cts_balance.tcl
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The top's GDS takes the engine's in by its LEF name.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(ENGINE_RESULTS)/6_final.gds
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds ADDITIONAL_GDS=$(abspath $(ENGINE_RESULTS))/6_final.gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_OUT)/final.v
+
+.PHONY: top-synth top-resynth top-floorplan top-place top-cts top-grt top-route top-final
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-resynth:
 	rm -f $(TOP_RESULTS)/1_synth.odb
 	$(MAKE) -f flow/flow.mk top-synth
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode as read
+# on the routed database, for each level.
+HANDOFF   = $(BUILD)/handoff
+TOP_VIEWS = $(TOP_OUT)/views
+
+$(TOP_VIEWS)/lzd_top.lef: $(TOP_RESULTS)/6_final.gds flow/views.tcl constraints/lzd_top.sdc
+	$(call write_views,$(TOP_ORFS),6_final,$(TOP_VIEWS))
+
+define handoff_level
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_fast.lib $(3)/$(1)_typical.lib $(HANDOFF)/$(1)/
+	$(foreach mode,func shift,$(4) run RUN_SCRIPT=flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$(mode) \
+	  LZD_MODE=$(mode) LZD_HANDOFF=$(abspath $(HANDOFF))/$(1)
+	)
+endef
+
+.PHONY: top-views handoff
+top-views: $(TOP_VIEWS)/lzd_top.lef
+handoff: $(VIEWS)/lzd_engine.lef $(TOP_VIEWS)/lzd_top.lef
+	$(call handoff_level,lzd_engine,$(ENGINE_RESULTS),$(VIEWS),$(ENGINE_ORFS))
+	$(call handoff_level,lzd_top,$(TOP_RESULTS),$(TOP_VIEWS),$(TOP_ORFS))
 
 # FLOW CHECKS
 # The flow's 'run' target pipes openroad into tee, which hides its exit status, so each

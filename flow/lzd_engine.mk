@@ -60,3 +60,17 @@ export PLACE_DENSITY                 = 0.55
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 20
 export TNS_END_PERCENT    = 100
+
+# CLOCK TREE
+# The tree is built on estimated M5 wires with the SRAM clock pins taken off (cts_pre.tcl),
+# which get their own drivers afterwards; timing is repaired once the SDC has been read
+# again with the tree built (cts_post.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/cts_pre.tcl
+export POST_CTS_TCL           = flow/cts_post.tcl
+export LZD_SDC                = constraints/lzd_engine.func.sdc
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+
+# GDS
+# The kit's SRAM has a LEF and no layout, so its cell stays empty in the stream.
+export GDS_ALLOW_EMPTY = fakeram_256x128

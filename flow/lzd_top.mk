@@ -20,6 +20,7 @@ export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LZD_VIEWS)/lzd_engine_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LZD_VIEWS)/lzd_engine_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LZD_VIEWS)/lzd_engine_typical.lib
 export ASAP7_USE_VT   = RVT LVT SLVT
 export LAYER_PARASITICS_FILE = flow/lzd_top.rc.tcl
 
@@ -73,3 +74,18 @@ export PLACE_DENSITY                 = 0.60
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 20
 export TNS_END_PERCENT    = 100
+
+# CLOCK TREE
+# As in the engine: SRAM clock pins off the tree and back on with their own drivers, timing
+# repaired on the SDC read again once the tree is built. The engines' clock pins are sinks
+# whose insertion delay comes from their timing views.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/lzd_top.cts_pre.tcl
+export LZD_CTS_BALANCE_TCL    = flow/lzd_top.cts_balance.tcl
+export POST_CTS_TCL           = flow/cts_post.tcl
+export LZD_SDC                = constraints/lzd_top.func.sdc
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+
+# GDS
+# The kit's SRAM has a LEF and no layout, so its cell stays empty in the stream.
+export GDS_ALLOW_EMPTY = fakeram_256x128
