@@ -70,7 +70,13 @@ set result_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tid[*] m_a
   m_axis_tvalid}]
 set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set apb_outputs [get_ports {prdata[*] pready pslverr irq}]
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+# Chain 19 runs through the APB registers and is shifted by pclk. The other chains are on clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
 
 if {$mode eq "func"} {
   # COMPRESSED INPUT AND DESCRIPTOR PORTS
@@ -92,24 +98,22 @@ if {$mode eq "func"} {
   set_output_delay {*}$apb -min 0 $apb_outputs
 
   # TEST PORTS
-  set_input_delay {*}$core -max 500 $test_inputs
-  set_input_delay {*}$core -min 0 $test_inputs
+  set core_test_inputs [get_ports [list test_mode scan_en {*}$core_scan_in]]
+  set_input_delay {*}$core -max 500 $core_test_inputs
+  set_input_delay {*}$core -min 0 $core_test_inputs
+  set_input_delay {*}$apb -max 4000 [get_ports {scan_in[19]}]
+  set_input_delay {*}$apb -min 0 [get_ports {scan_in[19]}]
 
   # The scan outputs are observed only in shift mode. They keep a budget, so that every
   # output has one, under a false path.
-  set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
-  set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+  set_output_delay {*}$core -max 500 [get_ports $core_scan_out]
+  set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+  set_output_delay {*}$apb -max 4000 [get_ports {scan_out[19]}]
+  set_output_delay {*}$apb -min 0 [get_ports {scan_out[19]}]
   set_false_path -to [get_ports {scan_out[*]}]
 } else {
   # SHIFT MODE PORTS
-  # Chain 19 runs through the APB registers and is shifted by pclk. The tester drives both
-  # clocks from one source in this mode.
-  set core_scan_in {}
-  set core_scan_out {}
-  for {set chain 0} {$chain < 19} {incr chain} {
-    lappend core_scan_in "scan_in\[$chain\]"
-    lappend core_scan_out "scan_out\[$chain\]"
-  }
+  # The tester drives both clocks from one source in this mode.
   set core_inputs [concat $stream_inputs $result_inputs [get_ports [list test_mode scan_en {*}$core_scan_in]]]
   set core_outputs [concat $stream_outputs $result_outputs [get_ports $core_scan_out]]
   set apb_inputs [concat $apb_inputs [get_ports {scan_in[19]}]]

@@ -11,7 +11,18 @@ proc lzd_is_tree_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
 }
 
-# Leaf buffers of the tree below a net: buffers whose output net drives no further buffer.
+# A leaf of the register tree drives flops, not clock gates.
+proc lzd_drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[string match {*DFF*} [[[$iterm getInst] getMaster] getName]] ||
+        [string match {SDF*} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Leaf buffers of the register tree below a net: buffers whose output net drives no further buffer.
 proc lzd_leaf_buffers {net} {
   set leaves {}
   set todo [list $net]
@@ -27,7 +38,11 @@ proc lzd_leaf_buffers {net} {
       foreach o [$out getITerms] {
         if {[$o isInputSignal] && [lzd_is_tree_buffer [$o getInst]]} { set deeper 1 }
       }
-      if {$deeper} { lappend todo $out } else { lappend leaves $inst }
+      if {$deeper} {
+        lappend todo $out
+      } elseif {[lzd_drives_registers $out]} {
+        lappend leaves $inst
+      }
     }
   }
   return $leaves
