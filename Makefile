@@ -51,9 +51,16 @@ signoff-engine: engine-final engine-views
 signoff-top: top-final
 	ulimit -v 30000000; $(SIGNOFF) run signoff/lzd_top.toml -j 4 --out $(SIGNOFF_OUT)/lzd_top
 
+FINAL_SPEF = CHECK_ENGINE_SPEF=build/flow/results/asap7/lzd_engine/base/6_final.spef \
+  CHECK_TOP_SPEF=build/flow/results/asap7/lzd_top/base/6_final.spef
+
 signoff-checks: engine-final top-final
-	$(MAKE) -k CHECK_STAGE=6_final check-four-state check-four-state-netlist \
-	  check-scan-engine check-scan-top check-vt-engine check-vt-top check-util-engine check-util-top \
+	$(MAKE) -k CHECK_STAGE=6_final CHECK_TREE_STAGE=6_final $(FINAL_SPEF) \
+	  check-four-state check-four-state-netlist check-scan-engine check-scan-top \
+	  check-vt-engine check-vt-top check-util-engine check-util-top \
+	  check-idle-power-engine check-idle-power-top check-flat-timing \
+	  check-clock-tree-engine check-clock-tree-top check-ir-share
+	$(MAKE) -k CHECK_STAGE=6_final CHECK_POWER_JUDGE=typical $(FINAL_SPEF) \
 	  check-idle-power-engine check-idle-power-top
 
 -include flow/flow.mk

@@ -544,6 +544,27 @@ The top's tree is balanced against each engine's insertion delay, taken from
 the engine's timing view (its Liberty model), so the engine's port registers
 and the top's registers across the channel are clocked together.
 
+As built, the tree is made in three steps at each level
+(``flow/cts_pre.tcl``, ``flow/cts_post.tcl``):
+
+- Before CTS the SRAM clock pins are disconnected, and at the top also the
+  four root gates' clock pins. The tree builder then clocks registers and
+  clock gates only. Clock wires are estimated on M5.
+- After CTS each SRAM gets a BUFx4 whose input joins the net that feeds the
+  nearest leaf buffer of the register tree, so the SRAM is clocked one buffer
+  below the level of that leaf.
+- At the top (``flow/lzd_top.cts_balance.tcl``) a chain of BUFx12f, at most
+  50 um apart, carries the clock from the port up the spine to the root gates,
+  and another chain from each gate to its engine's pin. The engine's register
+  arrival is then the pin's arrival plus the mean of the view's minimum and
+  maximum clock tree paths. BUFx4 stages are added between the clock port and
+  the top's own tree until the top's mean register arrival is within one stage
+  of the engines'.
+
+The SDC is read again once the tree is built, so the port budgets count from
+the mean register arrival, and setup and hold are repaired on propagated
+clocks.
+
 ``pclk`` enters on the west edge with the APB pins and clocks only the APB
 block, about 300 registers (estimate). It has no root gate.
 

@@ -11,7 +11,8 @@ CHECK_SCRIPTS  = scripts
 
 .PHONY: check-tests check-four-state check-four-state-netlist check-scan-engine check-scan-top \
   check-vt-engine check-vt-top check-util-engine check-util-top check-activity \
-  check-idle-power-engine check-idle-power-top
+  check-idle-power-engine check-idle-power-top check-flat-timing check-flat-timing-slow check-flat-timing-fast \
+  check-clock-tree-engine check-clock-tree-top check-ir-share
 
 # FOUR-STATE START-UP
 check-four-state:
@@ -31,9 +32,10 @@ check-scan-top:
 	  --odb $(CHECK_TOP_ODB) --odb $(CHECK_ENGINE_ODB)
 
 # VT SHARE AND UTILIZATION
-# The top is sized by its routes, so its utilization target is set per floorplan.
+# The top is sized by its engines and channels, not by its cells, so its target is the
+# utilization of its first placement on the present outline (run 10, 81%).
 CHECK_ENGINE_UTIL ?= 46
-CHECK_TOP_UTIL    ?=
+CHECK_TOP_UTIL    ?= 81
 
 check-vt-engine:
 	$(PYTHON) $(CHECK_SCRIPTS)/check_vt.py --odb $(CHECK_ENGINE_ODB)
@@ -53,6 +55,7 @@ check-util-top:
 CHECK_ACTIVITY    = $(CHECKS_BUILD)/activity
 CHECK_ENGINE_SPEF ?=
 CHECK_TOP_SPEF    ?=
+CHECK_POWER_JUDGE ?= slow
 comma := ,
 
 $(CHECK_ACTIVITY)/full.saif $(CHECK_ACTIVITY)/idle.saif &: $(wildcard rtl/*.v) tb/lzd_top_tb.sv \
@@ -62,18 +65,64 @@ $(CHECK_ACTIVITY)/full.saif $(CHECK_ACTIVITY)/idle.saif &: $(wildcard rtl/*.v) t
 check-activity: $(CHECK_ACTIVITY)/full.saif $(CHECK_ACTIVITY)/idle.saif
 
 check-idle-power-engine: check-activity
-	$(PYTHON) $(CHECK_SCRIPTS)/check_idle_power.py --work $(CHECKS_BUILD)/power_engine \
+	$(PYTHON) $(CHECK_SCRIPTS)/check_idle_power.py --work $(CHECKS_BUILD)/power_engine --judge $(CHECK_POWER_JUDGE) \
 	  --odb $(CHECK_ENGINE_ODB) --sdc constraints/lzd_engine.func.sdc $(if $(CHECK_ENGINE_SPEF),--spef $(CHECK_ENGINE_SPEF)) \
 	  --full $(CHECK_ACTIVITY)/full.saif --full-scope power_tb/bench/dut/u_engine0 \
 	  --idle $(CHECK_ACTIVITY)/idle.saif --idle-scope four_state_tb/dut/u_engine0
 
 check-idle-power-top: check-activity
-	$(PYTHON) $(CHECK_SCRIPTS)/check_idle_power.py --work $(CHECKS_BUILD)/power_top \
+	$(PYTHON) $(CHECK_SCRIPTS)/check_idle_power.py --work $(CHECKS_BUILD)/power_top --judge $(CHECK_POWER_JUDGE) \
 	  --odb $(CHECK_TOP_ODB) --sdc constraints/lzd_top.func.sdc $(if $(CHECK_TOP_SPEF),--spef $(CHECK_TOP_SPEF)) \
 	  --rc flow/lzd_top.rc.tcl \
 	  --block lzd_engine=$(CHECK_ENGINE_ODB),constraints/lzd_engine.func.sdc$(if $(CHECK_ENGINE_SPEF),$(comma)$(CHECK_ENGINE_SPEF)) \
 	  --full $(CHECK_ACTIVITY)/full.saif --full-scope power_tb/bench/dut \
 	  --idle $(CHECK_ACTIVITY)/idle.saif --idle-scope four_state_tb/dut
+
+# FLAT TIMING
+# The routed netlists and parasitics of both levels are timed as one design, one corner a session.
+CHECK_FINAL_ENGINE ?= $(CHECK_RESULTS)/lzd_engine/base/6_final
+CHECK_FINAL_TOP    ?= $(CHECK_RESULTS)/lzd_top/base/6_final
+CHECK_FLAT_FILES    = --top-netlist $(CHECK_FINAL_TOP).v --top-spef $(CHECK_FINAL_TOP).spef \
+  --engine-netlist $(CHECK_FINAL_ENGINE).v --engine-spef $(CHECK_FINAL_ENGINE).spef
+
+check-flat-timing: check-flat-timing-slow check-flat-timing-fast
+
+check-flat-timing-slow:
+	$(PYTHON) $(CHECK_SCRIPTS)/check_flat_timing.py --work $(CHECKS_BUILD)/flat_timing --corner slow $(CHECK_FLAT_FILES)
+
+check-flat-timing-fast:
+	$(PYTHON) $(CHECK_SCRIPTS)/check_flat_timing.py --work $(CHECKS_BUILD)/flat_timing --corner fast $(CHECK_FLAT_FILES)
+
+# CLOCK TREES
+# After CTS the wires are estimated from placement, with clock wires on M5 as the tree was
+# built. With CHECK_TREE_STAGE=6_final the extracted SPEF of the stage is read instead.
+CHECK_TREE_STAGE  ?= 4_cts
+CHECK_TREE_SKEW   ?= 60
+CHECK_TREE_OFFSET ?= 60
+check_tree_parasitics = $(if $(filter 6_final,$(CHECK_TREE_STAGE)),--spef $(1)/6_final.spef,--estimate \
+  --clock-wire-layer M5 $(2))
+
+check-clock-tree-engine:
+	$(PYTHON) $(CHECK_SCRIPTS)/check_clock_tree.py --work $(CHECKS_BUILD)/clock_tree_engine \
+	  --odb $(CHECK_RESULTS)/lzd_engine/base/$(CHECK_TREE_STAGE).odb --sdc constraints/lzd_engine.func.sdc \
+	  $(call check_tree_parasitics,$(CHECK_RESULTS)/lzd_engine/base) \
+	  --max-skew-ps $(CHECK_TREE_SKEW) --max-sram-offset-ps $(CHECK_TREE_OFFSET)
+
+check-clock-tree-top:
+	$(PYTHON) $(CHECK_SCRIPTS)/check_clock_tree.py --work $(CHECKS_BUILD)/clock_tree_top \
+	  --odb $(CHECK_RESULTS)/lzd_top/base/$(CHECK_TREE_STAGE).odb --sdc constraints/lzd_top.func.sdc \
+	  $(call check_tree_parasitics,$(CHECK_RESULTS)/lzd_top/base,--rc flow/lzd_top.rc.tcl) \
+	  --block 'lzd_engine=build/lzd_engine/views/lzd_engine_{corner}.lib' \
+	  --max-skew-ps $(CHECK_TREE_SKEW) --max-sram-offset-ps $(CHECK_TREE_OFFSET)
+
+# IR DROP OVER BOTH LEVELS
+# Reads the ir results of each level's sign-off run, which must have been run first.
+CHECK_ENGINE_SIGNOFF ?= build/signoff/lzd_engine
+CHECK_TOP_SIGNOFF    ?= build/signoff/lzd_top
+
+check-ir-share:
+	$(PYTHON) $(CHECK_SCRIPTS)/check_ir_share.py --engine-out $(CHECK_ENGINE_SIGNOFF) --top-out $(CHECK_TOP_SIGNOFF) \
+	  --engine-limits signoff/lzd_engine.limits.toml --top-limits signoff/lzd_top.limits.toml --total 3.0
 
 # OWN TESTS
 check-tests:

@@ -1,0 +1,66 @@
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+report_units
+foreach netlist $::env(CHECK_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(CHECK_TOP)
+
+# ENGINE COPIES
+set spefs {}
+foreach cell [get_cells * -filter "ref_name == $::env(CHECK_ENGINE)"] {
+  set copy [get_full_name $cell]
+  if {[dict exists $::env(CHECK_COPY_SPEFS) $copy]} {
+    dict set spefs $copy [dict get $::env(CHECK_COPY_SPEFS) $copy]
+  } elseif {$::env(CHECK_ENGINE_SPEF) ne ""} {
+    dict set spefs $copy $::env(CHECK_ENGINE_SPEF)
+  } else {
+    puts "copy_without_spef: $copy"
+    continue
+  }
+  puts "copy: $copy [dict get $spefs $copy]"
+}
+
+proc read_parasitics {spefs} {
+  read_spef $::env(CHECK_TOP_SPEF)
+  dict for {copy spef} $spefs {
+    read_spef -path $copy $spef
+  }
+}
+
+# PARASITICS AND CONSTRAINTS
+# The SDC measures the mean clock arrival for its port budgets, so parasitics are read first.
+# Its set_load then drops the wire of each loaded net, so every SPEF is read again after it.
+read_parasitics $spefs
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics $spefs
+
+source [file join [file dirname [info script]] parasitic_annotation.tcl]
+report_annotation
+
+# SLACK
+# A path through any port of a copy starts or ends inside it and has its other end outside.
+set boundary {}
+dict for {copy spef} $spefs {
+  lappend boundary {*}[get_pins -of_objects [get_cells $copy]]
+}
+set fields {slew cap input_pins}
+
+foreach side {max min} {
+  puts "violations: $side [sta::endpoint_violation_count $side]"
+  report_tns -$side -digits 3
+
+  puts "report: $side"
+  report_checks -path_delay $side -sort_by_slack -format full_clock_expanded -fields $fields -digits 3
+  puts "end_of_report"
+
+  if {[llength $boundary]} {
+    puts "report: crossing_$side"
+    report_checks -path_delay $side -through $boundary -sort_by_slack -format full_clock_expanded \
+      -fields $fields -digits 3
+    puts "end_of_report"
+  }
+}
