@@ -38,6 +38,10 @@ if {$mode eq "func"} {
   if {![info exists ::env(LZD_FLOW_TEST_FREE)]} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
+
+    # The engines' timing views keep their scan input arcs, which the case analysis here
+    # cannot reach. The scan inputs are used only in shift, which times them.
+    set_false_path -from [get_ports {scan_in[*]}]
   } else {
     # Free in the flow, the controls still switch only between modes and settle before a
     # shift cycle of 10 ns, so their paths get nine clk cycles.
@@ -47,6 +51,11 @@ if {$mode eq "func"} {
     # Their paths into the pclk registers would otherwise take the one-period bound of the
     # clk to pclk crossing below, which outranks a multicycle path.
     set_max_delay 10000 -ignore_clock_latency -from [get_ports {test_mode scan_en}] -to [get_clocks pclk]
+
+    # The scan inputs feed only shift paths, which run at 10 ns. Chains 0 to 15 pass straight
+    # through to the engines, whose own half cycle would leave nothing for the spine.
+    set_multicycle_path -setup 9 -from [get_ports {scan_in[*]}]
+    set_multicycle_path -hold 8 -from [get_ports {scan_in[*]}]
   }
 } else {
   # Shift mode opens every clock gate and selects the scan inputs.

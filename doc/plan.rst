@@ -681,6 +681,24 @@ Every clock gate has SE on ``test_mode``, so every gate is open while
      - ``clk`` and ``pclk`` 10 ns
      - Every port has 4.0 ns in and out.
 
+Three timing exceptions inside ``clk`` concern the test ports. Each rests on
+the structure that the scan check (``make check-scan-engine``,
+``check-scan-top``) traces, in which every ``scan_in`` pin reaches only the
+SI pin of its chain's first flop.
+
+- In ``func`` the top has a false path from ``scan_in``. An SI pin is
+  selected only while ``scan_en`` is 1, and ``func`` holds it at 0, so no
+  functional path starts at a scan input. The engines' timing views keep their
+  scan input arcs, which the top's case analysis cannot reach, and ``shift``
+  times those paths.
+- The flow leaves ``test_mode`` and ``scan_en`` free, so that their nets are
+  buffered and the shift paths get hold repair. Their paths get nine ``clk``
+  cycles, because both change only between modes, and the tester then runs
+  the clocks at the 10 ns shift period. Their paths into ``pclk`` registers
+  get a 10 ns bound for the same reason.
+- In the flow the scan inputs also get nine cycles, because they feed only
+  shift paths, which run at 10 ns.
+
 Capture runs at the shift clock with ``test_mode`` high. It is not a timing
 mode of its own, because ``func`` at 1.111 ns is the harder setup case and
 hold does not depend on the period.
