@@ -8,6 +8,8 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
+# The hand-off holds the test controls as sign-off does. The flow leaves them free.
+unset -nocomplain ::env(LZD_FLOW_TEST_FREE)
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 read_sdc constraints/$cell.sdc
