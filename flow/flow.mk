@@ -242,14 +242,18 @@ early-top: $(TOP_RESULTS)/1_synth.odb
 
 # LAYOUT PICTURES
 # The viewer skips cells smaller than a pixel, so the picture is drawn large and then scaled
-# down. Needs xvfb-run and Python's PIL (Debian: xvfb, python3-pil).
-.PHONY: engine-image top-image
-engine-image: $(ENGINE_RESULTS)/3_place.odb
-	LZD_IMAGE_DB=$< LZD_IMAGE_PNG=$(abspath $(ENGINE_OUT))/placed_full.png LZD_IMAGE_WIDTH=1100 \
-	  xvfb-run -a $(OPENROAD) -gui -no_init flow/layout_image.tcl
-	/usr/bin/python3 flow/shrink_image.py $(ENGINE_OUT)/placed_full.png $(ENGINE_OUT)/placed.png 0.6
+# down. Needs xvfb-run and Python's PIL (Debian: xvfb, python3-pil). IMAGE_STAGE=6_final draws
+# the routed level.
+IMAGE_STAGE ?= 3_place
+IMAGE_NAME   = $(if $(filter 6_final,$(IMAGE_STAGE)),routed,placed)
 
-top-image: $(TOP_RESULTS)/3_place.odb
-	LZD_IMAGE_DB=$< LZD_IMAGE_PNG=$(abspath $(TOP_OUT))/placed_full.png LZD_IMAGE_WIDTH=1600 \
-	  xvfb-run -a $(OPENROAD) -gui -no_init flow/layout_image.tcl
-	/usr/bin/python3 flow/shrink_image.py $(TOP_OUT)/placed_full.png $(TOP_OUT)/placed.png 0.5
+.PHONY: engine-image top-image
+engine-image:
+	LZD_IMAGE_DB=$(ENGINE_RESULTS)/$(IMAGE_STAGE).odb LZD_IMAGE_PNG=$(abspath $(ENGINE_OUT))/$(IMAGE_NAME)_full.png \
+	  LZD_IMAGE_WIDTH=1100 xvfb-run -a $(OPENROAD) -gui -no_init flow/layout_image.tcl
+	/usr/bin/python3 flow/shrink_image.py $(ENGINE_OUT)/$(IMAGE_NAME)_full.png $(ENGINE_OUT)/$(IMAGE_NAME).png 0.6
+
+top-image:
+	LZD_IMAGE_DB=$(TOP_RESULTS)/$(IMAGE_STAGE).odb LZD_IMAGE_PNG=$(abspath $(TOP_OUT))/$(IMAGE_NAME)_full.png \
+	  LZD_IMAGE_WIDTH=1600 xvfb-run -a $(OPENROAD) -gui -no_init flow/layout_image.tcl
+	/usr/bin/python3 flow/shrink_image.py $(TOP_OUT)/$(IMAGE_NAME)_full.png $(TOP_OUT)/$(IMAGE_NAME).png 0.5
