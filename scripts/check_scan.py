@@ -252,7 +252,7 @@ def simulate(args, design, top, chains):
         (args.work / "compile.log").write_text(compiled.stdout + compiled.stderr)
         fail(f"iverilog stopped: {(compiled.stdout + compiled.stderr)[-800:]}")
     try:
-        simulated = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True,
+        simulated = subprocess.run(["vvp", "-n", str(image.resolve())], capture_output=True, text=True,
                                    timeout=args.timeout, cwd=args.work)
     except subprocess.TimeoutExpired:
         fail(f"vvp timed out after {args.timeout} s")
