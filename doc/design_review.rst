@@ -162,8 +162,11 @@ early-end and reset changes. Every fix below is in the plan or in
        about 94 ps of slew at the typical corner, against 60 ps.
      - Moderate
      - Each SRAM clock pin gets its own driver on the register tree.
-     - Sign-off clocks check at both levels (planned: no clock tree is built
-       yet).
+     - ``flow/cts_post.tcl`` gives each bank a BUFx4 beside a register leaf.
+       On the engine's tree (run 11) the worst bank clock pin has 50.1 ps of
+       slew at the typical corner, and the banks are clocked 59 to 88 ps
+       after the registers' mean at SS (``make check-clock-tree-engine``).
+       The sign-off clocks check on the routed levels is planned.
    * - S1
      - The early-end path that the distance check relies on did not exist in
        the base. An input error fed zero bytes to the length instead of

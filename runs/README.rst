@@ -4,12 +4,13 @@ Runs
 Every run that decided something has a record in this folder. The table gives
 the stage each run reached and its figures at the slow corner (SS, 0.63 V,
 100 C) with 5% derates and 30 ps of setup uncertainty. Clocks are ideal up to
-placement. Slack is given before and after the setup repair that follows
-detailed placement. Hold, detailed routing and DRC are not reached yet, so
-those columns read "not run".
+placement and propagated from run 11 on. Slack is given before and after the
+repair of the stage. Hold is given with the flow's 20 ps margin. A column
+reads "not run" where the run did not reach that step.
 
 All runs below were made on the RTL of commit f983a38. Runs 1 to 8 used the
-flow scripts committed in 56fc6aa, runs 9 and 10 those of 85a181c.
+flow scripts committed in 56fc6aa, runs 9 and 10 those of 85a181c, run 11
+those of e9657a5, and runs 12 to 14 those of the commit that records them.
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +85,50 @@ flow scripts committed in 56fc6aa, runs 9 and 10 those of 85a181c.
      - not run
      - 81% utilization, engines included
      - ``top_channels.rst``
+
+
+   * - 11
+     - lzd_engine
+     - clock tree
+     - -179.0, then +1.95
+     - -31,736, then 0
+     - -86.8, then +18.7
+     - not run
+     - not run
+     - +2.2% in repair
+     - ``engine_clock_tree.rst``
+   * - 12
+     - lzd_engine
+     - global route with repair; the incremental route after the repair did
+       not finish, no database
+     - -305.2, then -99.9
+     - -90,411, then -19,873
+     - -186.2, then -109.7
+     - 0
+     - not run
+     - +3.2% in hold repair
+     - ``engine_clock_tree.rst``
+   * - 13
+     - lzd_top
+     - placement and four tree attempts on the engine's run 11 views
+     - -1,038 to -196.3 before repair (attempts a to d)
+     - not recorded
+     - -129.5 before repair
+     - not run
+     - not run
+     - 11 delay stages at the root
+     - ``top_clock_tree.rst``
+   * - 14
+     - lzd_engine
+     - run 11's tree through global route without repair, detailed route
+       started (first pass: 17,375 violations)
+     - -342.6 at global route, not repaired
+     - -147,566
+     - not run
+     - 0
+     - 17,375 after the first pass
+     - 45.1% utilization
+     - ``engine_clock_tree.rst``
 
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``.
