@@ -81,8 +81,28 @@ registers' mean (``make check-clock-tree-engine`` on run 11).
 Global-route parasitics cost 300 ps of setup and 200 ps of hold against the
 tree's estimate. The hold misses are on scan inputs and on short paths
 between registers of different branches, so skew rather than data paths
-moved. We did not find the cause in this run: the tree was built on the
-platform's M5 estimate, and the global router gives clock nets M4 and M5.
+moved. Timing the tree of run 11 in a session of its own, once with the
+placement estimate and once after a fresh global route (3 threads), shows
+where::
+
+    === placement estimate          === global route
+    worst slack max -15.01          worst slack max -268.19
+    worst slack min 19.13           worst slack min -94.22
+
+    2    3.59   34.74  246.31  420.03 ^ clkbuf_leaf_13_clk/Y (BUFx8_ASAP7_75t_R)
+    1    1.11   21.81   30.97  451.00 ^ _27952_/GCLK (ICGx1_ASAP7_75t_R)
+
+The leaf buffer that clocks gate ``_27952_`` takes 246 ps into 3.6 fF on
+global-route parasitics, so that gate's branch (``u_copier.held_word``) is
+clocked at 600 ps, while the neighbouring branch of gate ``_27953_``
+(``u_copier.prev_word``) is clocked at 400 ps. The chain from
+``prev_word`` to ``held_word`` then misses hold by 94 ps. The clock gates hang
+on a separate tree from the registers, and a few of its leaf nets run far, so
+their delay depends on how they are routed and not only on their load. The
+next tree should place each gate beside its own leaf buffer, or hang the
+gates on the register tree the way the banks are hung, and the tree's own
+check (``make check-clock-tree-engine``) should be run on global-route
+parasitics before detailed routing.
 
 The repair added about 5,600 cells (284 setup buffers, 241 for slew and the
 hold buffers) and moved cells by 8% of the wire length in legalization. The
@@ -106,15 +126,19 @@ of setup and -147,566 ps of TNS left unrepaired::
 
     Design area 16454 um^2 45% utilization.
     [INFO FLW-0009] Clock clk slack -342.550
- Detailed routing's first pass on 8 threads ended
-with 17,375 violations after 35 minutes::
+
+Detailed routing's first pass on 8 threads ended with 17,375 violations after
+35 minutes::
 
     [INFO DRT-0199]   Number of violations = 17375.
     [INFO DRT-0267] cpu time = 03:34:04, elapsed time = 00:35:43, memory = 16098.77 (MB), peak = 17618.37 (MB)
 
-The first repair iteration then took about 7 minutes for each tenth of the
-die, and the run was still in it when this record was written, so the
-engine has no routed database, GDS or extraction yet.
+The first repair iteration then took about 6 minutes for each tenth of the
+die (13,330 violations at 30%), and the run was still in it when this record
+was written, so the engine has no routed database, GDS or extraction yet. An
+early sign-off run on run 14's global-route database passed its lock,
+placement (taps), exceptions, constrained and sdc checks, with 17,582 timed
+endpoints (``signoff run signoff/lzd_engine.toml --early``).
 
 What failed or was not checked:
 
