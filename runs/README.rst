@@ -121,12 +121,13 @@ those of e9657a5, and runs 12 to 14 those of the commit that records them.
    * - 14
      - lzd_engine
      - run 11's tree through global route without repair, detailed route
-       started (first pass: 17,375 violations)
+       started (17,375 violations after the first pass, 3,185 after the
+       first repair iteration)
      - -342.6 at global route, not repaired
      - -147,566
      - not run
      - 0
-     - 17,375 after the first pass
+     - 3,185 after the first repair iteration, not finished
      - 45.1% utilization
      - ``engine_clock_tree.rst``
 

@@ -133,9 +133,13 @@ Detailed routing's first pass on 8 threads ended with 17,375 violations after
     [INFO DRT-0199]   Number of violations = 17375.
     [INFO DRT-0267] cpu time = 03:34:04, elapsed time = 00:35:43, memory = 16098.77 (MB), peak = 17618.37 (MB)
 
-The first repair iteration then took about 6 minutes for each tenth of the
-die (13,330 violations at 30%), and the run was still in it when this record
-was written, so the engine has no routed database, GDS or extraction yet. An
+The first repair iteration took 50 minutes and left 3,185 violations::
+
+    [INFO DRT-0199]   Number of violations = 3185.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+
+The run was in its second iteration when this record was written, so the
+engine has no routed database, GDS or extraction yet. An
 early sign-off run on run 14's global-route database passed its lock,
 placement (taps), exceptions, constrained and sdc checks, with 17,582 timed
 endpoints (``signoff run signoff/lzd_engine.toml --early``).

@@ -73,7 +73,7 @@ levels; and the engine's flow through placement with its constraint checks
 (no unconstrained endpoint, no constraint that matches nothing, legal macros,
 every supply connected), the floorplan and scan check with its test on spoiled
 inputs, and the early sign-off run at both levels (the top on its synthesized
-netlist). It takes about half an hour.
+netlist). It takes about 40 minutes.
 
 Other targets:
 
@@ -112,8 +112,9 @@ Other targets:
 
 ## Open items
 
-- Neither level is routed. The engine's detailed route (run 14) was in its
-  first repair pass when this revision was written, so there is no GDS,
+- Neither level is routed. The engine's detailed route (run 14) had 3,185
+  violations after its first repair iteration and was in its second when this
+  revision was written, so there is no GDS,
   extraction, full sign-off run, hand-off view or routed timing at either
   level. `make signoff`, `make handoff` and the checks on the routed design
   (flat timing, clock trees, IR share, idle power at SS and typical, scan and
