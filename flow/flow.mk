@@ -56,7 +56,7 @@ $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/2_floorplan.odb flow/scan_stitc
 $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
 	$(ENGINE_ORFS) do-cts
 
-$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/grt_post.tcl
+$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/grt_post.tcl flow/hold_fix.tcl
 	$(ENGINE_ORFS) do-grt
 
 # The routed database is kept as it came from the router, and the timing ECO (flow/eco.tcl)
@@ -158,7 +158,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_p
     flow/lzd_top.cts_pre.tcl flow/lzd_top.cts_balance.tcl
 	$(TOP_ORFS) do-cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/grt_post.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/grt_post.tcl flow/hold_fix.tcl
 	$(TOP_ORFS) do-grt
 
 $(TOP_RESULTS)/5_route_pre_eco.odb: $(TOP_RESULTS)/5_1_grt.odb
