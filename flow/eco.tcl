@@ -95,6 +95,89 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL $master]} { incr slvt_cells }
 }
 
+# PORT SKEW
+# Sign-off holds each register on a port path within 5% of the period (55.6 ps) of their mean
+# clock arrival, at every corner. Here the registers that start or end a port path in
+# functional mode (test_mode and scan_en held low) are found, and each leaf clock buffer that
+# drives one of them later than their mean by more than LZD_ECO_PORT_SKEW (ps, slow corner)
+# goes one Vt faster, which keeps its outline and pins. On run 21 a single leaf with eight port
+# registers stood 58.6 ps late at sign-off (63.5 ps in this count, whose register set and mean
+# differ a little from sign-off's; the next leaf stood at 50.7 ps).
+proc lzd_port_registers {} {
+  set regs [dict create]
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set dbpin [sta::sta_to_db_pin [$path pin]]
+    if {$dbpin ne "NULL"} { dict set regs [[$dbpin getInst] getName] 1 }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    foreach pin [[$path path] pins] {
+      set dbpin [sta::sta_to_db_pin $pin]
+      if {$dbpin eq "NULL"} continue
+      set inst [$dbpin getInst]
+      if {[[$dbpin getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        dict set regs [$inst getName] 1
+        break
+      }
+    }
+  }
+  return [dict keys $regs]
+}
+proc lzd_clock_driver {inst_name} {
+  set net [[[[ord::get_db_block] findInst $inst_name] findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+set port_swaps 0
+if {[info exists ::env(LZD_ECO_PORT_SKEW)]} {
+  set port_limit $::env(LZD_ECO_PORT_SKEW)
+  set test_ports [get_ports -quiet {test_mode scan_en}]
+  if {[llength $test_ports] != 2} { error "eco: test_mode and scan_en not found" }
+  set_case_analysis 0 $test_ports
+  set registers [lzd_port_registers]
+  for {set round 1} {$round <= 3} {incr round} {
+    set arrivals [dict create]
+    set sum 0.0
+    foreach name $registers {
+      set pin [get_pins -quiet "$name/CLK"]
+      if {[llength $pin] != 1} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival eq "INF"} continue
+      dict set arrivals $name $arrival
+      set sum [expr {$sum + $arrival}]
+    }
+    if {[dict size $arrivals] == 0} { error "eco: no port registers found" }
+    set mean [expr {$sum / [dict size $arrivals]}]
+    set leaves [dict create]
+    set worst 0.0
+    dict for {name arrival} $arrivals {
+      set worst [expr {max($worst, $arrival - $mean)}]
+      if {$arrival - $mean <= $port_limit} continue
+      set driver [lzd_clock_driver $name]
+      if {$driver ne "NULL"} { dict set leaves [$driver getName] 1 }
+    }
+    puts [format "eco: port skew round %d, %d port registers, mean %.1f ps, latest +%.1f ps, %d leaves over +%s ps" \
+      $round [dict size $arrivals] $mean $worst [dict size $leaves] $port_limit]
+    set swaps_round 0
+    foreach name [dict keys $leaves] {
+      set sta_inst [get_cells $name]
+      set master [get_property $sta_inst ref_name]
+      set faster [lzd_vt_step $master faster]
+      if {$faster eq ""} continue
+      lzd_replace $sta_inst $faster
+      puts "eco: port skew: $name $master to $faster"
+      incr port_swaps
+      incr swaps_round
+    }
+    if {$swaps_round == 0} break
+  }
+  unset_case_analysis $test_ports
+}
+puts "eco: $port_swaps leaf clock buffers swapped to a faster Vt for port skew"
+
 # SETUP
 # A cell on a failing setup path goes one Vt faster (RVT to LVT, LVT to SLVT) when that raises
 # the setup slack at its output and keeps its hold slack at the hold target, or at what it was.

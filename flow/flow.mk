@@ -64,7 +64,7 @@ $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/grt_post.tcl flo
 # its Vt swaps aim for; the engine's leaves 6 ps, since its hold inside the flat top reads a few
 # ps worse than alone. A swap for hold is undone when its cell keeps less setup slack than the
 # guard.
-ENGINE_ECO_MARGINS = LZD_ECO_HOLD_MARGIN=6 LZD_ECO_SETUP_GUARD=5
+ENGINE_ECO_MARGINS = LZD_ECO_HOLD_MARGIN=6 LZD_ECO_SETUP_GUARD=5 LZD_ECO_PORT_SKEW=48
 TOP_ECO_MARGINS    = LZD_ECO_HOLD_MARGIN=2 LZD_ECO_SETUP_GUARD=5
 $(ENGINE_RESULTS)/5_route_pre_eco.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

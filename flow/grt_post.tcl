@@ -1,39 +1,98 @@
 # After global routing: slew, capacitance and fanout are repaired on the global routes'
-# parasitics, then hold by delay cells (flow/hold_fix.tcl); the touched nets are routed again
-# incrementally, and the guides are written anew for detailed routing. Setup is not repaired
-# here (see SKIP_INCREMENTAL_REPAIR in the level's configuration); what the tree's repair
-# leaves is closed on the routed database by Vt swaps (flow/eco.tcl).
+# parasitics, the top's APB clock leaves are brought to their registers, and hold is repaired
+# by delay cells (flow/hold_fix.tcl). Each step is routed again incrementally before the next
+# one reads the parasitics, and the guides are written anew for detailed routing. Setup is not
+# repaired here (see SKIP_INCREMENTAL_REPAIR in the level's configuration); what the tree's
+# repair leaves is closed on the routed database by Vt swaps (flow/eco.tcl).
 source flow/hold_fix.tcl
-estimate_parasitics -global_routing
-puts "grt_post: before repair_design"
-report_check_types -max_slew -max_capacitance -max_fanout
-report_worst_slack -max
-report_worst_slack -min
 
+proc lzd_grt_report {title} {
+  estimate_parasitics -global_routing
+  puts "grt_post: $title"
+  report_check_types -max_slew -max_capacitance -max_fanout
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+# The order is the flow's own (global_route.tcl): a change, then legalization inside an
+# incremental route. With the repair and the hold cells in one incremental route, the router
+# stopped on the engine with GRT-0183 (heap underflow in 3D maze routing).
+proc lzd_grt_reroute {report_name} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report_name
+}
+
+lzd_grt_report "before repair_design"
+
+# SLEW, CAPACITANCE, FANOUT
 # The repair aims 20% under the slew limit and 10% under the capacitance limit: with no margin,
 # 116 slew misses repaired on the engine's global routes left 49 pins over the limit once the
 # nets were routed and extracted (run 21, worst 648 ps against 320).
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 10
 repair_design_helper
-estimate_parasitics -global_routing
-puts "grt_post: after repair_design"
-report_worst_slack -max
-report_worst_slack -min
+lzd_grt_reroute congestion_post_repair_design.rpt
+lzd_grt_report "after repair_design"
+
+# APB CLOCK LEAVES (top)
+# The APB clock (pclk) reaches 45 registers spread over the top. Legalization left four of its
+# leaf buffers 74 to 117 um from their registers, and their wires broke the 60 ps clock-pin
+# slew limit at 34 pins (run 22, 127.8 ps at TT). Each leaf buffer more than 50 um from the
+# mean position of its sinks is moved there, with any dummy load of the tree beside it.
+if {$::env(DESIGN_NAME) eq "lzd_top"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  global_route -start_incremental
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_*_pclk [$net getName]]} continue
+    set driver NULL
+    set dummies {}
+    set sx 0.0
+    set sy 0.0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lassign [$iterm getAvgXY] ok x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr sinks
+      }
+    }
+    if {$driver eq "NULL" || $sinks == 0 || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set cx [expr {int($sx / $sinks)}]
+    set cy [expr {int($sy / $sinks)}]
+    lassign [$driver getLocation] dx dy
+    set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
+    if {$distance <= 50.0} continue
+    puts [format "grt_post: %s moved %.1f um to its %d registers" [$driver getName] $distance $sinks]
+    foreach inst [list $driver {*}$dummies] {
+      $inst setLocation $cx $cy
+      $inst setPlacementStatus PLACED
+    }
+    incr moved
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_leaves.rpt
+  puts "grt_post: $moved APB clock leaf buffers moved"
+  lzd_grt_report "after the APB clock leaves"
+}
 
 # HOLD
-# The incremental route is opened first, so that it sees the nets that the delay cells split.
 # Target 12 ps at the slow and fast corners on the global routes, which read within 2 ps of the
 # extracted routing on run 21 (-19.7 ps at global route, -20.5 ps at sign-off's FF). Setup keeps
-# 20 ps at each endpoint that takes a cell.
+# 20 ps at each endpoint that takes a cell. The incremental route is opened first, so that it
+# sees the nets that the delay cells split.
 global_route -start_incremental
 lzd_hold_fix 12 20 4
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
-estimate_parasitics -global_routing
-puts "grt_post: after repair_design and hold"
-report_check_types -max_slew -max_capacitance -max_fanout
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
+lzd_grt_report "after repair_design and hold"
 write_guides $::env(RESULTS_DIR)/route.guide
