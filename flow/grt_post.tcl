@@ -27,11 +27,9 @@ proc lzd_grt_reroute {report_name} {
 lzd_grt_report "before repair_design"
 
 # SLEW, CAPACITANCE, FANOUT
-# The repair aims 20% under the slew limit and 10% under the capacitance limit: with no margin,
-# 116 slew misses repaired on the engine's global routes left 49 pins over the limit once the
-# nets were routed and extracted (run 21, worst 648 ps against 320).
-set ::env(SLEW_MARGIN) 20
-set ::env(CAP_MARGIN) 10
+# The flow's own limits, without margin. A 20% slew margin cost the engine 53 ps of setup at
+# global route (run 23's first try, -192.7 to -246.0 ps), and would not have reached the routed
+# misses of run 21 (up to 648 ps against 320), whose nets read under the limit here.
 repair_design_helper
 lzd_grt_reroute congestion_post_repair_design.rpt
 lzd_grt_report "after repair_design"
@@ -91,7 +89,7 @@ if {$::env(DESIGN_NAME) eq "lzd_top"} {
 # 20 ps at each endpoint that takes a cell. The incremental route is opened first, so that it
 # sees the nets that the delay cells split.
 global_route -start_incremental
-lzd_hold_fix 12 20 4
+lzd_hold_fix 12 20 6
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
 lzd_grt_report "after repair_design and hold"
