@@ -70,8 +70,9 @@ What was run on the changed RTL:
 - ``signoff run --only mutants`` at both levels: pass. The engine catches
   90% of 30 and 100% of 20, the top 86.7% of 30 and 85% of 20.
 
-The mutants that survive are listed below. No bench has been added for them
-yet.
+The mutants that survive are listed below. None of them changes a behaviour
+that the specification makes visible at the ports, so no bench was added for
+them (``runs/mutant_survivors.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -182,13 +182,17 @@ outlines are fixed:
   over their enable, so fewer registers are gated than planned.
 - The mutant analysis of a whole level needs several GB (6 GB at the top); CI
   caps it at 30 GB.
-- Surviving mutants on the RTL of 94275db, still without a better test:
-  engine, an SRAM write-data bit of probability bank 1, the copier's
-  `low_prev` (line 199) and the sequencer's `node_n[5]` (line 644); top, a
-  constant bit in the dispatcher (line 295), the merger (line 159), the
-  copier's `ex_high_src[7]` on the `plan_active` load (line 379), and control
-  mutants in the sequencer (lines 316, 409) and the copier (line 215)
-  (`runs/engine_enables.rst`). Earlier survivors that the specification does
+- Surviving mutants on the RTL of 94275db: engine, an SRAM write-data bit of
+  probability bank 1, the copier's `low_prev` (line 199) and the sequencer's
+  `node_n[5]` (line 644); top, a constant bit in the dispatcher (line 295),
+  the merger (line 159), the copier's `ex_high_src[7]` on the `plan_active`
+  load (line 379) and its `need_high` (line 192), and control mutants in the
+  sequencer (lines 316, 409) and the copier (line 215). None of them changes
+  a behaviour that the specification makes visible at the ports, so none has
+  a test (`runs/mutant_survivors.rst`). Two of them move beats in time only.
+  The dispatcher's constant starts each record two cycles earlier, and
+  `need_high` adds or saves a cycle at the first word of some copies, and the
+  specification bounds neither. Earlier survivors that the specification does
   not make visible are listed in the mutant reports: the clock-gate open
   count before a command, stale m_axis fields while TVALID is low, an extra
   window read for some distances, and an unused upper bit of a probability
