@@ -68,10 +68,11 @@ which that run does not use.
        three.
      - Every beat as before. Each record starts two cycles earlier, which
        moves beat times (two cycles a record in the serial copy_sweep run).
-     - The gate opens on the edge after the assignment, so the engine still
-       takes the command. The interface states no latency from a descriptor
-       to its first beat, and the three cycles are a figure between the
-       dispatcher and the engine.
+     - The engine's clock runs from the edge after the dispatcher's state for
+       it leaves OFF, so the engine still sees ``cmd_valid`` and takes the
+       command. The interface states no latency from a descriptor to its
+       first beat, and the three cycles are a figure between the dispatcher
+       and the engine.
    * - top 10
      - ``main_load`` on every cycle that the slice is free
        (``lzd_merger.v:159``). The slice loads the arbiter's idle output

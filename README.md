@@ -191,7 +191,7 @@ outlines are fixed:
   a behaviour that the specification makes visible at the ports, so none has
   a test (`runs/mutant_survivors.rst`). Two of them move beats in time only.
   The dispatcher's constant starts each record two cycles earlier, and
-  `need_high` adds or saves a cycle at the first word of some copies, and the
+  `need_high` adds or saves a cycle at the first word of some copies. The
   specification bounds neither. Earlier survivors that the specification does
   not make visible are listed in the mutant reports: the clock-gate open
   count before a command, stale m_axis fields while TVALID is low, an extra
