@@ -93,4 +93,13 @@ lzd_hold_fix 12 20 6
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
 lzd_grt_report "after repair_design and hold"
+
+# SLEW AGAIN
+# The reroutes move some repaired nets onto longer paths: on the engine u_window/_3956_/A1 read
+# 790 ps here after one repair (run 23's second try), and 648 ps at sign-off on run 21. A second
+# repair on the final global routes takes those.
+repair_design_helper
+lzd_grt_reroute congestion_post_repair_again.rpt
+lzd_grt_report "after the second repair_design"
+report_check_types -max_slew -max_capacitance -violators
 write_guides $::env(RESULTS_DIR)/route.guide
