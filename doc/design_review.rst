@@ -183,7 +183,10 @@ early-end and reset changes. Every fix below is in the plan or in
        +8.9 to +86.0 ps from the registers' mean at SS, with 79.9 ps of clock
        slew at SS and 51.3 ps at the typical corner at their pins; the
        engine's port skew misses on 8 of 2,211 registers (58.6 ps against
-       55.6 ps), and the top's port skew passes (run 22).
+       55.6 ps), and the top's port skew passes (run 22). With the ECO's
+       leaf swaps (run 23) the engine's clocks check passes, port skew
+       43.3 ps at SS; the top's fails on clock-pin slew at 13 register pins
+       of the merger, up to 113.2 ps at the typical corner (run 24).
    * - S1
      - The early-end path that the distance check relies on did not exist in
        the base. An input error fed zero bytes to the length instead of

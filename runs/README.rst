@@ -8,7 +8,7 @@ placement and propagated from run 11 on. Slack is given before and after the
 repair of the stage. Hold is given with the flow's 20 ps margin. A column
 reads "not run" where the run did not reach that step.
 
-Runs 1 to 18 were made on the RTL of commit f983a38, runs 19 to 22 on that
+Runs 1 to 18 were made on the RTL of commit f983a38, runs 19 to 24 on that
 of 94275db. Runs 1 to 8 used the
 flow scripts committed in 56fc6aa, runs 9 and 10 those of 85a181c, run 11
 those of e9657a5, runs 12 to 14 those of 81e3aea, run 15 those of 1a0dda7 on
@@ -17,7 +17,8 @@ run 14's database, runs 16 and 17 those of ff9dbbd, run 18 those of
 after it, run 20 those of 1005f26, and runs 21 and 22 those of 3bb4a58 to
 the detailed route and of 0f27fba for the ECO and the finishing stage. Runs
 21 and 22 ran on another machine, on 8 threads like runs 19 and 20, and
-repeated their figures to the detailed route.
+repeated their figures to the detailed route. Runs 23 and 24 started from
+the tree databases of runs 21 and 22 with the flow of 0abc4da.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +227,36 @@ repeated their figures to the detailed route.
      - 0 after the detailed route; sign-off DRC not finished
      - 81.05% utilization routed; 3,306 um2 of standard cells
      - ``top_vt_eco.rst``
+   * - 23
+     - lzd_engine
+     - run 21's tree, global route with the hold cells of ``hold_fix.tcl``
+       and two slew repairs (fourth try), detailed route, the ECO with
+       port-skew leaf swaps, GDS, views and a full sign-off run
+     - -192.7 at global route; -114.2 routed; +0.03 after the ECO (224
+       cells faster, 9 leaf buffers faster); sign-off +0.8 at SS, +114.4 at
+       TT, +166.9 at FF
+     - 0 after the ECO
+     - +12.1 at global route (163 delay cells); +9.4 routed; sign-off +4.0
+       at SS, +8.6 at TT, +8.2 at FF
+     - 0
+     - 2 router markers at a bank pin after the detailed route; sign-off
+       DRC passes (258 rules)
+     - 45.19% utilization routed; 5,071 um2 of standard cells
+     - ``global_route_repair.rst``
+   * - 24
+     - lzd_top
+     - run 22's tree, global route with the APB leaf moves, the hold cells
+       and two slew repairs, detailed route, the ECO on run 23's views, GDS
+       with run 23's engine, sign-off without DRC
+     - -71.5 at global route; -81.9 routed; +0.23 after the ECO (70 cells
+       faster); sign-off: see the record
+     - 0 after the ECO
+     - +9.3 at global route (569 delay cells); +3.4 routed; sign-off: see the
+       record
+     - 0
+     - 0 after the detailed route; DRC not run
+     - see the record
+     - ``global_route_repair.rst``
 
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``. Pictures of the routed levels, from runs 21 and 22:

@@ -113,3 +113,76 @@ asked to route::
     [ERROR DRT-1231] Pin u_range_decoder/fifo_data\[0\]\[87\]$_DFF_P_/SE does not have access point
 
 That step is not in the flow. The two markers stand on run 23's engine.
+
+Sign-off
+--------
+
+The engine's full run (``signoff run signoff/lzd_engine.toml -j 8
+--record``, on a5cc5fc) ends::
+
+    SIGNOFF OPEN lzd_engine (not signed off): 25 passed; open: routing, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 21
+     - Run 23
+   * - Setup (SS / TT / FF)
+     - +1.0 / +116.4 / +173.4 ps
+     - +0.8 / +114.4 / +166.9 ps
+   * - Hold (SS / TT / FF)
+     - +4.3 / -6.1 / -20.5 ps
+     - +4.0 / +8.6 / +8.2 ps
+   * - Port skew at SS
+     - 58.6 ps, 8 of 2,211 registers over 55.6 ps
+     - 43.3 ps, passes
+   * - Slew over 320 ps (SS / TT / FF)
+     - 49 / 24 / 24 pins, worst 648 ps
+     - 26 / 0 / 15 pins, worst 367.3 ps
+   * - Routing
+     - passes
+     - two markers at window bank 1's pin
+   * - DRC, LVS, IR, power
+     - pass; 0.31% / 0.36%; 47.1 mW
+     - pass; 0.31% / 0.36%; 47.2 mW
+   * - Mutants
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+
+The top's run (``signoff run signoff/lzd_top.toml -j 7 --record --only``
+with every check but DRC, on a5cc5fc, run 23's engine in its GDS and views)
+ends::
+
+    SIGNOFF PARTIAL lzd_top (not signed off): 25 passed; open: clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 22
+     - Run 24
+   * - Setup (SS / TT / FF)
+     - -7.3 ps at SS on 3 endpoints
+     - +0.2 / +191.1 / +274.5 ps
+   * - Hold (SS / TT / FF)
+     - -102.7 / -75.0 / -62.3 ps
+     - +20.6 / +13.2 / +3.4 ps
+   * - Clock-pin slew at TT
+     - 34 pins over 60 ps, worst 127.8 ps (APB registers)
+     - 13 pins, worst 113.2 ps at ``u_merger.fifo_data[6][33]``
+   * - Slew over 320 ps (SS / TT / FF)
+     - 32 / 21 / 18 pins, worst 660 ps
+     - the same pins and figures
+   * - Routing, LVS, IR
+     - pass; 0.72% / 0.63%
+     - pass; 0.72% / 0.63%
+
+The top's slew misses did not move: their nets, such as the one into
+``place9398/A``, read under the limit on the global routes, so neither
+repair there takes them. The clock slew left is on register leaves of the
+merger, not of the APB clock. Our flat timing of both routed levels
+(``make check-flat-timing``) gives setup +0.2 ps and hold -10.6 ps at SS,
+the hold on 6 endpoints from the input ``s_axis_tvalid`` into the input
+buffer, where the top's sign-off run reads no hold miss. That difference is
+not explained yet.

@@ -5,34 +5,34 @@ lzd_engine,bench_copy_bpc_band3,1.83
 lzd_engine,bench_copy_bytes_per_cycle,2.55
 lzd_engine,bench_cycles,66365
 lzd_engine,bench_literal_cycles,17.99
-lzd_engine,cell_area_um2,5052.25
+lzd_engine,cell_area_um2,5071.24
 lzd_engine,core_area_um2,36447.7
 lzd_engine,die_area_um2,36819
 lzd_engine,excepted_endpoints,4
 lzd_engine,exceptions,5
-lzd_engine,hold_slack_ns,-0.020532
+lzd_engine,hold_slack_ns,0.003983
 lzd_engine,period_ns,1.111
-lzd_engine,power_mw,47.136
-lzd_engine,setup_slack_ns,0.001034
+lzd_engine,power_mw,47.1509
+lzd_engine,setup_slack_ns,0.000804
 lzd_engine,synth_cells,36662
 lzd_engine,timed_endpoints,17674
-lzd_engine,wire_length_um,382394
+lzd_engine,wire_length_um,382567
 lzd_top,bench_copy_bpc_band1,3
 lzd_top,bench_copy_bpc_band2,2.92
 lzd_top,bench_copy_bpc_band3,1.83
 lzd_top,bench_copy_bytes_per_cycle,2.55
 lzd_top,bench_cycles,66365
 lzd_top,bench_literal_cycles,17.99
-lzd_top,cell_area_um2,3306.15
+lzd_top,cell_area_um2,3364.22
 lzd_top,core_area_um2,193004
 lzd_top,die_area_um2,193853
 lzd_top,excepted_endpoints,440
 lzd_top,exceptions,15
-lzd_top,hold_slack_ns,-0.102671
+lzd_top,hold_slack_ns,0.003406
 lzd_top,max_delays_ns,12.961
 lzd_top,period_ns,1.111
-lzd_top,power_mw,24.6695
-lzd_top,setup_slack_ns,-0.00726
+lzd_top,power_mw,24.6703
+lzd_top,setup_slack_ns,0.000234
 lzd_top,synth_cells,15185
 lzd_top,timed_endpoints,19418
-lzd_top,wire_length_um,353986
+lzd_top,wire_length_um,354524
