@@ -59,7 +59,7 @@ in that table.
 | Top IR drop | 2% | 0.72% on VDD, 0.63% on VSS (static, fed over the top's 19 M9 pin shapes, with the band of M6 and M8 pairs across each engine from 95cb268) | a5cc5fc, run 24, `signoff run signoff/lzd_top.toml` (DRC left out) |
 | IR drop over both levels | 3% | 1.035% on VDD (the top's drop at each engine copy plus the engine's worst) | runs 23 and 24, `make check-ir-share` |
 | Top area | not bound | 3,364 um2 of standard cells (23,753 cells), 152,894 um2 of macros (four engines, four banks), 81.08% utilization; 24.7 mW at the typical corner on the sign-off workload | run 24, `make CHECK_STAGE=6_final check-util-top`, and its sign-off run |
-| Flat timing, both levels | no negative slack | SS: setup +0.2 ps, hold -10.6 ps on 6 endpoints from `s_axis_tvalid` into the input buffer; across the engine boundaries setup +12.0 ps and hold +1.5 ps (fails); FF not run, since make stopped at the slow corner's failure | runs 23 and 24, `make check-flat-timing` |
+| Flat timing, both levels | no negative slack | SS: setup +0.2 ps, hold -10.6 ps on 6 endpoints from `s_axis_tvalid` into the input buffer; across the engine boundaries setup +12.0 ps and hold +1.5 ps (fails); FF: setup +186.5 ps, hold +3.4 ps, across the boundaries +375.2 ps and +15.8 ps (passes) | runs 23 and 24, `make check-flat-timing`, and `make check-flat-timing-fast` after the slow corner's failure |
 | Clock trees | (own check) skew at most 60 ps | engine: 376.1 to 471.0 ps insertion, 94.9 ps register skew at SS, banks +9.6 to +86.0 ps from the registers' mean; top: 195.9 ps register skew at SS, its banks +65.2 to +74.6 ps and the engines' registers +30.6 to +54.0 ps from the top registers' mean (both fail) | runs 23 and 24, `make CHECK_TREE_STAGE=6_final check-clock-tree-engine check-clock-tree-top` |
 | Top outline and channels | channels at most 12 um | 401.3 x 483.0 um die, 11.88 um channels | run 10 |
 | SLVT share | at most 25% per level | 0.5% engine (214 of 41,785 cells), 4.6% top (1,090 of 23,753), routed | runs 23 and 24, `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
