@@ -19,6 +19,9 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
+source flow/slew_fix.tcl
+set slew_limit [sta::time_sta_ui [sta::max_slew_check_limit]]
+
 puts "eco: before"
 report_worst_slack -max
 report_worst_slack -min
@@ -223,8 +226,9 @@ report_worst_slack -min
 
 # HOLD
 # A cell on a failing hold path goes one Vt slower (SLVT to LVT, LVT to RVT) when its output
-# keeps LZD_ECO_SETUP_GUARD of setup slack afterwards; otherwise the swap is undone. The paths
-# are taken again after each round, since a swap also moves the paths that share the cell.
+# keeps LZD_ECO_SETUP_GUARD of setup slack afterwards and its net stays under the slew limit;
+# otherwise the swap is undone. The paths are taken again after each round, since a swap also
+# moves the paths that share the cell.
 set hold_swaps 0
 set hold_undone 0
 set refused [dict create]
@@ -242,7 +246,8 @@ for {set round 1} {$round <= 8} {incr round} {
     set sta_inst [get_cells $name]
     set master [get_property $sta_inst ref_name]
     lzd_replace $sta_inst [lzd_vt_step $master slower]
-    if {[lzd_slack $pin slack_max] < $setup_guard} {
+    if {[lzd_slack $pin slack_max] < $setup_guard
+        || [lzd_net_slew [[sta::sta_to_db_pin $pin] getNet]] > $slew_limit} {
       lzd_replace $sta_inst $master
       dict set refused $name 1
       incr hold_undone
@@ -253,7 +258,13 @@ for {set round 1} {$round <= 8} {incr round} {
   }
   if {$swaps_round == 0} break
 }
-puts "eco: $hold_swaps cells swapped to a slower Vt for hold, $hold_undone swaps undone for setup"
+puts "eco: $hold_swaps cells swapped to a slower Vt for hold, $hold_undone swaps undone for setup or slew"
+
+# SLEW
+# What the routed repair (flow/route_fix.tcl) left over the limit on this extraction: drivers go
+# to a faster Vt only (flow/slew_fix.tcl), 5 ps under the limit, keeping the hold target.
+set slew_left [lzd_slew_fix 0 5 3 $hold_margin]
+if {[llength $slew_left]} { error "eco: the slew step changed outlines: $slew_left" }
 
 # Every change must be a master of the same outline and pins.
 set swapped 0

@@ -1,4 +1,5 @@
-# Extraction for the timing ECO (flow/eco.tcl), in a session of its own: extract_parasitics
+# Extraction for the timing ECO (flow/eco.tcl) and the routed repair (flow/route_fix.tcl), in a
+# session of its own: extract_parasitics
 # drops the detailed router's patches from the database in memory, so the session that writes
 # the ECO's database must not run it (on run 21 the written engine then failed sign-off's
 # routing check with 14,638 minimum-area markers on M2).
@@ -15,5 +16,7 @@ foreach {layer kohm} {V1 1.72E-02 V2 1.72E-02 V3 1.72E-02 V4 1.18E-02 V5 1.18E-0
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco.spef
+set spef eco.spef
+if {[env_var_exists_and_non_empty LZD_SPEF_OUT]} { set spef $::env(LZD_SPEF_OUT) }
+write_spef $::env(RESULTS_DIR)/$spef
 puts "eco_extract: done"

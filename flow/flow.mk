@@ -59,18 +59,27 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/cts_pre.tcl flow
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/grt_post.tcl flow/hold_fix.tcl
 	$(ENGINE_ORFS) do-grt
 
-# The routed database is kept as it came from the router, and the timing ECO (flow/eco.tcl)
-# writes the one that the finishing stage reads. The ECO's hold target (ps) is the slack that
-# its Vt swaps aim for; the engine's leaves 6 ps, since its hold inside the flat top reads a few
-# ps worse than alone. A swap for hold is undone when its cell keeps less setup slack than the
-# guard.
+# The router's database is kept (5_route_drt), then repaired for slew on its extracted routing
+# and for the router's markers, with the changed nets routed again (flow/route_fix.sh). The
+# timing ECO (flow/eco.tcl) writes the database that the finishing stage reads. The ECO's hold
+# target (ps) is the slack that its Vt swaps aim for; the engine's leaves 6 ps, since its hold
+# inside the flat top reads a few ps worse than alone. A swap for hold is undone when its cell
+# keeps less setup slack than the guard.
+ROUTE_FIX = flow/route_fix.sh flow/route_fix.tcl flow/route_fix_route.tcl flow/slew_fix.tcl \
+  flow/eco_extract.tcl
+# The top's clock nets whose worst pin reads over TOP_CLOCK_SPLIT (ps, SS, on the flow's
+# extraction) are split at the routed repair; sign-off allows 60 ps at TT.
+TOP_CLOCK_SPLIT = 85
 ENGINE_ECO_MARGINS = LZD_ECO_HOLD_MARGIN=6 LZD_ECO_SETUP_GUARD=5 LZD_ECO_PORT_SKEW=48
 TOP_ECO_MARGINS    = LZD_ECO_HOLD_MARGIN=2 LZD_ECO_SETUP_GUARD=5
-$(ENGINE_RESULTS)/5_route_pre_eco.odb: $(ENGINE_RESULTS)/5_1_grt.odb
+$(ENGINE_RESULTS)/5_route_drt.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ENGINE_RESULTS)/5_route.odb $@
 
-$(ENGINE_RESULTS)/5_4_eco.odb: $(ENGINE_RESULTS)/5_route_pre_eco.odb flow/eco_extract.tcl flow/eco.tcl
+$(ENGINE_RESULTS)/5_route_pre_eco.odb: $(ENGINE_RESULTS)/5_route_drt.odb $(ROUTE_FIX)
+	sh flow/route_fix.sh $(ENGINE_LOGS) $(ENGINE_RESULTS) $(ENGINE_ORFS)
+
+$(ENGINE_RESULTS)/5_4_eco.odb: $(ENGINE_RESULTS)/5_route_pre_eco.odb flow/eco_extract.tcl flow/eco.tcl flow/slew_fix.tcl
 	rm -f $(ENGINE_LOGS)/5_4_eco_extract.log $(ENGINE_LOGS)/5_4_eco.log
 	$(ENGINE_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  LZD_ECO_IN=5_route_pre_eco.odb
@@ -161,12 +170,15 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_p
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/grt_post.tcl flow/hold_fix.tcl
 	$(TOP_ORFS) do-grt
 
-$(TOP_RESULTS)/5_route_pre_eco.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_route_drt.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 
+$(TOP_RESULTS)/5_route_pre_eco.odb: $(TOP_RESULTS)/5_route_drt.odb $(ROUTE_FIX)
+	sh flow/route_fix.sh $(TOP_LOGS) $(TOP_RESULTS) $(TOP_ORFS) LZD_CLOCK_SPLIT=$(TOP_CLOCK_SPLIT)
+
 # The ECO times the top on the engine's latest views.
-$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route_pre_eco.odb flow/eco_extract.tcl flow/eco.tcl $(ENGINE_VIEW_LIBS)
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route_pre_eco.odb flow/eco_extract.tcl flow/eco.tcl flow/slew_fix.tcl $(ENGINE_VIEW_LIBS)
 	rm -f $(TOP_LOGS)/5_4_eco_extract.log $(TOP_LOGS)/5_4_eco.log
 	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  LZD_ECO_IN=5_route_pre_eco.odb

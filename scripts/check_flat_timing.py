@@ -158,6 +158,9 @@ def main():
              f"loads left out (first {', '.join(first[:3])}), see {log}")
     print(f"check_flat_timing: {args.corner}: parasitics on every driver from {args.top_spef.name} and "
           f"{len(copies)} copies ({', '.join(f'{copy} {Path(path).name}' for copy, path in copies)})")
+    # The port budgets' reference and mean clock arrivals, for the reader; not part of the verdict.
+    for line in re.findall(r"^port_budget: (.*)$", text, flags=re.M):
+        print(f"check_flat_timing: {args.corner}: port budget: {line}")
 
     # SLACK
     tns = dict(re.findall(r"^tns (max|min) (\S+)$", text, flags=re.M))

@@ -38,6 +38,39 @@ read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 read_parasitics $spefs
 
+# PORT BUDGETS
+# The SDC sets its port budgets from the register nearest the mean clock arrival of the
+# registers that it sees: here the top's and every copy's. The top's sign-off sees the top's
+# own registers only, since a hardened block is no register to it. Both means are printed with
+# the chosen reference; the verdict does not use them.
+foreach {key pin} [array get ::clock_arrival::chosen] {
+  puts "port_budget: reference [lindex [split $key ,] 0] [get_full_name $pin]"
+}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set sums [dict create all 0.0 top 0.0]
+  set counts [dict create all 0 top 0]
+  foreach pin [all_registers -clock_pins -clock $name] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+    set inside 0
+    dict for {copy spef} $spefs {
+      if {[string match $copy/* [get_full_name $pin]]} { set inside 1 }
+    }
+    foreach part [expr {$inside ? {all} : {all top}}] {
+      dict set sums $part [expr {[dict get $sums $part] + $arrival}]
+      dict incr counts $part
+    }
+  }
+  foreach part {all top} {
+    set count [dict get $counts $part]
+    if {$count} {
+      puts [format "port_budget: %s mean arrival over %s registers: %.1f ps (%d)" $name \
+        [expr {$part eq "all" ? "all" : "the top's own"}] [expr {[dict get $sums $part] / $count}] $count]
+    }
+  }
+}
+
 source [file join [file dirname [info script]] parasitic_annotation.tcl]
 report_annotation
 

@@ -55,7 +55,7 @@ in that table.
 | Top setup slack | no negative slack | +0.2 ps at SS, +191.1 ps at TT, +274.5 ps at FF, after the ECO's 70 Vt swaps (-81.9 ps routed before it) | a5cc5fc, run 24, `signoff run signoff/lzd_top.toml` (DRC left out) |
 | Top hold slack | no negative slack | +20.6 ps at SS, +13.2 ps at TT, +3.4 ps at FF, with 569 delay cells at global route | a5cc5fc, run 24, `signoff run signoff/lzd_top.toml` (DRC left out) |
 | Top slew | Liberty's limits | 32 pins over the 320 ps limit at SS (worst 659.9 ps at `place9398/A`), 21 at TT, 18 at FF | a5cc5fc, run 24, `signoff run signoff/lzd_top.toml` (DRC left out) |
-| Top DRC, LVS, routing | clean | LVS and routing pass; DRC not run on run 24 (on run 22 it was stopped after 64 of its 402 windows) | a5cc5fc, run 24, `signoff run signoff/lzd_top.toml` (DRC left out) |
+| Top DRC, LVS, routing | clean | LVS and routing pass; DRC passes (258 rules on 402 of the die's 2,009 windows of 10 um, which the command samples; 156,939 markers lie in the 20 rules that stock blocks break too, which it does not judge; 4,779 s on 7 cores) | a5cc5fc, run 24, `signoff run signoff/lzd_top.toml` (DRC left out); DRC: 0abc4da, run 24, `signoff run signoff/lzd_top.toml --only drc -j 7` |
 | Top IR drop | 2% | 0.72% on VDD, 0.63% on VSS (static, fed over the top's 19 M9 pin shapes, with the band of M6 and M8 pairs across each engine from 95cb268) | a5cc5fc, run 24, `signoff run signoff/lzd_top.toml` (DRC left out) |
 | IR drop over both levels | 3% | 1.035% on VDD (the top's drop at each engine copy plus the engine's worst) | runs 23 and 24, `make check-ir-share` |
 | Top area | not bound | 3,364 um2 of standard cells (23,753 cells), 152,894 um2 of macros (four engines, four banks), 81.08% utilization; 24.7 mW at the typical corner on the sign-off workload | run 24, `make CHECK_STAGE=6_final check-util-top`, and its sign-off run |
@@ -99,7 +99,7 @@ Other targets:
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make engine-place`, `make top-place` | the flow through placement at each level |
-| `make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the engine's clock tree, global route, detailed route, timing ECO on the routed database (`flow/eco_extract.tcl` extracts, `flow/eco.tcl` swaps Vt for setup and hold, and places no cell), and GDS with extraction |
+| `make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the engine's clock tree, global route, detailed route with the repair on the routed database (`flow/route_fix.sh`: slew by driver size or a repeater, clock leaves split at the top, the router's marked nets, then those nets routed again), timing ECO (`flow/eco_extract.tcl` extracts, `flow/eco.tcl` swaps Vt for setup, hold and slew, and places no cell), and GDS with extraction |
 | `make top-cts` to `make top-final` | the same stages at the top |
 | `make engine-views` | the engine's abstract LEF and one Liberty model per corner, each corner in a session of its own, from the routed engine (`ENGINE_VIEW_STAGE=3_place` in CI) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode for both levels, in `build/handoff/` |
