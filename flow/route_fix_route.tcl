@@ -37,6 +37,8 @@ append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set report $::env(REPORTS_DIR)/5_route_fix_drc.rpt
 file delete $report
 detailed_route -output_drc $report -verbose 1 {*}$arguments
+# Kept whatever the router left, for a look at its markers.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_fix_drt.odb
 if {![design_is_routed]} { error "route_fix_route: the design has unrouted nets" }
 set file [open $report]
 set markers [regexp -all {violation type} [read $file]]
