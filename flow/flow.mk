@@ -68,7 +68,8 @@ $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/grt_post.tcl flo
 ROUTE_FIX = flow/route_fix.sh flow/route_fix.tcl flow/route_fix_route.tcl flow/slew_fix.tcl \
   flow/eco_extract.tcl
 # The top's clock nets whose worst pin reads over TOP_CLOCK_SPLIT (ps, SS, on the flow's
-# extraction) are split at the routed repair; sign-off allows 60 ps at TT.
+# extraction) are split at the routed repair; sign-off allows 60 ps at TT. The top's repair
+# routes every net again on the kept guides (LZD_ROUTE_ALL, see flow/route_fix_route.tcl).
 TOP_CLOCK_SPLIT = 85
 ENGINE_ECO_MARGINS = LZD_ECO_HOLD_MARGIN=6 LZD_ECO_SETUP_GUARD=5 LZD_ECO_PORT_SKEW=48
 TOP_ECO_MARGINS    = LZD_ECO_HOLD_MARGIN=2 LZD_ECO_SETUP_GUARD=5
@@ -175,7 +176,8 @@ $(TOP_RESULTS)/5_route_drt.odb: $(TOP_RESULTS)/5_1_grt.odb
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 $(TOP_RESULTS)/5_route_pre_eco.odb: $(TOP_RESULTS)/5_route_drt.odb $(ROUTE_FIX)
-	sh flow/route_fix.sh $(TOP_LOGS) $(TOP_RESULTS) $(TOP_ORFS) LZD_CLOCK_SPLIT=$(TOP_CLOCK_SPLIT)
+	sh flow/route_fix.sh $(TOP_LOGS) $(TOP_RESULTS) $(TOP_ORFS) LZD_CLOCK_SPLIT=$(TOP_CLOCK_SPLIT) \
+	  LZD_ROUTE_ALL=1
 
 # The ECO times the top on the engine's latest views.
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route_pre_eco.odb flow/eco_extract.tcl flow/eco.tcl flow/slew_fix.tcl $(ENGINE_VIEW_LIBS)

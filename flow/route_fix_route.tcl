@@ -25,6 +25,22 @@ if {[file exists $pins_file]} {
   close $file
 }
 
+# With LZD_ROUTE_ALL set, every signal net loses its wires and the router lays them all again
+# on the kept guides. The top's incremental route (run 26) stopped with DRT-1231 in its second
+# search-and-repair iteration, an hour in, on a scan input whose net it had ripped up but whose
+# pin access it had not computed; the full route computes access for every pin.
+if {[env_var_exists_and_non_empty LZD_ROUTE_ALL] && $::env(LZD_ROUTE_ALL)} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "route_fix_route: the wires of all $count routed signal nets are removed"
+}
+
 set_propagated_clock [all_clocks]
 set arguments {}
 append_env_var arguments OR_SEED -or_seed 1
