@@ -258,9 +258,35 @@ the tree databases of runs 21 and 22 with the flow of 0abc4da.
      - see the record
      - ``global_route_repair.rst``
 
+   * - 25
+     - lzd_engine
+     - run 23's routed database, the routed repair (slew by driver, the
+       marked net), an incremental detailed route in two tries, the ECO,
+       GDS; full sign-off: SIGNOFF PASS
+     - -113.0 routed again; +0.09 after the ECO (210 cells faster); sign-off
+       +0.09 at SS, +116.2 at TT, +169.0 at FF
+     - 0 after the ECO
+     - +8.6 routed again; sign-off +4.8 at SS, +10.3 at TT, +9.6 at FF
+     - 0
+     - 0 after the detailed route; sign-off DRC passes (258 rules)
+     - 45.19% utilization routed; 5,072 um2 of standard cells
+     - ``route_fix.rst``
+   * - 26
+     - lzd_top
+     - run 24's routed database, the routed repair (23 repeaters, 4 larger
+       drivers, 5 clock nets split); the incremental route stopped with
+       DRT-1231, then a full detailed route on the kept guides (in progress)
+     - see the record
+     - see the record
+     - see the record
+     - 0
+     - see the record
+     - see the record
+     - ``route_fix.rst``
+
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
-``top_placed.png``. Pictures of the routed levels, from runs 21 and 22:
-``engine_routed.png`` and ``top_routed.png``.
+``top_placed.png``. Pictures of the routed levels: ``engine_routed.png``
+(run 25) and ``top_routed.png`` (run 24).
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
 figures of the last recorded sign-off run of each level.

@@ -13,19 +13,21 @@ TID. The design has 36 SRAM macros (fakeram_256x128).
 
 ![lzd_top routed (run 24): four engines around the spine with the input buffer's banks](runs/top_routed.png)
 
-**Status: not signed off.** The RTL passes its testbench at both levels, and
-RTL freeze is declared (below). Both levels were built from a clean checkout
-to GDS by the committed flow (runs 21 and 22), and rebuilt from their tree
-databases with hold repaired by delay cells at global route and a timing ECO
-by Vt swaps on each routed database (engine run 23, top run 24). The engine's full sign-off run passes setup and hold at every corner, its
-clock checks, DRC, LVS, equivalence, gate-level simulation, power and IR, and
-is left open by two router markers at one bank pin and by the slew limit on 26
-pins. The top's run (every check but DRC) passes setup and hold at every
-corner, and is left open by the slew limit, the clock-pin slew at 13 pins and
-the engine's open run. Each miss is listed in `signoff/pending`.
-See [Open items](#open-items).
+**Status: the engine is signed off (SIGNOFF PASS, run 25); the top is
+not.** The RTL passes its testbench at both levels, and RTL freeze is declared
+(below). Both levels were built from a clean checkout to GDS by the committed
+flow (runs 21 and 22), and rebuilt from their tree databases with hold
+repaired by delay cells at global route and a timing ECO by Vt swaps on each
+routed database (engine run 23, top run 24). A repair on the routed database
+(`flow/route_fix.sh`, `runs/route_fix.rst`) then took the engine's slew misses
+and its two router markers: the engine's full sign-off run of run 25 passes
+every check (27 passed). The top's last sign-off run (run 24, every check but
+DRC, and DRC on its own) passes setup, hold, DRC and LVS, and is left open by
+the slew limit, the clock-pin slew at 13 pins and the engine's open run of
+that time; its repair (run 26) is in progress. Each miss is listed in
+`signoff/pending`. See [Open items](#open-items).
 
-![lzd_engine routed (run 23): banks in four columns, logic in the channels between them](runs/engine_routed.png)
+![lzd_engine routed (run 25): banks in four columns, logic in the channels between them](runs/engine_routed.png)
 
 ## Targets and results
 
@@ -40,18 +42,18 @@ in that table.
 | Copy rate, whole record with its decoding | not bound | 2.55 (distance bands 3.00, 2.92, 1.83) | 85af7e8, as above, `+test=copy_sweep` |
 | Testbench on RTL | every run passes | 10 of 10 runs (top), 6 of 6 (engine) | 85af7e8, as above, both levels |
 | Line and branch coverage | at least 90% | 99.3% and 99.1% | f983a38, `--only coverage` (top); in CI from 0bd1f4a |
-| Mutants caught, engine | 85% of 30, 70% of 20 | 90% (27 of 30), 100% (20 of 20); the three survivors change nothing that the specification makes visible (`runs/mutant_survivors.rst`) | a5cc5fc (RTL of 94275db), run 23, `signoff run signoff/lzd_engine.toml` |
+| Mutants caught, engine | 85% of 30, 70% of 20 | 90% (27 of 30), 100% (20 of 20); the three survivors change nothing that the specification makes visible (`runs/mutant_survivors.rst`) | af60ce5 (RTL of 94275db), run 25, `signoff run signoff/lzd_engine.toml` |
 | Mutants caught, top | 85% of 30, 70% of 20 | 86.7% (26 of 30), 85% (17 of 20); the survivors change nothing that the specification makes visible (`runs/mutant_survivors.rst`) | a5cc5fc (RTL of 94275db), run 24, `signoff run signoff/lzd_top.toml` (DRC left out) |
 | Engine cells at first synthesis | about 22,000 | 38,091 (33,305 without buffers) | run 1 in `runs/` |
 | Top cells at first synthesis | about 15,000 | 15,193 (14,044 without buffers) | runs 4 to 8 |
-| Engine setup slack | no negative slack | +0.8 ps at SS, +114.4 ps at TT, +166.9 ps at FF, after the ECO's 224 Vt swaps (-114.2 ps routed before it) | a5cc5fc, run 23, `signoff run signoff/lzd_engine.toml` |
-| Engine hold slack | no negative slack | +4.0 ps at SS, +8.6 ps at TT, +8.2 ps at FF, with 163 delay cells at global route | a5cc5fc, run 23, `signoff run signoff/lzd_engine.toml` |
-| Engine slew and capacitance | Liberty's limits | 26 pins over the 320 ps slew limit at SS (worst 367.3 ps), 15 at FF (worst 322.9 ps), none at TT; capacitance passes | a5cc5fc, run 23, `signoff run signoff/lzd_engine.toml` |
-| Engine DRC, LVS, routing | clean | DRC (258 rules) and LVS pass; routing fails on two router markers on M4 between `cw_read_data[167]` and bank 1 of the window | a5cc5fc, run 23, `signoff run signoff/lzd_engine.toml` |
-| Engine clock tree | port skew within 5% of the period (sign-off) | passes: 43.3 ps from the mean at SS against 55.6 ps, after 9 leaf buffers went one Vt faster in the ECO | a5cc5fc, run 23, `signoff run signoff/lzd_engine.toml` |
-| Engine utilization and area | 3:2 at 46% | 156.384 x 235.44 um, 45.19% routed; 5,071 um2 of standard cells (41,785 cells), 11,236 um2 of macros (8 banks) | run 23, `make CHECK_STAGE=6_final check-util-engine` |
-| Engine IR drop | 1% | 0.31% on VDD, 0.36% on VSS (static, sign-off ir check) | a5cc5fc, run 23, `signoff run signoff/lzd_engine.toml` |
-| Engine power, sign-off workload | not bound | 47.2 mW at the typical corner | a5cc5fc, run 23, `signoff run signoff/lzd_engine.toml` |
+| Engine setup slack | no negative slack | +0.09 ps at SS, +116.2 ps at TT, +169.0 ps at FF, after the ECO's 210 Vt swaps (-113.0 ps routed before it) | af60ce5, run 25, `signoff run signoff/lzd_engine.toml` (SIGNOFF PASS) |
+| Engine hold slack | no negative slack | +4.8 ps at SS, +10.3 ps at TT, +9.6 ps at FF, with 163 delay cells at global route | af60ce5, run 25, `signoff run signoff/lzd_engine.toml` |
+| Engine slew and capacitance | Liberty's limits | no pin over the 320 ps slew limit at any corner (worst 319.0 ps at `place9296/A` at SS) after the routed repair (41 pins and 367.3 ps on the flow's extraction before it); capacitance passes | af60ce5, run 25, `signoff run signoff/lzd_engine.toml` |
+| Engine DRC, LVS, routing | clean | DRC (258 rules on 77 of the die's 384 windows, which the command samples), LVS and routing pass; the router's last two markers went with the routed repair | af60ce5, run 25, `signoff run signoff/lzd_engine.toml` |
+| Engine clock tree | port skew within 5% of the period (sign-off) | passes: 43.7 ps from the mean at SS against 55.6 ps, after 9 leaf buffers went one Vt faster in the ECO; clock-pin slew 27.0 ps at TT against 60 | af60ce5, run 25, `signoff run signoff/lzd_engine.toml` |
+| Engine utilization and area | 3:2 at 46% | 156.384 x 235.44 um, 45.19% routed; 5,072 um2 of standard cells (41,785 cells), 11,236 um2 of macros (8 banks) | run 25, `make CHECK_STAGE=6_final check-util-engine` |
+| Engine IR drop | 1% | 0.31% on VDD, 0.36% on VSS (static, sign-off ir check) | af60ce5, run 25, `signoff run signoff/lzd_engine.toml` |
+| Engine power, sign-off workload | not bound | 47.2 mW at the typical corner | af60ce5, run 25, `signoff run signoff/lzd_engine.toml` |
 | Top setup slack | no negative slack | +0.2 ps at SS, +191.1 ps at TT, +274.5 ps at FF, after the ECO's 70 Vt swaps (-81.9 ps routed before it) | a5cc5fc, run 24, `signoff run signoff/lzd_top.toml` (DRC left out) |
 | Top hold slack | no negative slack | +20.6 ps at SS, +13.2 ps at TT, +3.4 ps at FF, with 569 delay cells at global route | a5cc5fc, run 24, `signoff run signoff/lzd_top.toml` (DRC left out) |
 | Top slew | Liberty's limits | 32 pins over the 320 ps limit at SS (worst 659.9 ps at `place9398/A`), 21 at TT, 18 at FF | a5cc5fc, run 24, `signoff run signoff/lzd_top.toml` (DRC left out) |
@@ -60,9 +62,9 @@ in that table.
 | IR drop over both levels | 3% | 1.035% on VDD (the top's drop at each engine copy plus the engine's worst) | runs 23 and 24, `make check-ir-share` |
 | Top area | not bound | 3,364 um2 of standard cells (23,753 cells), 152,894 um2 of macros (four engines, four banks), 81.08% utilization; 24.7 mW at the typical corner on the sign-off workload | run 24, `make CHECK_STAGE=6_final check-util-top`, and its sign-off run |
 | Flat timing, both levels | no negative slack | SS: setup +0.2 ps, hold -10.6 ps on 6 endpoints from `s_axis_tvalid` into the input buffer; across the engine boundaries setup +12.0 ps and hold +1.5 ps (fails); FF: setup +186.5 ps, hold +3.4 ps, across the boundaries +375.2 ps and +15.8 ps (passes) | runs 23 and 24, `make check-flat-timing`, and `make check-flat-timing-fast` after the slow corner's failure |
-| Clock trees | (own check) skew at most 60 ps | engine: 376.1 to 471.0 ps insertion, 94.9 ps register skew at SS, banks +9.6 to +86.0 ps from the registers' mean; top: 195.9 ps register skew at SS, its banks +65.2 to +74.6 ps and the engines' registers +30.6 to +54.0 ps from the top registers' mean (both fail) | runs 23 and 24, `make CHECK_TREE_STAGE=6_final check-clock-tree-engine check-clock-tree-top` |
+| Clock trees | (own check) skew at most 60 ps | engine: 377.2 to 471.1 ps insertion, 94.0 ps register skew at SS, banks +10.0 to +86.5 ps from the registers' mean (run 25); top: 195.9 ps register skew at SS, its banks +65.2 to +74.6 ps and the engines' registers +30.6 to +54.0 ps from the top registers' mean (run 24) (both fail) | runs 25 and 24, `make CHECK_TREE_STAGE=6_final check-clock-tree-engine check-clock-tree-top` |
 | Top outline and channels | channels at most 12 um | 401.3 x 483.0 um die, 11.88 um channels | run 10 |
-| SLVT share | at most 25% per level | 0.5% engine (214 of 41,785 cells), 4.6% top (1,090 of 23,753), routed | runs 23 and 24, `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
+| SLVT share | at most 25% per level | 0.5% engine (210 of 41,785 cells, run 25), 4.6% top (1,090 of 23,753, run 24), routed | runs 25 and 24, `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
 | Idle power | at most 15% of full load | engine 4.2% at SS and 0.3% at typical; top with its engines 12.6% at SS and 8.6% at typical; RTL activity on the routed netlists with extracted parasitics | runs 21 and 22, `make CHECK_STAGE=6_final check-idle-power-engine check-idle-power-top` (and `CHECK_POWER_JUDGE=typical`) |
 
 `COPY_BYTES` is 16, as planned. The engine came out at 38,091 cells at its
@@ -143,43 +145,48 @@ outlines are fixed:
 
 ## Open items
 
-- The engine's router left two markers on M4, a short and a spacing marker
-  between `cw_read_data[167]` and the pin of window bank 1 (run 23). A
-  session that removed that net's wires and ran the detailed router again on
-  the routed engine stopped on another pin with DRT-1231
-  (`runs/global_route_repair.rst`). Next: route those nets again in the flow,
-  also removing the wires of each pin that DRT-1231 names.
-- Slew: 26 pins of the engine (worst 367.3 ps) and 32 of the top (worst
-  660 ps at `place9398/A`) are over the 320 ps limit. A second slew repair at
-  global route took the engine from 49 pins and 648 ps. The top's worst
-  nets read under the limit on the global routes, so neither repair sees
-  them.
-- The top's clock-pin slew is over 60 ps at the typical corner on 13 pins,
-  worst 113.2 ps at `u_merger.fifo_data[6][33]` (34 pins and 127.8 ps on run
-  22, before the APB clock's leaf buffers were moved to their registers).
-- The levels check at the top needs a passing run of the engine.
-- Our flat timing of both routed levels misses hold by 10.6 ps at SS on 6
-  endpoints from the input `s_axis_tvalid` into the input buffer, where the
-  top's sign-off run reads +20.6 ps at SS; the difference is not explained
-  yet.
+- The top's last sign-off run (run 24) misses the slew limit on 32 pins
+  (worst 660 ps at `place9398/A`) and the clock-pin slew limit on 13 pins
+  (worst 113.2 ps at `u_merger.fifo_data[6][33]` at TT), and its levels
+  check needs a passing engine. The routed repair of run 26 took all 32 slew
+  pins under the limit on the flow's extraction (23 repeaters, 4 larger
+  drivers) and split five far clock nets; its incremental route stopped with
+  DRT-1231 an hour in, and the top is being routed again in full on the
+  kept guides. Run 26 has not been signed off.
+- Our flat timing of both routed levels (runs 23 and 24) misses hold by
+  10.6 ps at SS on 6 endpoints from the input `s_axis_tvalid` into the input
+  buffer, where the top's sign-off run reads +20.6 ps. The difference is the
+  port budgets' reference: the SDC times the ports from the register nearest
+  the mean clock arrival of the registers in the session. In the flat session
+  those are all 19,043 (mean 891.9 ps at SS, reference
+  `u_engine0/u_range_decoder/last_taken`), while the top's sign-off sees the
+  top's own 3,979 (mean 922.3 ps, 30.4 ps later), since a hardened block is no
+  register to it. The check keeps failing on these endpoints; register paths
+  and the paths across the engines' boundaries pass.
 - The hold cells of `flow/hold_fix.tcl` are HB4xp67, one of the cells that
   the platform lists as don't-use to ease congestion; 163 of them went into
   the engine and 569 into the top, and both routed.
-- The engine's ECO of run 23 ran on 4 threads, the flow's stages on 8.
 - The ECO's own report of the worst setup slack disagreed with a fresh session
   until the parasitics were read again (`runs/engine_vt_eco.rst`); the stage
   now reads them again before it reports, and sign-off judges the result.
 - The top was placed and clocked on the engine's views from its tree (run
   21's `4_cts`), routed again from that tree in run 24, and re-timed by its
-  ECO on run 23's routed views. `make signoff`, which places the top on the
-  routed engine's views, has not been run end to end in one command.
+  ECO on the routed engine's views. `make signoff`, which places the top on
+  the routed engine's views, has not been run end to end in one command. Its
+  stages take about 4.6 hours at the engine and 5.3 at the top, one after the
+  other since the top starts from the routed engine's views (stage logs of
+  runs 21 to 26 on 8 threads), and a full sign-off run about an hour at each
+  level: about eleven hours in all on this machine. Each stage was run from
+  the committed flow, in order, from the databases of the one before.
 - Detailed routing takes 1.7 to 2.1 hours at each level on 8 threads and
   about 21 GB when both run side by side; two at once fit in 47 GB with
-  nothing else running.
-- The top's DRC has not been judged. The deck runs on the top's GDS in 402
-  windows, about 50 seconds a window at 4 cores, so a whole run takes
-  hours; run 22's was stopped after 64 windows, and run 24's was not started.
-  The engine's GDS, which holds most of the top's area, passes DRC (run 23).
+  nothing else running. The engine's incremental route in the routed repair
+  took 1 h 20 min after a first try that stopped on DRT-1231 after 15
+  minutes (run 25).
+- DRC samples windows: the engine's run covers 77 of its 384 windows of
+  10 um, the top's 402 of 2,009 (`--seed` draws others). The top's DRC
+  passes on run 24's GDS (4,779 s on 7 cores); run 26's GDS has not been
+  judged yet.
 - The engine is 67% over its cell estimate at synthesis (36,670 against
   22,000); the top is on its estimate.
 - Cells are placed in the top's 11.88 um channels and in the whitespace kept
