@@ -132,9 +132,10 @@ From run 24's routed database, with the step of da33603, on 4 threads for
 the repair session and 6 for the first routing try.
 
 * Repair session: 32 pins over the limit (worst 659.9 ps), all under it in
-  the session. 23 repeaters: 13 in the spine for BUFx3 drivers that no size
-  brought under the limit (a BUFx24 at SLVT in place of ``place9399`` read
-  568.2 ps in an earlier try of the session), 8 on engine outputs, 2 others;
+  the session. 23 repeaters: 14 for BUFx3 drivers in the spine and one for
+  ``place8082`` (BUFx6f), which no size brought under the limit (a BUFx24 at
+  SLVT in place of ``place9399`` read 568.2 ps in an earlier try of the
+  session), and 8 on engine outputs;
   4 drivers larger or faster (``place9390`` BUFx3 to BUFx8 at SLVT,
   ``place9369`` BUFx3 to BUFx10, ``place9371`` BUFx3 to BUFx6f at SLVT,
   ``place9741`` BUFx3 to BUFx4) and 3 one Vt faster. Five clock nets split,
