@@ -65,7 +65,7 @@ in that table.
 | Clock trees | (own check) skew at most 60 ps | engine: 377.2 to 471.1 ps insertion, 94.0 ps register skew at SS, banks +10.0 to +86.5 ps from the registers' mean (run 25); top: 195.9 ps register skew at SS, its banks +65.2 to +74.6 ps and the engines' registers +30.6 to +54.0 ps from the top registers' mean (run 24) (both fail) | runs 25 and 24, `make CHECK_TREE_STAGE=6_final check-clock-tree-engine check-clock-tree-top` |
 | Top outline and channels | channels at most 12 um | 401.3 x 483.0 um die, 11.88 um channels | run 10 |
 | SLVT share | at most 25% per level | 0.5% engine (210 of 41,785 cells, run 25), 4.6% top (1,090 of 23,753, run 24), routed | runs 25 and 24, `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
-| Idle power | at most 15% of full load | engine 4.2% at SS and 0.3% at typical; top with its engines 12.6% at SS and 8.6% at typical; RTL activity on the routed netlists with extracted parasitics | runs 21 and 22, `make CHECK_STAGE=6_final check-idle-power-engine check-idle-power-top` (and `CHECK_POWER_JUDGE=typical`) |
+| Idle power | at most 15% of full load | engine 4.1% at SS and 0.3% at typical (run 25); top with its engines 12.6% at SS and 8.6% at typical (run 22); RTL activity on the routed netlists with extracted parasitics | run 25, `make CHECK_STAGE=6_final CHECK_ENGINE_SPEF=build/flow/results/asap7/lzd_engine/base/6_final.spef check-idle-power-engine` (and `CHECK_POWER_JUDGE=typical`); run 22, `make CHECK_STAGE=6_final check-idle-power-top` with its SPEF |
 
 `COPY_BYTES` is 16, as planned. The engine came out at 38,091 cells at its
 first synthesis against the estimate of 22,000. A copier of 8 bytes would save
