@@ -260,6 +260,108 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 puts "eco: $hold_swaps cells swapped to a slower Vt for hold, $hold_undone swaps undone for setup or slew"
 
+# CLOCK LEAVES
+# An endpoint that the swaps above leave under the setup margin, with no cell left to swap on
+# its path, can still gain by an earlier launch: the leaf clock buffer of its launching
+# register goes one Vt faster. An endpoint left under the hold target gains by an earlier
+# capture: the leaf buffer of its capturing register goes one Vt faster. A leaf swap moves every
+# register of the leaf, so it is kept only when the worst setup and hold slack over those
+# registers' data and output pins stay at the margin and the target, or at what they were. On
+# run 26 the top's routed repair had split clock nets whose copies clocked a few registers 20
+# to 45 ps later, and the data swaps left 15 setup endpoints (-19.6 ps, all cells at SLVT) and
+# one hold endpoint (-16.1 ps, on a scan input behind an RVT hold buffer).
+proc lzd_leaf_registers {driver} {
+  set pins {}
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "CLK"} continue
+      set pin [get_pins -quiet "[$inst getName]/[$mterm getName]"]
+      if {[llength $pin] == 1} { lappend pins $pin }
+    }
+  }
+  return $pins
+}
+proc lzd_leaf_worst {pins which} {
+  set worst 1e30
+  foreach pin $pins { set worst [expr {min($worst, [lzd_slack $pin $which])}] }
+  return $worst
+}
+proc lzd_launch_register {end} {
+  foreach pin [lrange [[$end path] pins] 1 end] {
+    set dbpin [sta::sta_to_db_pin $pin]
+    if {$dbpin eq "NULL"} continue
+    set inst [$dbpin getInst]
+    if {[get_property $pin direction] eq "output" && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+set leaf_swaps 0
+set leaf_undone 0
+set refused [dict create]
+proc lzd_target_worst {targets} {
+  set worst 1e30
+  foreach {name which} $targets {
+    set worst [expr {min($worst, [lzd_slack [get_pins $name] $which])}]
+  }
+  return $worst
+}
+for {set round 1} {$round <= 10} {incr round} {
+  # leaf name: {endpoint pin name, slack_max or slack_min, ...}
+  set leaves [dict create]
+  foreach end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set register [lzd_launch_register $end]
+    if {$register eq ""} continue
+    set driver [lzd_clock_driver $register]
+    if {$driver ne "NULL"} { dict lappend leaves [$driver getName] [get_full_name [$end pin]] slack_max }
+  }
+  foreach end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set dbpin [sta::sta_to_db_pin [$end pin]]
+    if {$dbpin eq "NULL"} continue
+    set inst [$dbpin getInst]
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    set driver [lzd_clock_driver [$inst getName]]
+    if {$driver ne "NULL"} { dict lappend leaves [$driver getName] [get_full_name [$end pin]] slack_min }
+  }
+  puts "eco: clock leaves round $round, [dict size $leaves] leaves launch or capture an endpoint left"
+  set swaps_round 0
+  dict for {name targets} $leaves {
+    if {[dict exists $refused $name]} continue
+    set driver [$block findInst $name]
+    set master [[$driver getMaster] getName]
+    set faster [lzd_vt_step $master faster]
+    if {$faster eq "" || ![string match BUF* $master]} continue
+    set pins [lmap pin [lzd_leaf_registers $driver] {get_full_name $pin}]
+    if {[llength $pins] == 0} continue
+    set setup_before [lzd_leaf_worst [get_pins $pins] slack_max]
+    set hold_before [lzd_leaf_worst [get_pins $pins] slack_min]
+    set target_before [lzd_target_worst $targets]
+    set sta_inst [get_cells $name]
+    lzd_replace $sta_inst $faster
+    set setup_after [lzd_leaf_worst [get_pins $pins] slack_max]
+    set hold_after [lzd_leaf_worst [get_pins $pins] slack_min]
+    set target_after [lzd_target_worst $targets]
+    if {$target_after <= $target_before || $setup_after < min($setup_before, $setup_margin)
+        || $hold_after < min($hold_before, $hold_margin)} {
+      lzd_replace $sta_inst $master
+      dict set refused $name 1
+      incr leaf_undone
+    } else {
+      puts [format "eco: clock leaf %s %s to %s: endpoints %.1f to %.1f ps; its registers' setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+        $name $master $faster $target_before $target_after $setup_before $setup_after $hold_before $hold_after]
+      incr leaf_swaps
+      incr swaps_round
+    }
+  }
+  if {$swaps_round == 0} break
+}
+puts "eco: $leaf_swaps leaf clock buffers swapped to a faster Vt for the endpoints left, $leaf_undone undone"
+
 # SLEW
 # What the routed repair (flow/route_fix.tcl) left over the limit on this extraction: drivers go
 # to a faster Vt only (flow/slew_fix.tcl), 5 ps under the limit, keeping the hold target.

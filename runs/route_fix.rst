@@ -153,4 +153,18 @@ the repair session and 6 for the first routing try.
   among them. Rather than a second incremental try of similar length with the
   same risk, the top's repair now routes every net again on the kept guides
   (``LZD_ROUTE_ALL``, af60ce5), which computes access for every pin.
-* Routing, full: in progress.
+* Routing, full, on 8 threads: every one of the 24,646 routed signal nets
+  lost its wires and was laid again on the kept guides: 7,146, 1,015, 682,
+  20 and 0 markers over five passes, in 1 h 17 min at a peak of 21.0 GB
+  (run 24's full route: 1 h 44 min).
+* ECO on its extraction, with the engine's views of run 25: setup
+  -80.7 ps and hold -16.1 ps before it. The data swaps (96 cells) stopped at
+  -19.6 ps on 15 endpoints, all into ``u_input_buffer.slot_page[*]`` from
+  ``in_valid[3]``, whose every cell was already at SLVT; the launch clock of
+  ``in_valid[3]`` passes ``lzd_leaf_split_2``, the copy made for the clock
+  net ``net10612``, and arrives later than before the split. Hold stayed at
+  -16.1 ps at ``u_merger.fifo_data[7][22]/SI``, whose capture clock passes
+  the copy ``lzd_leaf_split_3`` (84 ps after the launch at FF) and whose
+  path holds only an RVT hold buffer. One slew pin was left over the limit
+  (``place9609/A``, 344.9 ps, its driver at SLVT). This database was
+  finished and streamed (run 26's GDS) but not signed off in full.
