@@ -168,3 +168,23 @@ the repair session and 6 for the first routing try.
   path holds only an RVT hold buffer. One slew pin was left over the limit
   (``place9609/A``, 344.9 ps, its driver at SLVT). This database was
   finished and streamed (run 26's GDS) but not signed off in full.
+
+Top, run 27
+-----------
+
+Run 26's routed database with the ECO of f376462, which adds a step after
+the hold swaps: for each endpoint still under the setup margin, the leaf
+clock buffer of its launching register goes one Vt faster, and for each one
+still under the hold target, the leaf buffer of its capturing register; a
+swap is kept only when the endpoints gain and the worst setup and hold slack
+over the leaf's registers stay at the margin and the target, or at what they
+were. Same data swaps as run 26 (96 cells), then 13 leaf swaps over eight
+rounds (``clkbuf_leaf_26_clk_regs`` RVT to SLVT took the 15 endpoints from
+-19.6 to -6.2 ps; ``lzd_leaf_split_3`` RVT to SLVT took the hold endpoint
+from -16.1 to -6.6 ps), and the slew step's one swap. On its extraction:
+setup -2.12 ps (TNS -2.28 ps), hold -6.60 ps, one slew pin (``place9609/A``,
+344.9 ps). A sign-off of run 26's database for the clock, electrical and
+levels checks alone (``--only clocks,electrical,levels``) read the slew pin
+(344.9 ps at SS, 325.8 ps at TT), 6 clock pins over 60 ps at TT (worst
+71.1 ps, 13 and 113.2 ps on run 24), port skew 54.7 ps at SS against
+55.6 ps, and the levels check passing on run 25's engine.
