@@ -42,8 +42,20 @@ signoff-mutants:
 # checks on the routed databases. make -k goes on past a failing level, so every miss shows.
 SIGNOFF_OUT = build/signoff
 
+# The top is placed and routed on the views of the engine's tree while the engine itself
+# routes, then re-timed by its ECO and finished on the routed engine's views. Both LEFs are
+# the same abstract (every routing layer of the engine is occupied from the floorplan on), and
+# flow/flow.mk copies a view over only when its content changed, so the top's floorplan stands
+# when the routed views replace the tree's. This takes the run from about eleven hours to
+# about eight.
 signoff:
-	$(MAKE) -k signoff-engine signoff-top signoff-checks
+	$(MAKE) ENGINE_VIEW_STAGE=4_cts engine-views
+	$(MAKE) -k -j2 signoff-engine top-route-on-tree
+	$(MAKE) -k signoff-top signoff-checks
+
+.PHONY: top-route-on-tree
+top-route-on-tree:
+	$(MAKE) ENGINE_VIEW_STAGE=4_cts top-route
 
 signoff-engine: engine-final engine-views
 	ulimit -v 30000000; $(SIGNOFF) run signoff/lzd_engine.toml -j 4 --out $(SIGNOFF_OUT)/lzd_engine
