@@ -275,18 +275,32 @@ the tree databases of runs 21 and 22 with the flow of 0abc4da.
      - lzd_top
      - run 24's routed database, the routed repair (23 repeaters, 4 larger
        drivers, 5 clock nets split); the incremental route stopped with
-       DRT-1231, then a full detailed route on the kept guides (in progress)
+       DRT-1231, then a full detailed route on the kept guides, the ECO,
+       GDS; sign-off of the clocks, electrical and levels checks only
+     - -80.7 routed again; -19.6 after the ECO (96 cells faster)
      - see the record
-     - see the record
-     - see the record
+     - -16.1 routed again and after the ECO
      - 0
+     - 0 after the full detailed route (five passes)
      - see the record
-     - see the record
+     - ``route_fix.rst``
+   * - 27
+     - lzd_top
+     - run 26's routed database, the ECO with leaf clock swaps, GDS; full
+       sign-off (its log lost with the machine before its last checks were
+       read)
+     - -2.12 after the ECO (96 cells and 13 leaf buffers faster); sign-off
+       -2.1 at SS
+     - -2.28 after the ECO
+     - -6.60 after the ECO; sign-off -6.6 at FF
+     - 0
+     - 0 from run 26; sign-off DRC not read
+     - 81.09% utilization routed; 3,369 um2 of standard cells
      - ``route_fix.rst``
 
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``. Pictures of the routed levels: ``engine_routed.png``
-(run 25) and ``top_routed.png`` (run 24).
+(run 25) and ``top_routed.png`` (run 27).
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
 figures of the last recorded sign-off run of each level.

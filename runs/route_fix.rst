@@ -188,3 +188,31 @@ levels checks alone (``--only clocks,electrical,levels``) read the slew pin
 (344.9 ps at SS, 325.8 ps at TT), 6 clock pins over 60 ps at TT (worst
 71.1 ps, 13 and 113.2 ps on run 24), port skew 54.7 ps at SS against
 55.6 ps, and the levels check passing on run 25's engine.
+
+* Sign-off, full run (``signoff run signoff/lzd_top.toml -j 12 --record``
+  at 7f5a74f, with the pending rows of that commit). While it ran, its
+  lines read: electrical open (the slew pin at SS and TT), slack open (setup
+  -2.1 ps at SS in the func mode; hold -6.6 ps at FF in both modes), clocks
+  open (6 clock pins over 60 ps at TT); crossings, grid, equiv, parasitics,
+  corners, coverage, macros, bench, power, gatesim, constrained,
+  exceptions, sdc, ir, routing, mutants, lvs and rtl passed. The run ended
+  and wrote its figures to ``signoff.csv`` (setup -0.002123 ns, hold
+  -0.006601 ns, 213.302 mW, 354,789 um of wire), but the machine was
+  replaced before its DRC and levels lines and its verdict were read, and
+  its log and output folder went with it. The power figure equals the top's
+  own 24.67 mW of run 24 plus four times the engine's 47.15 mW of run 25.
+* Own checks on run 27 (engine of run 25): utilization 81.09%, SLVT 4.7%
+  (1,119 of 23,781 cells), both pass; the clock-tree check fails (register
+  skew 195.9 ps at SS, clock-pin slew 71.1 ps at TT); flat timing at SS
+  fails: setup -2.1 ps (2 endpoints), hold -11.2 ps from ``s_axis_tvalid``
+  (port-budget reference: flat mean 892.6 ps, the top's own 922.2 ps),
+  across the engine boundaries setup +12.7 ps and hold +3.2 ps. The FF run
+  of the flat check was started and its result lost with the machine.
+
+Diagnosis and next step: the top's setup and hold both passed on run 24, and
+both misses of run 27 run through split copies (``lzd_leaf_split_2`` at the
+launch, ``lzd_leaf_split_3`` at the capture). The copy stands at its far
+registers' centroid, so its input wire from the leaf's parent is long, and
+its registers are clocked later than before the split. A split that keeps
+the arrival (the copy beside the driver, or a larger driver for the net) is
+the next change to the step; it has not been tried.

@@ -11,7 +11,7 @@ hardened once and placed four times under `lzd_top`, which holds the shared
 the APB registers. Streams are 128-bit AXI4-Stream with the record's tag on
 TID. The design has 36 SRAM macros (fakeram_256x128).
 
-![lzd_top routed (run 24): four engines around the spine with the input buffer's banks](runs/top_routed.png)
+![lzd_top routed (run 27): four engines around the spine with the input buffer's banks](runs/top_routed.png)
 
 **Status: the engine is signed off (SIGNOFF PASS, run 25); the top is
 not.** The RTL passes its testbench at both levels, and RTL freeze is declared
@@ -21,11 +21,12 @@ repaired by delay cells at global route and a timing ECO by Vt swaps on each
 routed database (engine run 23, top run 24). A repair on the routed database
 (`flow/route_fix.sh`, `runs/route_fix.rst`) then took the engine's slew misses
 and its two router markers: the engine's full sign-off run of run 25 passes
-every check (27 passed). The top's last sign-off run (run 24, every check but
-DRC, and DRC on its own) passes setup, hold, DRC and LVS, and is left open by
-the slew limit, the clock-pin slew at 13 pins and the engine's open run of
-that time; its repair (run 26) is in progress. Each miss is listed in
-`signoff/pending`. See [Open items](#open-items).
+every check (27 passed). The same repair at the top (run 26) took 31 of its
+32 slew pins and split five far clock nets, and its ECO with leaf clock swaps
+(run 27) leaves setup 2.1 ps short at SS and hold 6.6 ps short at FF, one
+slew pin and six clock pins over their limits in the top's full sign-off run
+of run 27. Each miss is listed in `signoff/pending`. See
+[Open items](#open-items).
 
 ![lzd_engine routed (run 25): banks in four columns, logic in the channels between them](runs/engine_routed.png)
 
@@ -54,17 +55,17 @@ in that table.
 | Engine utilization and area | 3:2 at 46% | 156.384 x 235.44 um, 45.19% routed; 5,072 um2 of standard cells (41,785 cells), 11,236 um2 of macros (8 banks) | run 25, `make CHECK_STAGE=6_final check-util-engine` |
 | Engine IR drop | 1% | 0.31% on VDD, 0.36% on VSS (static, sign-off ir check) | af60ce5, run 25, `signoff run signoff/lzd_engine.toml` |
 | Engine power, sign-off workload | not bound | 47.2 mW at the typical corner | af60ce5, run 25, `signoff run signoff/lzd_engine.toml` |
-| Top setup slack | no negative slack | +0.2 ps at SS, +191.1 ps at TT, +274.5 ps at FF, after the ECO's 70 Vt swaps (-81.9 ps routed before it) | a5cc5fc, run 24, `signoff run signoff/lzd_top.toml` (DRC left out) |
-| Top hold slack | no negative slack | +20.6 ps at SS, +13.2 ps at TT, +3.4 ps at FF, with 569 delay cells at global route | a5cc5fc, run 24, `signoff run signoff/lzd_top.toml` (DRC left out) |
-| Top slew | Liberty's limits | 32 pins over the 320 ps limit at SS (worst 659.9 ps at `place9398/A`), 21 at TT, 18 at FF | a5cc5fc, run 24, `signoff run signoff/lzd_top.toml` (DRC left out) |
-| Top DRC, LVS, routing | clean | LVS and routing pass; DRC passes (258 rules on 402 of the die's 2,009 windows of 10 um, which the command samples; 156,939 markers lie in the 20 rules that stock blocks break too, which it does not judge; 4,779 s on 7 cores) | a5cc5fc, run 24, `signoff run signoff/lzd_top.toml` (DRC left out); DRC: 0abc4da, run 24, `signoff run signoff/lzd_top.toml --only drc -j 7` |
+| Top setup slack | no negative slack | -2.1 ps at SS (2 endpoints) after the ECO's 96 data and 13 leaf-clock Vt swaps (-80.7 ps routed before it; run 24, before the routed repair: +0.2 ps) | 7f5a74f, run 27, `signoff run signoff/lzd_top.toml -j 12 --record` (figures in `runs/signoff.csv`) |
+| Top hold slack | no negative slack | -6.6 ps at FF at `u_merger.fifo_data[7][22]/SI`, in both modes, whose capture clock passes a split copy of its leaf (run 24, before the split: +3.4 ps at FF) | 7f5a74f, run 27, as above |
+| Top slew | Liberty's limits | 1 pin over the 320 ps limit, `place9609/A` at 344.9 ps (SS) and 325.8 ps (TT), after the routed repair (run 24: 32 pins, worst 659.9 ps); clock-pin slew: 6 of 4,092 pins over 60 ps at TT, worst 71.1 ps (run 24: 13 pins, 113.2 ps) | 7f5a74f, run 27, as above |
+| Top DRC, LVS, routing | clean | LVS and routing pass on run 27 (run 27's DRC line was not read: the run's log was lost with the machine); on run 24, DRC passes (258 rules on 402 of the die's 2,009 windows of 10 um, which the command samples; 156,939 markers lie in the 20 rules that stock blocks break too, which it does not judge; 4,779 s on 7 cores) | 7f5a74f, run 27 (LVS, routing); DRC: 0abc4da, run 24, `signoff run signoff/lzd_top.toml --only drc -j 7` |
 | Top IR drop | 2% | 0.72% on VDD, 0.63% on VSS (static, fed over the top's 19 M9 pin shapes, with the band of M6 and M8 pairs across each engine from 95cb268) | a5cc5fc, run 24, `signoff run signoff/lzd_top.toml` (DRC left out) |
 | IR drop over both levels | 3% | 1.035% on VDD (the top's drop at each engine copy plus the engine's worst) | runs 23 and 24, `make check-ir-share` |
-| Top area | not bound | 3,364 um2 of standard cells (23,753 cells), 152,894 um2 of macros (four engines, four banks), 81.08% utilization; 24.7 mW at the typical corner on the sign-off workload | run 24, `make CHECK_STAGE=6_final check-util-top`, and its sign-off run |
-| Flat timing, both levels | no negative slack | SS: setup +0.2 ps, hold -10.6 ps on 6 endpoints from `s_axis_tvalid` into the input buffer; across the engine boundaries setup +12.0 ps and hold +1.5 ps (fails); FF: setup +186.5 ps, hold +3.4 ps, across the boundaries +375.2 ps and +15.8 ps (passes) | runs 23 and 24, `make check-flat-timing`, and `make check-flat-timing-fast` after the slow corner's failure |
-| Clock trees | (own check) skew at most 60 ps | engine: 377.2 to 471.1 ps insertion, 94.0 ps register skew at SS, banks +10.0 to +86.5 ps from the registers' mean (run 25); top: 195.9 ps register skew at SS, its banks +65.2 to +74.6 ps and the engines' registers +30.6 to +54.0 ps from the top registers' mean (run 24) (both fail) | runs 25 and 24, `make CHECK_TREE_STAGE=6_final check-clock-tree-engine check-clock-tree-top` |
+| Top area | not bound | 3,364 um2 of standard cells (23,753 cells), 152,894 um2 of macros (four engines, four banks), 81.08% utilization; 24.7 mW at the typical corner on the sign-off workload (run 24). Run 27: 3,369 um2, 81.09%; its record gives 213.3 mW, which equals the top's 24.7 mW and four times the engine's 47.15 mW of run 25 | run 24, `make CHECK_STAGE=6_final check-util-top`, and its sign-off run; run 27, the same check and `runs/signoff.csv` |
+| Flat timing, both levels | no negative slack | Runs 25 and 27, SS: setup -2.1 ps (2 endpoints, as in the top's sign-off), hold -11.2 ps from `s_axis_tvalid` (port-budget reference: flat mean 892.6 ps against the top's own 922.2 ps), across the engine boundaries setup +12.7 ps and hold +3.2 ps (fails); the FF run of this pair was not read (lost with the machine). Runs 23 and 24, SS: setup +0.2 ps, hold -10.6 ps on 6 endpoints from `s_axis_tvalid` into the input buffer; across the engine boundaries setup +12.0 ps and hold +1.5 ps (fails); FF: setup +186.5 ps, hold +3.4 ps, across the boundaries +375.2 ps and +15.8 ps (passes) | runs 25 and 27, and runs 23 and 24, `make check-flat-timing`, and `make check-flat-timing-fast` after the slow corner's failure |
+| Clock trees | (own check) skew at most 60 ps | engine: 377.2 to 471.1 ps insertion, 94.0 ps register skew at SS, banks +10.0 to +86.5 ps from the registers' mean (run 25); top: 195.9 ps register skew at SS, its banks +65.2 to +74.6 ps and the engines' registers +30.6 to +54.0 ps from the top registers' mean (run 24; 195.9 ps again on run 27, with clock-pin slew 71.1 ps at TT) (both fail) | runs 25, 24 and 27, `make CHECK_TREE_STAGE=6_final check-clock-tree-engine check-clock-tree-top` |
 | Top outline and channels | channels at most 12 um | 401.3 x 483.0 um die, 11.88 um channels | run 10 |
-| SLVT share | at most 25% per level | 0.5% engine (210 of 41,785 cells, run 25), 4.6% top (1,090 of 23,753, run 24), routed | runs 25 and 24, `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
+| SLVT share | at most 25% per level | 0.5% engine (210 of 41,785 cells, run 25), 4.7% top (1,119 of 23,781, run 27), routed | runs 25 and 27, `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
 | Idle power | at most 15% of full load | engine 4.1% at SS and 0.3% at typical (run 25); top with its engines 12.6% at SS and 8.6% at typical (run 22); RTL activity on the routed netlists with extracted parasitics | run 25, `make CHECK_STAGE=6_final CHECK_ENGINE_SPEF=build/flow/results/asap7/lzd_engine/base/6_final.spef check-idle-power-engine` (and `CHECK_POWER_JUDGE=typical`); run 22, `make CHECK_STAGE=6_final check-idle-power-top` with its SPEF |
 
 `COPY_BYTES` is 16, as planned. The engine came out at 38,091 cells at its
@@ -145,14 +146,17 @@ outlines are fixed:
 
 ## Open items
 
-- The top's last sign-off run (run 24) misses the slew limit on 32 pins
-  (worst 660 ps at `place9398/A`) and the clock-pin slew limit on 13 pins
-  (worst 113.2 ps at `u_merger.fifo_data[6][33]` at TT), and its levels
-  check needs a passing engine. The routed repair of run 26 took all 32 slew
-  pins under the limit on the flow's extraction (23 repeaters, 4 larger
-  drivers) and split five far clock nets; its incremental route stopped with
-  DRT-1231 an hour in, and the top is being routed again in full on the
-  kept guides. Run 26 has not been signed off.
+- The top is not signed off. Its full sign-off run of run 27 misses setup
+  by 2.1 ps at SS, hold by 6.6 ps at FF (both modes), the slew limit at one
+  pin (`place9609/A`, 344.9 ps, behind a BUFx3 already at SLVT) and the
+  clock-pin slew at 6 pins (worst 71.1 ps at TT). The run ended and wrote
+  its figures to `runs/signoff.csv`, but the machine was replaced before its
+  DRC and levels lines were read, and its log went with it. Setup and hold
+  were met before the routed repair (run 24): the five clock nets that the
+  repair split (`TOP_CLOCK_SPLIT`) put a second copy of a leaf buffer at the
+  far registers, fed from the leaf's input net, and that copy clocks its
+  registers 20 to 45 ps later than before. A split policy that keeps the
+  arrival (a copy beside the driver, or a larger driver) has not been tried.
 - Our flat timing of both routed levels (runs 23 and 24) misses hold by
   10.6 ps at SS on 6 endpoints from the input `s_axis_tvalid` into the input
   buffer, where the top's sign-off run reads +20.6 ps. The difference is the
@@ -171,13 +175,15 @@ outlines are fixed:
   now reads them again before it reports, and sign-off judges the result.
 - The top was placed and clocked on the engine's views from its tree (run
   21's `4_cts`), routed again from that tree in run 24, and re-timed by its
-  ECO on the routed engine's views. `make signoff`, which places the top on
-  the routed engine's views, has not been run end to end in one command. Its
-  stages take about 4.6 hours at the engine and 5.3 at the top, one after the
-  other since the top starts from the routed engine's views (stage logs of
-  runs 21 to 26 on 8 threads), and a full sign-off run about an hour at each
-  level: about eleven hours in all on this machine. Each stage was run from
-  the committed flow, in order, from the databases of the one before.
+  ECO on the routed engine's views. `make signoff` now does the same: it
+  writes the engine's views from its tree, places and routes the top on them
+  while the engine routes, and re-times and finishes the top on the routed
+  engine's views. It has not yet been run end to end in one command. Its
+  stages take about 4.6 hours at the engine and 5.3 at the top (stage logs
+  of runs 21 to 26 on 8 threads), and a full sign-off run about an hour at
+  each level: about eight hours in all with the top started from the tree.
+  Each stage was run from the committed flow, in order, from the databases
+  of the one before.
 - Detailed routing takes 1.7 to 2.1 hours at each level on 8 threads and
   about 21 GB when both run side by side; two at once fit in 47 GB with
   nothing else running. The engine's incremental route in the routed repair
@@ -185,8 +191,8 @@ outlines are fixed:
   minutes (run 25).
 - DRC samples windows: the engine's run covers 77 of its 384 windows of
   10 um, the top's 402 of 2,009 (`--seed` draws others). The top's DRC
-  passes on run 24's GDS (4,779 s on 7 cores); run 26's GDS has not been
-  judged yet.
+  passes on run 24's GDS (4,779 s on 7 cores); run 27's DRC result was
+  lost with the machine before it was read.
 - The engine is 67% over its cell estimate at synthesis (36,670 against
   22,000); the top is on its estimate.
 - Cells are placed in the top's 11.88 um channels and in the whitespace kept
