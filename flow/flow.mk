@@ -10,7 +10,10 @@ SIGNOFF    ?= signoff
 # has no scan twin. SDF* and ICG* stay out of mapping and repair and are placed by our own scripts.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps are given to one invocation as several goals (do-5_2_route do-5_3_fillcell ...),
+# which rely on running in order: -j1 keeps them serial when this file runs under make -j, as
+# make signoff does (under -j2 the top's fill step started before its router had written).
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ENGINE_ORFS = $(ORFS) DESIGN_CONFIG=flow/lzd_engine.mk
