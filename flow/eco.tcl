@@ -40,7 +40,13 @@ set routed_before {}
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { lappend routed_before [$net getName] }
 }
+# The setup target (ps) of every step below; LZD_ECO_SETUP_MARGIN, where given, stands in for
+# the flow's SETUP_SLACK_MARGIN, since this session's extraction can read a few ps better than
+# sign-off's (3.0 ps on the input path that the engine of make signoff at 3a6edb4 missed).
 set setup_margin $::env(SETUP_SLACK_MARGIN)
+if {[env_var_exists_and_non_empty LZD_ECO_SETUP_MARGIN]} {
+  set setup_margin $::env(LZD_ECO_SETUP_MARGIN)
+}
 set hold_margin $::env(LZD_ECO_HOLD_MARGIN)
 set setup_guard $::env(LZD_ECO_SETUP_GUARD)
 # The SLVT share is held under this fraction of the standard cells (the specification allows 25%).
@@ -361,6 +367,68 @@ for {set round 1} {$round <= 10} {incr round} {
   if {$swaps_round == 0} break
 }
 puts "eco: $leaf_swaps leaf clock buffers swapped to a faster Vt for the endpoints left, $leaf_undone undone"
+
+# CAPTURE REGISTERS
+# An endpoint still under the setup margin after the steps above, with every cell on its path
+# at SLVT or refused and no leaf to swap, can still gain by its own register: one Vt faster has
+# a shorter setup time. On the engine built from a clean checkout (make signoff of 3a6edb4) the
+# one endpoint left, u_range_decoder/fifo_count[1] from the input in_last, read -5.4 ps here and
+# -8.4 ps at sign-off, its path all SLVT but for the input buffer and the hold buffer that the
+# hold target keeps. The swap also makes the register's clock-to-output shorter, so it is kept
+# only when the endpoint gains and the worst setup and hold slack over the register's data and
+# output pins stay at the margin and the target, or at what they were.
+proc lzd_register_pins {inst} {
+  set pins {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "CLK"} continue
+    set pin [get_pins -quiet "[$inst getName]/[$mterm getName]"]
+    if {[llength $pin] == 1} { lappend pins $pin }
+  }
+  return $pins
+}
+set register_swaps 0
+set register_undone 0
+set refused [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+  set swaps_round 0
+  # A swap frees the paths, so the endpoints are read off by name first.
+  set end_names [lmap end [find_timing_paths -path_delay max -slack_max $setup_margin \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {get_full_name [$end pin]}]
+  foreach end_name $end_names {
+    set dbpin [sta::sta_to_db_pin [get_pins $end_name]]
+    if {$dbpin eq "NULL"} continue
+    set inst [$dbpin getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $refused $name] || ![regexp {^(DFF|SDF)} $master]} continue
+    set faster [lzd_vt_step $master faster]
+    if {$faster eq ""} continue
+    if {[string match *_SL $faster] && $slvt_cells + 1 > $slvt_cap * $std_cells} continue
+    set pins [lmap pin [lzd_register_pins $inst] {get_full_name $pin}]
+    set end_before [lzd_slack [get_pins $end_name] slack_max]
+    set setup_before [lzd_leaf_worst [get_pins $pins] slack_max]
+    set hold_before [lzd_leaf_worst [get_pins $pins] slack_min]
+    set sta_inst [get_cells $name]
+    lzd_replace $sta_inst $faster
+    set end_after [lzd_slack [get_pins $end_name] slack_max]
+    set setup_after [lzd_leaf_worst [get_pins $pins] slack_max]
+    set hold_after [lzd_leaf_worst [get_pins $pins] slack_min]
+    if {$end_after <= $end_before || $setup_after < min($setup_before, $setup_margin)
+        || $hold_after < min($hold_before, $hold_margin)} {
+      lzd_replace $sta_inst $master
+      dict set refused $name 1
+      incr register_undone
+    } else {
+      puts [format "eco: register %s %s to %s: endpoint %.1f to %.1f ps; its pins' setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+        $name $master $faster $end_before $end_after $setup_before $setup_after $hold_before $hold_after]
+      if {[string match *_SL $faster]} { incr slvt_cells }
+      incr register_swaps
+      incr swaps_round
+    }
+  }
+  if {$swaps_round == 0} break
+}
+puts "eco: $register_swaps endpoint registers swapped to a faster Vt, $register_undone undone"
 
 # SLEW
 # What the routed repair (flow/route_fix.tcl) left over the limit on this extraction: drivers go

@@ -67,14 +67,16 @@ $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/grt_post.tcl flo
 # timing ECO (flow/eco.tcl) writes the database that the finishing stage reads. The ECO's hold
 # target (ps) is the slack that its Vt swaps aim for; the engine's leaves 6 ps, since its hold
 # inside the flat top reads a few ps worse than alone. A swap for hold is undone when its cell
-# keeps less setup slack than the guard.
+# keeps less setup slack than the guard. The engine's setup target is 4 ps: on the engine of
+# make signoff at 3a6edb4, this extraction read the last failing path (an input port path) 3.0 ps
+# better than sign-off did.
 ROUTE_FIX = flow/route_fix.sh flow/route_fix.tcl flow/route_fix_route.tcl flow/slew_fix.tcl \
   flow/eco_extract.tcl
 # The top's clock nets whose worst pin reads over TOP_CLOCK_SPLIT (ps, SS, on the flow's
 # extraction) are split at the routed repair; sign-off allows 60 ps at TT. The top's repair
 # routes every net again on the kept guides (LZD_ROUTE_ALL, see flow/route_fix_route.tcl).
 TOP_CLOCK_SPLIT = 85
-ENGINE_ECO_MARGINS = LZD_ECO_HOLD_MARGIN=6 LZD_ECO_SETUP_GUARD=5 LZD_ECO_PORT_SKEW=48
+ENGINE_ECO_MARGINS = LZD_ECO_HOLD_MARGIN=6 LZD_ECO_SETUP_GUARD=5 LZD_ECO_PORT_SKEW=48 LZD_ECO_SETUP_MARGIN=4
 TOP_ECO_MARGINS    = LZD_ECO_HOLD_MARGIN=2 LZD_ECO_SETUP_GUARD=5
 $(ENGINE_RESULTS)/5_route_drt.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
