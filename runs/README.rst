@@ -18,7 +18,11 @@ after it, run 20 those of 1005f26, and runs 21 and 22 those of 3bb4a58 to
 the detailed route and of 0f27fba for the ECO and the finishing stage. Runs
 21 and 22 ran on another machine, on 8 threads like runs 19 and 20, and
 repeated their figures to the detailed route. Runs 23 and 24 started from
-the tree databases of runs 21 and 22 with the flow of 0abc4da.
+the tree databases of runs 21 and 22 with the flow of 0abc4da. Runs 28 and 29
+were built by ``make signoff`` at 3a6edb4 from a clean checkout (the RTL of
+94275db), run 30 ran the tree step of d2f234c with one flag more on the
+command line, and runs 31 and 32 took runs 28 and 29's routed repair into
+the ECO and finishing stages of e0a67b0.
 
 .. list-table::
    :header-rows: 1
@@ -297,6 +301,41 @@ the tree databases of runs 21 and 22 with the flow of 0abc4da.
      - 0 from run 26; sign-off DRC not read
      - 81.09% utilization routed; 3,369 um2 of standard cells
      - ``route_fix.rst``
+   * - 28
+     - lzd_engine
+     - ``make signoff`` at 3a6edb4 from a clean checkout: synthesis to GDS,
+       full sign-off (SIGNOFF FAIL on setup)
+     - -429.1, then -194.4 at global route; -126.7 routed; -5.35 after the
+       ECO; sign-off -8.4 at SS on one endpoint
+     - see the record
+     - +12.2 at global route; +6.44 after the ECO
+     - 0
+     - 0 after 22 passes; sign-off DRC passes
+     - 45% utilization
+     - ``make_signoff.rst``
+   * - 29
+     - lzd_top
+     - ``make signoff`` at 3a6edb4 on the engine's tree views: synthesis to
+       detailed route, stopped at the fill step by make -j2; the steps after
+       the router by hand, then the routed repair with a full reroute
+     - -28.3 after the tree's repair; -71.5 at global route
+     - see the record
+     - +11.6 at global route (delay cells)
+     - 0
+     - 0 after 7 passes; 0 after the repair's full reroute
+     - 81% utilization
+     - ``make_signoff.rst``
+   * - 30
+     - lzd_top
+     - clock tree of run 29's placement again with the macro clusters
+       bounded to 50 um (not adopted)
+     - -87.7 after the tree's repair (run 29: -28.3)
+     - not run
+     - see the record
+     - not run
+     - not run
+     - widest gate leaf 154 um (run 29: 279 um)
+     - ``make_signoff.rst``
 
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``. Pictures of the routed levels: ``engine_routed.png``
