@@ -336,10 +336,22 @@ the ECO and finishing stages of e0a67b0.
      - not run
      - widest gate leaf 154 um (run 29: 279 um)
      - ``make_signoff.rst``
+   * - 31
+     - lzd_engine
+     - run 28's routed repair, the ECO of e0a67b0, GDS; full sign-off:
+       SIGNOFF PASS
+     - -126.7 routed; +4.13 after the ECO (329 cells, 72 leaf buffers and 2
+       registers faster); sign-off +1.5 at SS, +103.4 at TT, +152.9 at FF
+     - 0 after the ECO
+     - sign-off +19.0 at SS, +17.1 at TT, +8.4 at FF
+     - 0
+     - 0 from run 28; sign-off DRC passes (258 rules)
+     - 45.21% utilization routed; 5,077 um2 of standard cells
+     - ``make_signoff.rst``
 
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``. Pictures of the routed levels: ``engine_routed.png``
-(run 25) and ``top_routed.png`` (run 27).
+(run 31) and ``top_routed.png`` (run 27).
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
 figures of the last recorded sign-off run of each level.

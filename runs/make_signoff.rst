@@ -95,3 +95,44 @@ another gate leaf rose to 154 um, the gated register leaves did not change
 (their clusters follow the buffers' load), and setup after the tree's
 repair read -87.7 ps against -28.3 ps. Not adopted: the split of far clock
 leaves stays in the routed repair.
+
+Engine, run 31: the ECO of e0a67b0 on run 28's routed repair
+------------------------------------------------------------
+
+Run 28's databases, with the ECO and finishing stages of e0a67b0
+(``make engine-final engine-views`` in a checkout of that commit, on a copy
+of run 28's build, which make found up to date through the routed repair).
+The ECO gained two things: a last step that swaps the register of an
+endpoint still under the setup target one Vt faster (its setup time is
+shorter), kept only when its own pins' setup and hold stay at their targets;
+and a setup target of 4 ps at the engine (``LZD_ECO_SETUP_MARGIN``), since
+this extraction read run 28's failing path 3.0 ps better than sign-off. A
+first try of the step crashed in the timer (``Signal 6``, an index out of
+range in ``sta::TableBlock<sta::Edge>``) on its second endpoint, since it
+held path objects across a swap; it now reads the endpoints off by name
+first, as the setup step does.
+
+* ECO: 68 leaf buffers faster for port skew, 329 cells faster for setup, 10
+  slower for hold, 4 leaf buffers faster, then two endpoint registers::
+
+      eco: register u_range_decoder/fifo_count\[1\]$_SDFF_PP0_ SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_L: endpoint -5.4 to 5.7 ps; its pins' setup -5.4 to 5.7 ps, hold 24.8 to 21.7 ps
+      eco: register u_range_decoder/in_ready$_SDFF_PN0_ SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_L: endpoint 3.5 to 10.7 ps; its pins' setup 3.5 to 10.7 ps, hold 24.0 to 14.8 ps
+
+  +4.13 ps of setup on its extraction after it (360 cells swapped in all).
+* Sign-off, full (``signoff run signoff/lzd_engine.toml -j 6 --record``)::
+
+      PASS  slack        36 of 36 items passed, 401 s
+      PASS  drc          3 of 3 items passed, 1890 s
+      SIGNOFF PASS lzd_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+  Setup +1.5 ps at SS, +103.4 ps at TT, +152.9 ps at FF; hold +19.0, +17.1
+  and +8.4 ps; slew at most 318.8 ps against 320; port skew 55.37 ps at SS
+  against 55.55 ps, from the earliest port register
+  (``u_range_decoder/bound_carry[12]``, 55.4 ps before the mean), which the
+  ECO's port-skew step does not move, since it takes only late leaves; clock
+  pin slew 26.3 ps; IR 0.31% and 0.36%; 47.15 mW; mutants 27 of 30 and 20
+  of 20; 21,553 markers in the stock rules, none judged.
+* Own checks: utilization 45.21% and SLVT 0.7% (302 cells) pass; the clock
+  tree check fails (register skew 105.1 ps at SS, bank ``g_bank[1]`` of the
+  probability store +75.4 ps from the registers' mean); the scan check
+  passes (4 chains of 938 to 940 flops).

@@ -13,20 +13,19 @@ TID. The design has 36 SRAM macros (fakeram_256x128).
 
 ![lzd_top routed (run 27): four engines around the spine with the input buffer's banks](runs/top_routed.png)
 
-**Status: the engine is signed off (SIGNOFF PASS, run 25); the top is
+**Status: the engine is signed off (SIGNOFF PASS, run 31); the top is
 not.** The RTL passes its testbench at both levels, and RTL freeze is declared
-(below). Both levels were built from a clean checkout to GDS by the committed
-flow (runs 21 and 22), and rebuilt from their tree databases with hold
-repaired by delay cells at global route and a timing ECO by Vt swaps on each
-routed database (engine run 23, top run 24). A repair on the routed database
-(`flow/route_fix.sh`, `runs/route_fix.rst`) then took the engine's slew misses
-and its two router markers: the engine's full sign-off run of run 25 passes
-every check (27 passed). The same repair at the top (run 26) took 31 of its
-32 slew pins and split five far clock nets, and its ECO with leaf clock swaps
-(run 27) leaves setup 2.1 ps short at SS and hold 6.6 ps short at FF, one
-slew pin and six clock pins over their limits in the top's full sign-off run
-of run 27. Each miss is listed in `signoff/pending`. See
-[Open items](#open-items).
+(below). `make signoff` built both levels from a clean checkout (runs 28 and
+29, `runs/make_signoff.rst`): the engine to GDS in 3 h 17 min, whose sign-off
+missed setup by 8.4 ps on one input path, and the top, placed and routed on
+the engine's tree views, through its routed repair. The ECO of e0a67b0 (an
+endpoint register one Vt faster where no path cell is left, and a 4 ps
+setup target at the engine) then took the engine to a full sign-off run
+that passes every check (run 31, 27 passed), and the top was re-timed and
+finished on that engine's views (run 32). The top's misses are hold at FF
+(9.0 ps on the flow's extraction, behind a clock net that the routed repair
+split), three slew pins and the clock-pin slew behind the split nets. Each
+miss is listed in `signoff/pending`. See [Open items](#open-items).
 
 ![lzd_engine routed (run 25): banks in four columns, logic in the channels between them](runs/engine_routed.png)
 
@@ -43,18 +42,18 @@ in that table.
 | Copy rate, whole record with its decoding | not bound | 2.55 (distance bands 3.00, 2.92, 1.83) | 85af7e8, as above, `+test=copy_sweep` |
 | Testbench on RTL | every run passes | 10 of 10 runs (top), 6 of 6 (engine) | 85af7e8, as above, both levels |
 | Line and branch coverage | at least 90% | 99.3% and 99.1% | f983a38, `--only coverage` (top); in CI from 0bd1f4a |
-| Mutants caught, engine | 85% of 30, 70% of 20 | 90% (27 of 30), 100% (20 of 20); the three survivors change nothing that the specification makes visible (`runs/mutant_survivors.rst`) | af60ce5 (RTL of 94275db), run 25, `signoff run signoff/lzd_engine.toml` |
+| Mutants caught, engine | 85% of 30, 70% of 20 | 90% (27 of 30), 100% (20 of 20); the three survivors change nothing that the specification makes visible (`runs/mutant_survivors.rst`) | e0a67b0 (RTL of 94275db), run 31, `signoff run signoff/lzd_engine.toml -j 6 --record` |
 | Mutants caught, top | 85% of 30, 70% of 20 | 86.7% (26 of 30), 85% (17 of 20); the survivors change nothing that the specification makes visible (`runs/mutant_survivors.rst`) | a5cc5fc (RTL of 94275db), run 24, `signoff run signoff/lzd_top.toml` (DRC left out) |
 | Engine cells at first synthesis | about 22,000 | 38,091 (33,305 without buffers) | run 1 in `runs/` |
 | Top cells at first synthesis | about 15,000 | 15,193 (14,044 without buffers) | runs 4 to 8 |
-| Engine setup slack | no negative slack | +0.09 ps at SS, +116.2 ps at TT, +169.0 ps at FF, after the ECO's 210 Vt swaps (-113.0 ps routed before it) | af60ce5, run 25, `signoff run signoff/lzd_engine.toml` (SIGNOFF PASS) |
-| Engine hold slack | no negative slack | +4.8 ps at SS, +10.3 ps at TT, +9.6 ps at FF, with 163 delay cells at global route | af60ce5, run 25, `signoff run signoff/lzd_engine.toml` |
-| Engine slew and capacitance | Liberty's limits | no pin over the 320 ps slew limit at any corner (worst 319.0 ps at `place9296/A` at SS) after the routed repair (41 pins and 367.3 ps on the flow's extraction before it); capacitance passes | af60ce5, run 25, `signoff run signoff/lzd_engine.toml` |
-| Engine DRC, LVS, routing | clean | DRC (258 rules on 77 of the die's 384 windows, which the command samples), LVS and routing pass; the router's last two markers went with the routed repair | af60ce5, run 25, `signoff run signoff/lzd_engine.toml` |
-| Engine clock tree | port skew within 5% of the period (sign-off) | passes: 43.7 ps from the mean at SS against 55.6 ps, after 9 leaf buffers went one Vt faster in the ECO; clock-pin slew 27.0 ps at TT against 60 | af60ce5, run 25, `signoff run signoff/lzd_engine.toml` |
-| Engine utilization and area | 3:2 at 46% | 156.384 x 235.44 um, 45.19% routed; 5,072 um2 of standard cells (41,785 cells), 11,236 um2 of macros (8 banks) | run 25, `make CHECK_STAGE=6_final check-util-engine` |
-| Engine IR drop | 1% | 0.31% on VDD, 0.36% on VSS (static, sign-off ir check) | af60ce5, run 25, `signoff run signoff/lzd_engine.toml` |
-| Engine power, sign-off workload | not bound | 47.2 mW at the typical corner | af60ce5, run 25, `signoff run signoff/lzd_engine.toml` |
+| Engine setup slack | no negative slack | +1.5 ps at SS, +103.4 ps at TT, +152.9 ps at FF, after the ECO's Vt swaps (329 cells, 72 leaf buffers, 2 endpoint registers; -126.7 ps routed before it); the same build with the ECO of 3a6edb4 missed by 8.4 ps (run 28) | e0a67b0, run 31, `signoff run signoff/lzd_engine.toml -j 6 --record` (SIGNOFF PASS) |
+| Engine hold slack | no negative slack | +19.0 ps at SS, +17.1 ps at TT, +8.4 ps at FF, with the delay cells of global route | e0a67b0, run 31, as above |
+| Engine slew and capacitance | Liberty's limits | no pin over the 320 ps slew limit at any corner (worst 318.8 ps at `u_range_decoder/_6292_/A` at FF, 318.5 ps at `_21879_/A1` at SS) after the routed repair (21 pins and 368.7 ps on the flow's extraction before it); capacitance passes | e0a67b0, run 31, as above |
+| Engine DRC, LVS, routing | clean | DRC (258 rules on the windows that the command samples; 21,553 markers in the stock rules, which it does not judge), LVS and routing pass; the router left no marker | e0a67b0, run 31, as above |
+| Engine clock tree | port skew within 5% of the period (sign-off) | passes: 55.37 ps at SS against 55.55 ps (the earliest port register, `u_range_decoder/bound_carry[12]`, 55.4 ps before the mean; the ECO moves only late ones), 43.4 ps at TT, 36.5 ps at FF; clock-pin slew 26.3 ps at TT against 60 | e0a67b0, run 31, as above |
+| Engine utilization and area | 3:2 at 46% | 156.384 x 235.44 um, 45.21% routed; 5,077 um2 of standard cells (41,850 cells), 11,236 um2 of macros (8 banks) | run 31, `make CHECK_STAGE=6_final check-util-engine` |
+| Engine IR drop | 1% | 0.31% on VDD, 0.36% on VSS (static, sign-off ir check) | e0a67b0, run 31, `signoff run signoff/lzd_engine.toml -j 6 --record` |
+| Engine power, sign-off workload | not bound | 47.1 mW at the typical corner (41.3 mW of it in the eight banks) | e0a67b0, run 31, as above |
 | Top setup slack | no negative slack | -2.1 ps at SS (2 endpoints) after the ECO's 96 data and 13 leaf-clock Vt swaps (-80.7 ps routed before it; run 24, before the routed repair: +0.2 ps) | 7f5a74f, run 27, `signoff run signoff/lzd_top.toml -j 12 --record` (figures in `runs/signoff.csv`) |
 | Top hold slack | no negative slack | -6.6 ps at FF at `u_merger.fifo_data[7][22]/SI`, in both modes, whose capture clock passes a split copy of its leaf (run 24, before the split: +3.4 ps at FF) | 7f5a74f, run 27, as above |
 | Top slew | Liberty's limits | 1 pin over the 320 ps limit, `place9609/A` at 344.9 ps (SS) and 325.8 ps (TT), after the routed repair (run 24: 32 pins, worst 659.9 ps); clock-pin slew: 6 of 4,092 pins over 60 ps at TT, worst 71.1 ps (run 24: 13 pins, 113.2 ps) | 7f5a74f, run 27, as above |
@@ -62,10 +61,10 @@ in that table.
 | Top IR drop | 2% | 0.72% on VDD, 0.63% on VSS (static, fed over the top's 19 M9 pin shapes, with the band of M6 and M8 pairs across each engine from 95cb268) | a5cc5fc, run 24, `signoff run signoff/lzd_top.toml` (DRC left out) |
 | IR drop over both levels | 3% | 1.035% on VDD (the top's drop at each engine copy plus the engine's worst) | runs 23 and 24, `make check-ir-share` |
 | Top area | not bound | 3,364 um2 of standard cells (23,753 cells), 152,894 um2 of macros (four engines, four banks), 81.08% utilization; 24.7 mW at the typical corner on the sign-off workload (run 24). Run 27: 3,369 um2, 81.09%; its record gives 213.3 mW, which equals the top's 24.7 mW and four times the engine's 47.15 mW of run 25 | run 24, `make CHECK_STAGE=6_final check-util-top`, and its sign-off run; run 27, the same check and `runs/signoff.csv` |
-| Flat timing, both levels | no negative slack | Runs 25 and 27, SS: setup -2.1 ps (2 endpoints, as in the top's sign-off), hold -11.2 ps from `s_axis_tvalid` (port-budget reference: flat mean 892.6 ps against the top's own 922.2 ps), across the engine boundaries setup +12.7 ps and hold +3.2 ps (fails); the FF run of this pair was not read (lost with the machine). Runs 23 and 24, SS: setup +0.2 ps, hold -10.6 ps on 6 endpoints from `s_axis_tvalid` into the input buffer; across the engine boundaries setup +12.0 ps and hold +1.5 ps (fails); FF: setup +186.5 ps, hold +3.4 ps, across the boundaries +375.2 ps and +15.8 ps (passes) | runs 25 and 27, and runs 23 and 24, `make check-flat-timing`, and `make check-flat-timing-fast` after the slow corner's failure |
-| Clock trees | (own check) skew at most 60 ps | engine: 377.2 to 471.1 ps insertion, 94.0 ps register skew at SS, banks +10.0 to +86.5 ps from the registers' mean (run 25); top: 195.9 ps register skew at SS, its banks +65.2 to +74.6 ps and the engines' registers +30.6 to +54.0 ps from the top registers' mean (run 24; 195.9 ps again on run 27, with clock-pin slew 71.1 ps at TT) (both fail) | runs 25, 24 and 27, `make CHECK_TREE_STAGE=6_final check-clock-tree-engine check-clock-tree-top` |
+| Flat timing, both levels | no negative slack | Runs 31 and 32, SS: setup +1.2 ps, hold -6.3 ps across an engine boundary (`u_engine1/u_window/out_keep[6]` to `u_merger.fifo_keep[2][6]`, which the top's ECO read at +2.9 ps on the engine's views); FF: setup +186.2 ps, hold -9.0 ps (`u_merger.fifo_data[7][22]`, the top's own miss), across the boundaries +371.3 ps and +7.9 ps (both fail). Runs 25 and 27, SS: setup -2.1 ps, hold -11.2 ps from `s_axis_tvalid` | runs 31 and 32, `make CHECK_STAGE=6_final check-flat-timing` (both corners); runs 25 and 27, the slow corner |
+| Clock trees | (own check) skew at most 60 ps | engine: 105.1 ps register skew at SS, bank `u_prob_store/g_bank[1]` +75.4 ps from the registers' mean (run 31; 94.0 ps on run 25); top: 194.7 ps register skew at SS, bank `u_input_buffer.u_bank1` +70.9 ps (run 32; 195.9 ps on runs 24 and 27) (both fail) | runs 31 and 32, `make CHECK_TREE_STAGE=6_final check-clock-tree-engine check-clock-tree-top` |
 | Top outline and channels | channels at most 12 um | 401.3 x 483.0 um die, 11.88 um channels | run 10 |
-| SLVT share | at most 25% per level | 0.5% engine (210 of 41,785 cells, run 25), 4.7% top (1,119 of 23,781, run 27), routed | runs 25 and 27, `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
+| SLVT share | at most 25% per level | 0.7% engine (302 of 41,850 cells, run 31), 4.7% top (1,114 of 23,747, run 32), routed | runs 31 and 32, `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
 | Idle power | at most 15% of full load | engine 4.1% at SS and 0.3% at typical (run 25); top with its engines 12.6% at SS and 8.6% at typical (run 22); RTL activity on the routed netlists with extracted parasitics | run 25, `make CHECK_STAGE=6_final CHECK_ENGINE_SPEF=build/flow/results/asap7/lzd_engine/base/6_final.spef check-idle-power-engine` (and `CHECK_POWER_JUDGE=typical`); run 22, `make CHECK_STAGE=6_final check-idle-power-top` with its SPEF |
 
 `COPY_BYTES` is 16, as planned. The engine came out at 38,091 cells at its
