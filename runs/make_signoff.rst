@@ -71,7 +71,9 @@ Top, run 29
   was free at the time. The flow's invocations now run with ``-j1``
   (d2f234c). The three steps after the router were run by hand in order,
   with the same command, on the router's database, and the routed repair
-  then by ``make ENGINE_VIEW_STAGE=4_cts top-route``.
+  then by ``make ENGINE_VIEW_STAGE=4_cts top-route``. The top's stages took
+  2 h 6 min to the end of the detailed route (09:10 to 11:17 by the logs)
+  and 1 h 11 min for the steps after it and the routed repair.
 * Routed repair: 28 pins over the slew limit (21 repeaters, six drivers
   larger or faster), none left over it in the session; five clock nets split
   as in run 26 (``clknet_4_10__leaf__13686_``, ``net10615``, ``net10612``,
@@ -136,3 +138,29 @@ first, as the setup step does.
   tree check fails (register skew 105.1 ps at SS, bank ``g_bank[1]`` of the
   probability store +75.4 ps from the registers' mean); the scan check
   passes (4 chains of 938 to 940 flops).
+
+Top, run 32: the ECO of e0a67b0 on run 29's routed repair, with run 31's views
+-------------------------------------------------------------------------------
+
+``make top-final`` at e0a67b0 on a copy of run 29's build, with run 31's
+engine views (the routed engine's LEF equals the tree's, so the top's
+placement stood). ECO: 11 leaf buffers faster (``lzd_leaf_split_3`` to
+SLVT took the hold endpoint from -18.8 to -9.0 ps), one endpoint register
+faster (``u_input_buffer.slot_page[3][4]``, -1.8 to +9.7 ps); setup
++1.17 ps and hold -8.99 ps on its extraction, three slew pins left.
+
+* Sign-off, full (``signoff run signoff/lzd_top.toml -j 10 --record``)::
+
+      SIGNOFF OPEN lzd_top (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+  Open, each under its row in ``signoff/pending``: hold -9.0 ps at FF in
+  both modes (``u_merger.fifo_data[6][28]`` to
+  ``u_merger.fifo_data[7][22]/SI``), slew at three pins at SS and one at TT
+  (``place9609/A`` 344.7 ps), clock-pin slew at 6 pins (66.8 ps at TT).
+  Setup passes; DRC (3,563 s), LVS, routing, IR, mutants and levels (on run
+  31's passing engine) pass.
+* Own checks on runs 31 and 32: idle power 4.4% (engine) and 12.9% (top
+  with its engines) at SS, 0.4% and 8.6% at typical, pass; scan (20 chains at
+  the top) and four-state on the netlists pass; flat timing fails (SS hold
+  -6.3 ps across an engine boundary, FF hold -9.0 ps); the clock-tree check
+  fails (194.7 ps register skew at SS at the top).

@@ -145,17 +145,27 @@ outlines are fixed:
 
 ## Open items
 
-- The top is not signed off. Its full sign-off run of run 27 misses setup
-  by 2.1 ps at SS, hold by 6.6 ps at FF (both modes), the slew limit at one
-  pin (`place9609/A`, 344.9 ps, behind a BUFx3 already at SLVT) and the
-  clock-pin slew at 6 pins (worst 71.1 ps at TT). The run ended and wrote
-  its figures to `runs/signoff.csv`, but the machine was replaced before its
-  DRC and levels lines were read, and its log went with it. Setup and hold
-  were met before the routed repair (run 24): the five clock nets that the
-  repair split (`TOP_CLOCK_SPLIT`) put a second copy of a leaf buffer at the
-  far registers, fed from the leaf's input net, and that copy clocks its
-  registers 20 to 45 ps later than before. A split policy that keeps the
-  arrival (a copy beside the driver, or a larger driver) has not been tried.
+- The top is not signed off. Its full sign-off run of run 32 (the top of
+  `make signoff`, re-timed on run 31's engine) misses hold by 9.0 ps at FF
+  at `u_merger.fifo_data[7][22]/SI` (both modes), the slew limit at three
+  pins at SS (`place9609/A` 344.7 ps, behind a BUFx3 already at SLVT;
+  `place9710/A` 321.1 ps; `place9657/A`; one at TT) and the clock-pin slew
+  at 6 of 4,092 pins (66.8 ps at TT at `u_merger.fifo_data[6][33]`); setup
+  passes. The hold miss and the clock-pin slew both come from the five far
+  clock nets that the routed repair splits (`TOP_CLOCK_SPLIT`): each gets a
+  copy of its leaf buffer at the far registers' centroid, fed from the
+  leaf's input net, and the copy clocks its registers later than the rest
+  (the miss's capture clock passes `lzd_leaf_split_3`, already at SLVT, and
+  its path holds only RVT cells). Before the splits (run 24) setup and hold
+  passed and 13 clock pins were over the limit. Not yet tried: a split that
+  keeps the arrival (the copy beside its driver, or only the far outlier
+  registers moved), an ECO step that takes the leaf's parent buffer one Vt
+  faster, and a hold buffer with an incremental route. The widest leaves
+  already stand at the tree (run 30): a gated leaf with one register 110 um
+  from its eight others, and a leaf of three clock gates 240 um apart.
+- The top's run 27 (before this machine's rebuild) wrote its figures to
+  `runs/signoff.csv`, but its log was lost with the machine before its DRC
+  and levels lines were read.
 - Our flat timing of both routed levels (runs 23 and 24) misses hold by
   10.6 ps at SS on 6 endpoints from the input `s_axis_tvalid` into the input
   buffer, where the top's sign-off run reads +20.6 ps. The difference is the
@@ -172,17 +182,18 @@ outlines are fixed:
 - The ECO's own report of the worst setup slack disagreed with a fresh session
   until the parasitics were read again (`runs/engine_vt_eco.rst`); the stage
   now reads them again before it reports, and sign-off judges the result.
-- The top was placed and clocked on the engine's views from its tree (run
-  21's `4_cts`), routed again from that tree in run 24, and re-timed by its
-  ECO on the routed engine's views. `make signoff` now does the same: it
-  writes the engine's views from its tree, places and routes the top on them
-  while the engine routes, and re-times and finishes the top on the routed
-  engine's views. It has not yet been run end to end in one command. Its
-  stages take about 4.6 hours at the engine and 5.3 at the top (stage logs
-  of runs 21 to 26 on 8 threads), and a full sign-off run about an hour at
-  each level: about eight hours in all with the top started from the tree.
-  Each stage was run from the committed flow, in order, from the databases
-  of the one before.
+- `make signoff` has been run once from a clean checkout (3a6edb4, runs 28
+  and 29). It stopped at the top's fill step, which under its `make -j2`
+  started before the top's router had written (fixed in d2f234c: the flow's
+  invocations run with `-j1`); the top's steps after the router and its
+  routed repair were then run by hand with the same commands. The ECO and
+  finishing stages of both levels were then run at e0a67b0 on that build
+  (runs 31 and 32). It has not yet run end to end in one command. The engine
+  took 3 h 17 min to GDS; the top, started on the engine's tree views 33
+  minutes in, took 2 h 6 min to the end of its detailed route and 1 h 11 min
+  for the steps after it and its routed repair (log times, 8 threads, other
+  runs on the machine). A full sign-off run takes 30 to 70 minutes at each
+  level.
 - Detailed routing takes 1.7 to 2.1 hours at each level on 8 threads and
   about 21 GB when both run side by side; two at once fit in 47 GB with
   nothing else running. The engine's incremental route in the routed repair
