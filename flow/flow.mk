@@ -71,13 +71,16 @@ $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/grt_post.tcl flo
 # make signoff at 3a6edb4, this extraction read the last failing path (an input port path) 3.0 ps
 # better than sign-off did.
 ROUTE_FIX = flow/route_fix.sh flow/route_fix.tcl flow/route_fix_route.tcl flow/slew_fix.tcl \
-  flow/eco_extract.tcl
+  flow/hold_fix.tcl flow/eco_extract.tcl
 # The top's clock nets whose worst pin reads over TOP_CLOCK_SPLIT (ps, SS, on the flow's
 # extraction) are split at the routed repair; sign-off allows 60 ps at TT. The top's repair
 # routes every net again on the kept guides (LZD_ROUTE_ALL, see flow/route_fix_route.tcl).
 TOP_CLOCK_SPLIT = 85
+# The top's hold target is 10 ps: on run 32 the flat timing of both levels read hold -6.3 ps at
+# SS across an engine's boundary (u_engine1/u_window/out_keep[6] to u_merger.fifo_keep[2][6])
+# where this ECO, on the engine's views, read +2.9 ps.
 ENGINE_ECO_MARGINS = LZD_ECO_HOLD_MARGIN=6 LZD_ECO_SETUP_GUARD=5 LZD_ECO_PORT_SKEW=48 LZD_ECO_SETUP_MARGIN=4
-TOP_ECO_MARGINS    = LZD_ECO_HOLD_MARGIN=2 LZD_ECO_SETUP_GUARD=5
+TOP_ECO_MARGINS    = LZD_ECO_HOLD_MARGIN=10 LZD_ECO_SETUP_GUARD=5
 $(ENGINE_RESULTS)/5_route_drt.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ENGINE_RESULTS)/5_route.odb $@

@@ -57,10 +57,30 @@ foreach {all name} [regexp -all -inline {net:(\S+)} [read $report]] {
 close $report
 puts "route_fix: [llength $marked] nets with router markers: $marked"
 
+# With LZD_ROUTE_ALL set (the top), every net is routed again after this session, so every
+# figure read here is an estimate of the routing to come: on run 32, after the top's full reroute,
+# sign-off read three pins over the slew limit (place9609/A 344.7 ps against 320 at SS) that this
+# session had left at least 10 ps under it, and a hold path into a register moved to a split
+# clock leaf at -9.0 ps (FF). Such a session judges slew 30 ps under the kit's limit
+# (LZD_SLEW_MARGIN; the Liberty's max_transition is 320 ps at every corner), so that each pin
+# over 290 ps is repaired to 280 ps, and repairs hold after the splits (LZD_ROUTE_HOLD, ps at the
+# slow and fast corners).
+set route_all [expr {[env_var_exists_and_non_empty LZD_ROUTE_ALL] && $::env(LZD_ROUTE_ALL)}]
+set slew_margin [expr {$route_all ? 30 : 0}]
+if {[env_var_exists_and_non_empty LZD_SLEW_MARGIN]} { set slew_margin $::env(LZD_SLEW_MARGIN) }
+set hold_target [expr {$route_all ? 10 : ""}]
+if {[env_var_exists_and_non_empty LZD_ROUTE_HOLD]} { set hold_target $::env(LZD_ROUTE_HOLD) }
+puts "route_fix: slew judged $slew_margin ps under the limit, hold target\
+  [expr {$hold_target eq "" ? "none" : "$hold_target ps"}]"
+if {$slew_margin > 0} {
+  set_max_transition [expr {320 - $slew_margin}] [current_design]
+}
+
 # SLEW
 # On the extracted parasitics (flow/slew_fix.tcl): faster Vts and larger sizes of each driver,
 # until its net's worst slew is 10 ps under the limit, keeping 5 ps of hold at the driver.
 source flow/slew_fix.tcl
+source flow/hold_fix.tcl
 remove_fillers
 set placed {}
 foreach inst [$block getInsts] {
@@ -74,8 +94,13 @@ set resized [lzd_slew_fix 1 10 4 5]
 # leaf nets whose few registers lie far apart (clknet_leaf_2_clk: four registers over 241 um,
 # 131.7 ps here at SS; clknet_4_10__leaf__13686_: nine over 118 um). With LZD_CLOCK_SPLIT (ps)
 # set, each clock net driven by a buffer or an inverter whose worst pin reads over it here is
-# split: the half of its registers farther from the driver, along the longer side of their box,
-# moves to a copy of the driver placed at their centroid and fed from the driver's input net.
+# split at the widest gap between its registers along the longer side of their box: the group on
+# the side farther from the driver moves to a copy of the driver placed at its centroid and fed
+# from the driver's input net. Run 29 split at the median instead: on clknet_4_10__leaf__13686_
+# (eight registers within 10 um and a ninth 110 um away) the copy then stood between the cluster
+# and the far register, and sign-off read that register's clock pin at 66.8 ps (TT) on run 32;
+# and every register moved to a copy is clocked later, so the fewer move, the fewer hold paths
+# change.
 proc lzd_mean {entries index} {
   set sum 0.0
   foreach entry $entries { set sum [expr {$sum + [lindex $entry $index]}] }
@@ -106,9 +131,17 @@ proc lzd_split_leaf {net index} {
     lappend keyed [list [lindex [list 0 $x $y] $axis] $x $y $iterm]
   }
   set keyed [lsort -integer -index 0 $keyed]
-  set half [expr {[llength $keyed] / 2}]
-  set low [lrange $keyed 0 [expr {$half - 1}]]
-  set high [lrange $keyed $half end]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $keyed]} {incr i} {
+    set gap [expr {[lindex $keyed $i 0] - [lindex $keyed [expr {$i - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set low [lrange $keyed 0 [expr {$cut - 1}]]
+  set high [lrange $keyed $cut end]
   lassign [$driver getAvgXY] ok dx dy
   set at [lindex [list 0 $dx $dy] $axis]
   set far [expr {abs([lzd_mean $low 0] - $at) > abs([lzd_mean $high 0] - $at) ? $low : $high}]
@@ -123,15 +156,18 @@ proc lzd_split_leaf {net index} {
     set iterm [lindex $entry 3]
     $iterm disconnect
     $iterm connect $copy_net
+    dict set ::lzd_split_sinks [string map {\\ {}} [[$iterm getInst] getName]] 1
   }
   $copy setLocation $cx $cy
   $copy setPlacementStatus PLACED
-  puts [format "route_fix: clock net %s split, %d of %d registers to %s (%s) at %.1f %.1f um" \
-    [$net getName] [llength $far] [llength $sinks] [$copy getName] [$master getName] \
-    [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]]
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "route_fix: clock net %s split at a gap of %.1f um, %d of %d registers to %s (%s) at %.1f %.1f um" \
+    [$net getName] [expr {double($widest) / $dbu}] [llength $far] [llength $sinks] [$copy getName] \
+    [$master getName] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
   return 1
 }
 set splits 0
+set ::lzd_split_sinks [dict create]
 if {[env_var_exists_and_non_empty LZD_CLOCK_SPLIT]} {
   set over {}
   foreach net [$block getNets] {
@@ -158,6 +194,51 @@ check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_fix.rpt
 
+# HOLD
+# With a hold target, the session's parasitics are estimated again from the global routes, which
+# now hold the split leaves and the repeaters (the extraction does not), and delay cells go in
+# front of each endpoint under the target (flow/hold_fix.tcl). Only the endpoints on the
+# registers that a split moved are taken: their clock now comes later, while the rest of the
+# design kept the hold that its global route repaired. This session's global routes are not
+# those of the global-route stage: on a smoke test of this step on the engine's global-route
+# database (with 83 splits forced by a low threshold), the session read setup +24.0 ps and hold
+# -49.7 ps where the stage had read -192.7 and +12.1 ps. So a delay cell is kept only where its
+# pin keeps 250 ps of setup here, which a scan input (a register's output straight to the next
+# one's SI) has; the miss of run 32 was such a path.
+set held 0
+if {$hold_target ne "" && [dict size $::lzd_split_sinks] > 0} {
+  rename lzd_hold_ends lzd_hold_ends_all
+  proc lzd_hold_ends {corner target} {
+    set result [dict create]
+    dict for {pin entry} [lzd_hold_ends_all $corner $target] {
+      # Names are compared without their escapes, which the timer doubles.
+      set inst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {[dict exists $::lzd_split_sinks $inst]} {
+        dict set result $pin $entry
+      }
+    }
+    return $result
+  }
+  estimate_parasitics -global_routing
+  puts "route_fix: on the global routes"
+  report_worst_slack -max
+  report_worst_slack -min
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { lappend placed $inst }
+  }
+  global_route -start_incremental
+  set held [lzd_hold_fix $hold_target 250 4]
+  foreach inst $placed { $inst setPlacementStatus LOCKED }
+  detailed_placement
+  foreach inst $placed { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_fix_hold.rpt
+  puts "route_fix: $held delay cells for hold"
+  estimate_parasitics -global_routing
+}
+
 # WIRES
 set changed 0
 set created 0
@@ -178,7 +259,7 @@ foreach net [$block getNets] {
 }
 puts "route_fix: $changed nets changed, $created new, [llength $marked] marked; their wires are removed"
 
-puts "route_fix: after (changed nets as the resizer estimates them, the others extracted)"
+puts "route_fix: after ([expr {$held ? "global routes" : "changed nets as the resizer estimates them, the others extracted"}])"
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min

@@ -126,7 +126,13 @@ proc lzd_slew_fix {resize guard rounds {hold ""}} {
     set drivers [dict create]
     foreach entry $violators {
       lassign $entry pin_name slew limit
-      set dbpin [sta::sta_to_db_pin [get_pins $pin_name]]
+      # A port (the report names it without a cell) has no driver here that this step may change.
+      set sta_pin [get_pins -quiet $pin_name]
+      if {[llength $sta_pin] != 1} {
+        puts "slew_fix: $pin_name ([format %.1f $slew] ps) is not a cell's pin; left"
+        continue
+      }
+      set dbpin [sta::sta_to_db_pin $sta_pin]
       set net [expr {$dbpin eq "NULL" ? "NULL" : [$dbpin getNet]}]
       set driver NULL
       if {$net ne "NULL"} {
