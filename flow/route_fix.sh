@@ -18,8 +18,10 @@ grep -q "^route_fix: done" "$logs/5_2_route_fix.log"
 try=1
 while :; do
   log=$logs/5_2_route_fix_route_$try.log
+  # The session's failure is judged by its log below; under set -e it would end the script
+  # before the retry (make signoff of e6fe3a4 stopped the engine so on its first DRT-1231).
   "$@" run RUN_SCRIPT=flow/route_fix_route.tcl RUN_LOG_NAME_STEM=5_2_route_fix_route_$try \
-    LZD_ROUTE_IN=5_2_route_fix.odb LZD_ROUTE_OUT=5_route_pre_eco.odb
+    LZD_ROUTE_IN=5_2_route_fix.odb LZD_ROUTE_OUT=5_route_pre_eco.odb || true
   if grep -q "^route_fix_route: done" "$log"; then
     exit 0
   fi
