@@ -22,7 +22,10 @@ the tree databases of runs 21 and 22 with the flow of 0abc4da. Runs 28 and 29
 were built by ``make signoff`` at 3a6edb4 from a clean checkout (the RTL of
 94275db), run 30 ran the tree step of d2f234c with one flag more on the
 command line, and runs 31 and 32 took runs 28 and 29's routed repair into
-the ECO and finishing stages of e0a67b0.
+the ECO and finishing stages of e0a67b0. Runs 33 and 34 were built by
+``make signoff`` at e6fe3a4 from a clean checkout on a new machine, with
+the routed repair of 11467f1 at the top, and finished after 3b81d4b with
+make's own targets (``make_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -348,10 +351,54 @@ the ECO and finishing stages of e0a67b0.
      - 0 from run 28; sign-off DRC passes (258 rules)
      - 45.21% utilization routed; 5,077 um2 of standard cells
      - ``make_signoff.rst``
+   * - 32
+     - lzd_top
+     - run 29's routed repair, the ECO of e0a67b0 on run 31's views, GDS;
+       full sign-off: SIGNOFF OPEN (hold, slew, clock-pin slew)
+     - +1.17 after the ECO; sign-off setup passes
+     - 0 after the ECO
+     - -8.99 after the ECO; sign-off -9.0 at FF
+     - 0
+     - 0 from run 29; sign-off DRC passes
+     - 81.08% utilization routed; 3,365 um2 of standard cells
+     - ``make_signoff.rst``
+   * - 33
+     - lzd_engine
+     - ``make signoff`` at e6fe3a4 from a clean checkout: synthesis to the
+       routed repair (stopped there by DRT-1231 and a script fault), then
+       ``make signoff-engine`` after 3b81d4b: GDS and full sign-off, SIGNOFF
+       PASS
+     - -473.4, then -192.7 at global route; -113.0 routed; +4.04 after the
+       ECO; sign-off +4.1 at SS, +115.8 at TT, +168.6 at FF
+     - 0 after the ECO
+     - +12.1 at global route; sign-off +4.8 at SS, +10.3 at TT, +9.6 at FF
+     - 0
+     - 2 left by the router, 0 after the repair; sign-off DRC passes
+     - 45.19% utilization routed; 5,071.5 um2 of standard cells
+     - ``make_signoff.rst``
+   * - 34
+     - lzd_top
+     - ``make signoff`` at e6fe3a4 on the engine's tree views, the routed
+       repair of 11467f1 (split at the widest gap, hold cells on the moved
+       registers), then the ECO and GDS on run 33's views; full sign-off:
+       not signed off (setup, slew, clock-pin slew open; levels failed, see
+       the record)
+     - -71.5 at global route; -81.1 routed; -1.75 after the ECO; sign-off
+       -1.754 at SS (one endpoint)
+     - -1.75 after the ECO
+     - +11.6 at global route; +10.15 after the ECO; sign-off +11.6 at SS,
+       +10.2 at FF
+     - 0
+     - 0 after seven passes, 0 after the repair's full reroute; sign-off DRC
+       passes
+     - 81.09% utilization routed; 3,370.8 um2 of standard cells
+     - ``make_signoff.rst``
 
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``. Pictures of the routed levels: ``engine_routed.png``
-(run 31) and ``top_routed.png`` (run 27).
+(run 33) and ``top_routed.png`` (run 34).
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
-figures of the last recorded sign-off run of each level.
+figures of the last recorded sign-off run of each level: run 31 for the
+engine (run 33's run, from ``make signoff-engine``, was not recorded) and
+run 34 for the top.

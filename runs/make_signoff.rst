@@ -1,4 +1,4 @@
-make signoff from a clean checkout (runs 28 to 32)
+make signoff from a clean checkout (runs 28 to 34)
 ===================================================
 
 ``make signoff`` was started on a clean clone of 3a6edb4 with an empty build
@@ -164,3 +164,165 @@ faster (``u_input_buffer.slot_page[3][4]``, -1.8 to +9.7 ps); setup
   the top) and four-state on the netlists pass; flat timing fails (SS hold
   -6.3 ps across an engine boundary, FF hold -9.0 ps); the clock-tree check
   fails (194.7 ps register skew at SS at the top).
+
+make signoff of e6fe3a4 on a new machine (runs 33 and 34)
+---------------------------------------------------------
+
+The machine had been replaced again and its build folder was gone.
+``make FLOW_CORES=8 signoff`` was started at 17:27 on a clean clone of
+e6fe3a4 with an empty build folder, with nothing else on the machine (15
+cores). Two commits were pulled into that clone while it ran, each before
+the step that reads it: 11467f1 (the top's routed repair, below) at 18:30,
+before the top's repair began (18:40) and as the engine's began, whose own
+session had already read the earlier ``flow/route_fix.tcl``; the engine's
+path through that file is the same in both, since what changed acts only
+with ``LZD_ROUTE_ALL`` or ``LZD_CLOCK_SPLIT``, which the engine does not
+set. 3b81d4b (``flow/route_fix.sh``) at 19:05. Times are the stage logs'.
+
+* Engine: synthesis 1 min 13 s, the tree and its views 12 minutes after the
+  start; global route 6 min 21 s (-473.4 ps before its repair, -192.7 ps
+  after it, hold +12.1 ps after the delay cells); detailed route 43 min 21 s
+  (17,120 markers after the first pass, 2 left at the end, on
+  ``cw_read_data[167]``, peak 20.0 GB). The routed repair read 41 pins over
+  the slew limit (worst 367.3 ps), changed 10 drivers (3 larger) and took
+  33 nets and the marked one out. Its routing session then stopped::
+
+      [ERROR DRT-1231] Pin u_range_decoder/fifo_data\[0\]\[87\]$_DFF_P_/SE does not have access point
+
+  as on run 23, and ``flow/route_fix.sh`` ended there instead of listing the
+  pin and starting the session again: its ``set -e`` ended the script at the
+  failing command, before the loop read the log. ``make signoff`` went on
+  with the top (``make -k``) and then stopped after its second step. Fixed
+  in 3b81d4b.
+* Top, run 34, on the engine's tree views: synthesis 26 s, global placement
+  4 min 14 s, the tree with its repair 14 min 49 s (4,118 hold buffers, and
+  RSZ-0064 as before), global route 5 min 43 s (-71.5 ps, hold +11.6 ps),
+  detailed route 30 min 56 s (7,198 markers after the first pass, 0 after
+  the last, peak 21.2 GB). These are run 29's figures: the top repeated its
+  run to the end of the detailed route.
+
+The rest was started by hand at 19:22 in the same clone, at 3b81d4b, with
+make's own targets: ``make -k -j2 FLOW_CORES=8 signoff-engine top-final``,
+then the top's sign-off run (``signoff run signoff/lzd_top.toml -j 10
+--record``, as for run 32) and ``make -k signoff-checks``.
+
+Engine, run 33
+~~~~~~~~~~~~~~
+
+* Routed repair again, same figures; the routing session stopped on the same
+  pin, and the script listed it and started again: 662, 386, 376, 30, 12, 12
+  and 0 markers, 28 min 9 s, peak 20.0 GB.
+* ECO (e0a67b0's, with the engine's targets of flow.mk): setup -113.0 ps
+  before it; 9 leaf buffers faster for port skew (latest port register
+  +64.2 ps to +48.0 ps from the mean), 247 cells faster for setup; +4.04 ps
+  of setup and +8.60 ps of hold after it, no hold swap, no register swap.
+* GDS and views at 20:07, 2 h 40 min after the start.
+* Sign-off, full (``signoff run signoff/lzd_engine.toml -j 4`` from
+  ``make signoff-engine``)::
+
+      PASS  slack        36 of 36 items passed, 508 s
+      PASS  drc          3 of 3 items passed, 1267 s
+      SIGNOFF PASS lzd_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+  Setup +4.1 ps at SS, +115.8 ps at TT, +168.6 ps at FF; hold +4.8, +10.3
+  and +9.6 ps; slew at most 319.0 ps (``place9296/A``, SS) against 320;
+  port skew 43.7 ps at SS against 55.55 ps; clock-pin slew 27.0 ps; IR
+  0.36%; 47.15 mW; mutants 27 of 30 and 20 of 20; 41,785 cells, 5,071.5 um2,
+  45.19%; 21,547 markers in the stock rules, none judged.
+
+Top, run 34
+~~~~~~~~~~~
+
+The routed repair of 11467f1. Run 32 had missed hold by 9.0 ps at FF into
+a register that a split clock copy clocked later, kept three pins over the
+slew limit that the repair had left under it before its full reroute, and
+six clock pins over 60 ps behind a split made at the median. With
+``LZD_ROUTE_ALL`` (the top only) the repair now judges slew 30 ps under the
+limit, splits each far clock net at the widest gap between its registers,
+and puts delay cells for hold only at the registers that a split moved, on
+its own global routes, where a cell keeps 250 ps of setup at its pin.
+
+* Routed repair (18:40): 28 pins over 320 ps on the extraction of the
+  detailed route (worst ``place9398/A`` 659.9 ps), 69 over 290 ps: 9 drivers
+  faster or larger, 49 repeaters, and 7 output ports (``prdata[*]`` up to
+  515.7 ps, ``scan_out[11]``) left, since the step changes only cells and
+  the Liberty sets no limit at a port. Five nets split::
+
+      route_fix: clock net clknet_4_10__leaf__13686_ split at a gap of 109.9 um, 1 of 8 registers to lzd_leaf_split_0 (BUFx8_ASAP7_75t_R) at 177.6 204.7 um
+      route_fix: clock net net10615 split at a gap of 1.4 um, 6 of 7 registers to lzd_leaf_split_1 (BUFx12f_ASAP7_75t_SL) at 173.0 218.8 um
+      route_fix: clock net net10612 split at a gap of 61.0 um, 1 of 6 registers to lzd_leaf_split_2 (BUFx16f_ASAP7_75t_SL) at 179.0 301.1 um
+      route_fix: clock net clknet_4_2__leaf__13685_ split at a gap of 54.5 um, 3 of 7 registers to lzd_leaf_split_3 (BUFx8_ASAP7_75t_R) at 178.1 205.1 um
+      route_fix: clock net clknet_leaf_2_clk split at a gap of 143.9 um, 2 of 4 registers to lzd_leaf_split_4 (BUFx8_ASAP7_75t_R) at 202.1 396.0 um
+
+  Hold on the session's global routes: 4 endpoints under 10 ps at SS and 15
+  at FF on the moved registers; 13 delay cells, 2 endpoints without the
+  setup room. The session's global routes read the rest of the design
+  differently from the global-route stage (worst hold -69.1 ps at an SRAM's
+  write data, which the stage had repaired), as the smoke test of this step
+  on the engine had shown; those endpoints are left. Full reroute: 7,037,
+  958, 516, 14, 2, 2 and 0 markers, 28 min 53 s, peak 20.8 GB.
+* ECO (at the engine's routed views, 20:08): setup -81.1 ps and hold
+  +3.05 ps before it; 123 cells faster for setup, one slower for hold, 16
+  leaf buffers faster (``clkbuf_leaf_26_clk_regs`` to SLVT took its
+  endpoints from -33.6 to -17.6 ps), 13 endpoint registers faster (the
+  ``u_input_buffer.slot_page`` registers from ``in_valid[3]``); -1.75 ps and
+  hold +10.15 ps after it. Four pins stayed over the slew limit: the
+  drivers ``wire3109``, ``wire3111``, ``wire3104`` (BUFx16f) and
+  ``place9610`` (BUFx3) were already at SLVT.
+* GDS at 20:15, 2 h 48 min after the start.
+* Sign-off, full (``signoff run signoff/lzd_top.toml -j 10 --record``,
+  started 20:22)::
+
+      OPEN  electrical   7 of 13 items passed, 58 s
+      OPEN  slack        41 of 42 items passed, 59 s
+      OPEN  clocks       14 of 16 items passed, 341 s
+      PASS  drc          3 of 3 items passed, 1692 s
+      FAIL  levels       0 of 1 items passed, 0 s
+              fail lzd_engine: no run of its own has judged this GDS; see 'signoff help levels'
+      SIGNOFF FAIL lzd_top (not signed off): 24 passed; failed: levels; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+  Hold passes: +11.6 ps at SS, +16.7 ps at TT, +10.2 ps at FF (run 32:
+  -9.0 ps at FF). Setup misses by 1.754 ps at SS in the func mode at one
+  endpoint (``in_valid[3]`` to ``u_input_buffer.slot_page[3][4]/D``; +63.8
+  ps in the shift mode). Clock-pin slew: 2 of 4,092 pins over 60 ps at TT,
+  60.454 ps at ``u_merger.fifo_data[6][34]`` (run 32: 6 pins, 66.8 ps).
+  Slew: 4 pins at every corner, 445.5 ps at SS at ``lzd_repeater_715359/A``.
+  Port skew 54.3 ps at SS against 55.55 ps. DRC (402 of 2,009 windows, 156,847
+  markers in stock rules, none judged), LVS, routing, IR (0.72%), mutants
+  and the rest pass; 24.70 mW; 23,788 cells, 3,370.8 um2, 81.09%. The
+  levels check failed because this run was started at 20:22, while the
+  engine's own run (``make signoff-engine``, ended 20:29) was still writing
+  its output folder. The same run wrote ``signoff.csv``, whose power figure
+  (24.70 mW) is the top's own; run 32's record (213.3 mW) had counted the
+  engines' runs too.
+* The checks concerned again, on the same database and with the pending
+  rows of this commit (``signoff run signoff/lzd_top.toml --only
+  slack,clocks,electrical,levels -j 4``)::
+
+      OPEN  slack        41 of 42 items passed, 92 s
+      OPEN  electrical   7 of 13 items passed, 92 s
+      OPEN  clocks       14 of 16 items passed, 354 s
+      PASS  levels       1 of 1 items passed, 0 s
+
+* Own checks (``make -k signoff-checks``): four-state (RTL and netlists),
+  scan (4 chains of 938 to 940 flops in the engine, 20 of 115 to 1,325 at
+  the top), utilization (45.19%, 81.09%), SLVT share (0.5%, 4.8%), idle
+  power (engine 4.2% at SS and 0.3% at typical, top with its engines 12.7%
+  and 8.6%) and the IR share (1.035%) pass. Flat timing fails at SS: setup
+  -1.8 ps (the sign-off endpoint), hold -8.8 ps from ``s_axis_tvalid`` (the
+  port budgets' reference), across the engines' boundaries +21.8 ps and
+  -1.9 ps (run 32: -6.3 ps, before the top's ECO took a hold target of
+  10 ps); FF passes (+187.3 ps, +10.2 ps). The clock-tree check fails at
+  both levels: register skew 94.0 ps at SS in the engine (bank
+  ``u_prob_store/g_bank[1]`` +86.5 ps), 195.4 ps at the top.
+
+Diagnosis and next step: the top's three open checks come from its
+routed repair. The four slew pins sit on long nets (three of about 360 um
+from BUFx16f drivers at the die's bottom edge, each with one repeater
+halfway, and one of 173 um from a BUFx3), which one repeater a net does
+not bring under the limit, and which the full reroute made longer than
+the repair's extraction showed. The setup endpoint's launch register
+``in_valid[3]`` is clocked through the copy made for ``net10612``. The
+next changes are repeaters every 80 to 100 um along a long net, a second
+repair judged on the extraction after the full reroute, and an ECO step
+that takes a launching register one Vt faster; none has been run.

@@ -11,23 +11,23 @@ hardened once and placed four times under `lzd_top`, which holds the shared
 the APB registers. Streams are 128-bit AXI4-Stream with the record's tag on
 TID. The design has 36 SRAM macros (fakeram_256x128).
 
-![lzd_top routed (run 27): four engines around the spine with the input buffer's banks](runs/top_routed.png)
+![lzd_top routed (run 34): four engines around the spine with the input buffer's banks](runs/top_routed.png)
 
-**Status: the engine is signed off (SIGNOFF PASS, run 31); the top is
+**Status: the engine is signed off (SIGNOFF PASS, run 33); the top is
 not.** The RTL passes its testbench at both levels, and RTL freeze is declared
-(below). `make signoff` built both levels from a clean checkout (runs 28 and
-29, `runs/make_signoff.rst`): the engine to GDS in 3 h 17 min, whose sign-off
-missed setup by 8.4 ps on one input path, and the top, placed and routed on
-the engine's tree views, through its routed repair. The ECO of e0a67b0 (an
-endpoint register one Vt faster where no path cell is left, and a 4 ps
-setup target at the engine) then took the engine to a full sign-off run
-that passes every check (run 31, 27 passed), and the top was re-timed and
-finished on that engine's views (run 32). The top's misses are hold at FF
-(9.0 ps on the flow's extraction, behind a clock net that the routed repair
-split), three slew pins and the clock-pin slew behind the split nets. Each
-miss is listed in `signoff/pending`. See [Open items](#open-items).
+(below). `make signoff` at e6fe3a4 built both levels from a clean checkout on
+a new machine (runs 33 and 34, `runs/make_signoff.rst`): the top to its
+routed repair, the engine to its routed repair, where `flow/route_fix.sh`
+ended on the router's DRT-1231 instead of retrying (fixed in 3b81d4b); the
+rest was finished with make's own targets. The engine's full sign-off run
+passes every check (run 33, 27 passed, GDS 2 h 40 min after the start). The
+top's full sign-off run (run 34) passes hold, DRC, LVS, routing, IR, levels
+and the rest; three checks stay open, each with its row in
+`signoff/pending`: setup by 1.754 ps at one endpoint, four pins over the
+slew limit on long nets from the spine's bottom edge, and two clock pins at
+60.454 ps against 60. See [Open items](#open-items).
 
-![lzd_engine routed (run 25): banks in four columns, logic in the channels between them](runs/engine_routed.png)
+![lzd_engine routed (run 33): banks in four columns, logic in the channels between them](runs/engine_routed.png)
 
 ## Targets and results
 
@@ -42,30 +42,30 @@ in that table.
 | Copy rate, whole record with its decoding | not bound | 2.55 (distance bands 3.00, 2.92, 1.83) | 85af7e8, as above, `+test=copy_sweep` |
 | Testbench on RTL | every run passes | 10 of 10 runs (top), 6 of 6 (engine) | 85af7e8, as above, both levels |
 | Line and branch coverage | at least 90% | 99.3% and 99.1% | f983a38, `--only coverage` (top); in CI from 0bd1f4a |
-| Mutants caught, engine | 85% of 30, 70% of 20 | 90% (27 of 30), 100% (20 of 20); the three survivors change nothing that the specification makes visible (`runs/mutant_survivors.rst`) | e0a67b0 (RTL of 94275db), run 31, `signoff run signoff/lzd_engine.toml -j 6 --record` |
-| Mutants caught, top | 85% of 30, 70% of 20 | 86.7% (26 of 30), 85% (17 of 20); the survivors change nothing that the specification makes visible (`runs/mutant_survivors.rst`) | a5cc5fc (RTL of 94275db), run 24, `signoff run signoff/lzd_top.toml` (DRC left out) |
+| Mutants caught, engine | 85% of 30, 70% of 20 | 90% (27 of 30), 100% (20 of 20); the three survivors change nothing that the specification makes visible (`runs/mutant_survivors.rst`) | 3b81d4b (RTL of 94275db), run 33, `signoff run signoff/lzd_engine.toml -j 4` (`make signoff-engine`); the same on run 31 |
+| Mutants caught, top | 85% of 30, 70% of 20 | 86.7% (26 of 30), 85% (17 of 20); the survivors change nothing that the specification makes visible (`runs/mutant_survivors.rst`) | 3b81d4b (RTL of 94275db), run 34, `signoff run signoff/lzd_top.toml -j 10 --record`; the same on run 24 |
 | Engine cells at first synthesis | about 22,000 | 38,091 (33,305 without buffers) | run 1 in `runs/` |
 | Top cells at first synthesis | about 15,000 | 15,193 (14,044 without buffers) | runs 4 to 8 |
-| Engine setup slack | no negative slack | +1.5 ps at SS, +103.4 ps at TT, +152.9 ps at FF, after the ECO's Vt swaps (329 cells, 72 leaf buffers, 2 endpoint registers; -126.7 ps routed before it); the same build with the ECO of 3a6edb4 missed by 8.4 ps (run 28) | e0a67b0, run 31, `signoff run signoff/lzd_engine.toml -j 6 --record` (SIGNOFF PASS) |
-| Engine hold slack | no negative slack | +19.0 ps at SS, +17.1 ps at TT, +8.4 ps at FF, with the delay cells of global route | e0a67b0, run 31, as above |
-| Engine slew and capacitance | Liberty's limits | no pin over the 320 ps slew limit at any corner (worst 318.8 ps at `u_range_decoder/_6292_/A` at FF, 318.5 ps at `_21879_/A1` at SS) after the routed repair (21 pins and 368.7 ps on the flow's extraction before it); capacitance passes | e0a67b0, run 31, as above |
-| Engine DRC, LVS, routing | clean | DRC (258 rules on the windows that the command samples; 21,553 markers in the stock rules, which it does not judge), LVS and routing pass; the router left no marker | e0a67b0, run 31, as above |
-| Engine clock tree | port skew within 5% of the period (sign-off) | passes: 55.37 ps at SS against 55.55 ps (the earliest port register, `u_range_decoder/bound_carry[12]`, 55.4 ps before the mean; the ECO moves only late ones), 43.4 ps at TT, 36.5 ps at FF; clock-pin slew 26.3 ps at TT against 60 | e0a67b0, run 31, as above |
-| Engine utilization and area | 3:2 at 46% | 156.384 x 235.44 um, 45.21% routed; 5,077 um2 of standard cells (41,850 cells), 11,236 um2 of macros (8 banks) | run 31, `make CHECK_STAGE=6_final check-util-engine` |
-| Engine IR drop | 1% | 0.31% on VDD, 0.36% on VSS (static, sign-off ir check) | e0a67b0, run 31, `signoff run signoff/lzd_engine.toml -j 6 --record` |
-| Engine power, sign-off workload | not bound | 47.1 mW at the typical corner (41.3 mW of it in the eight banks) | e0a67b0, run 31, as above |
-| Top setup slack | no negative slack | -2.1 ps at SS (2 endpoints) after the ECO's 96 data and 13 leaf-clock Vt swaps (-80.7 ps routed before it; run 24, before the routed repair: +0.2 ps) | 7f5a74f, run 27, `signoff run signoff/lzd_top.toml -j 12 --record` (figures in `runs/signoff.csv`) |
-| Top hold slack | no negative slack | -6.6 ps at FF at `u_merger.fifo_data[7][22]/SI`, in both modes, whose capture clock passes a split copy of its leaf (run 24, before the split: +3.4 ps at FF) | 7f5a74f, run 27, as above |
-| Top slew | Liberty's limits | 1 pin over the 320 ps limit, `place9609/A` at 344.9 ps (SS) and 325.8 ps (TT), after the routed repair (run 24: 32 pins, worst 659.9 ps); clock-pin slew: 6 of 4,092 pins over 60 ps at TT, worst 71.1 ps (run 24: 13 pins, 113.2 ps) | 7f5a74f, run 27, as above |
-| Top DRC, LVS, routing | clean | LVS and routing pass on run 27 (run 27's DRC line was not read: the run's log was lost with the machine); on run 24, DRC passes (258 rules on 402 of the die's 2,009 windows of 10 um, which the command samples; 156,939 markers lie in the 20 rules that stock blocks break too, which it does not judge; 4,779 s on 7 cores) | 7f5a74f, run 27 (LVS, routing); DRC: 0abc4da, run 24, `signoff run signoff/lzd_top.toml --only drc -j 7` |
-| Top IR drop | 2% | 0.72% on VDD, 0.63% on VSS (static, fed over the top's 19 M9 pin shapes, with the band of M6 and M8 pairs across each engine from 95cb268) | a5cc5fc, run 24, `signoff run signoff/lzd_top.toml` (DRC left out) |
-| IR drop over both levels | 3% | 1.035% on VDD (the top's drop at each engine copy plus the engine's worst) | runs 23 and 24, `make check-ir-share` |
-| Top area | not bound | 3,364 um2 of standard cells (23,753 cells), 152,894 um2 of macros (four engines, four banks), 81.08% utilization; 24.7 mW at the typical corner on the sign-off workload (run 24). Run 27: 3,369 um2, 81.09%; its record gives 213.3 mW, which equals the top's 24.7 mW and four times the engine's 47.15 mW of run 25 | run 24, `make CHECK_STAGE=6_final check-util-top`, and its sign-off run; run 27, the same check and `runs/signoff.csv` |
-| Flat timing, both levels | no negative slack | Runs 31 and 32, SS: setup +1.2 ps, hold -6.3 ps across an engine boundary (`u_engine1/u_window/out_keep[6]` to `u_merger.fifo_keep[2][6]`, which the top's ECO read at +2.9 ps on the engine's views); FF: setup +186.2 ps, hold -9.0 ps (`u_merger.fifo_data[7][22]`, the top's own miss), across the boundaries +371.3 ps and +7.9 ps (both fail). Runs 25 and 27, SS: setup -2.1 ps, hold -11.2 ps from `s_axis_tvalid` | runs 31 and 32, `make CHECK_STAGE=6_final check-flat-timing` (both corners); runs 25 and 27, the slow corner |
-| Clock trees | (own check) skew at most 60 ps | engine: 105.1 ps register skew at SS, bank `u_prob_store/g_bank[1]` +75.4 ps from the registers' mean (run 31; 94.0 ps on run 25); top: 194.7 ps register skew at SS, bank `u_input_buffer.u_bank1` +70.9 ps (run 32; 195.9 ps on runs 24 and 27) (both fail) | runs 31 and 32, `make CHECK_TREE_STAGE=6_final check-clock-tree-engine check-clock-tree-top` |
+| Engine setup slack | no negative slack | +4.1 ps at SS, +115.8 ps at TT, +168.6 ps at FF, after the ECO's Vt swaps (247 cells, 9 leaf buffers; -113.0 ps routed before it) | 3b81d4b, run 33, `signoff run signoff/lzd_engine.toml -j 4` (`make signoff-engine`) |
+| Engine hold slack | no negative slack | +4.8 ps at SS, +10.3 ps at TT, +9.6 ps at FF, with the delay cells of global route | 3b81d4b, run 33, as above |
+| Engine slew and capacitance | Liberty's limits | no pin over the 320 ps slew limit at any corner (worst 319.0 ps at `place9296/A` at SS) after the routed repair (41 pins and 367.3 ps on the flow's extraction before it); capacitance at most 11.54 fF against 23.04 | 3b81d4b, run 33, as above |
+| Engine DRC, LVS, routing | clean | DRC (258 rules on 77 of the 384 windows that the command samples; 21,547 markers in the stock rules, which it does not judge), LVS and routing pass; the routed repair left no router marker | 3b81d4b, run 33, as above |
+| Engine clock tree | port skew within 5% of the period (sign-off) | passes: 43.7 ps at SS against 55.55 ps, 37.1 ps at TT, 35.5 ps at FF; clock-pin slew 27.0 ps at TT against 60 | 3b81d4b, run 33, as above |
+| Engine utilization and area | 3:2 at 46% | 156.384 x 235.44 um, 45.19% routed; 5,071.5 um2 of standard cells (41,785 cells), 11,236 um2 of macros (8 banks) | run 33, `make CHECK_STAGE=6_final check-util-engine` (in `make signoff-checks`) |
+| Engine IR drop | 1% | 0.31% on VDD, 0.36% on VSS (static, sign-off ir check) | 3b81d4b, run 33, as above |
+| Engine power, sign-off workload | not bound | 47.15 mW at the typical corner (41.28 mW of it in the eight banks) | 3b81d4b, run 33, as above |
+| Top setup slack | no negative slack | -1.754 ps at SS in the func mode, one endpoint (`in_valid[3]` to `u_input_buffer.slot_page[3][4]/D`), after the ECO's 123 data, 16 leaf-clock and 13 register Vt swaps (-81.1 ps routed before it); +141.97 ps at TT, +187.3 ps at FF; shift mode +63.8 ps at SS | 3b81d4b, run 34, `signoff run signoff/lzd_top.toml -j 10 --record` |
+| Top hold slack | no negative slack | +11.6 ps at SS, +16.7 ps at TT, +10.2 ps at FF, with 13 delay cells at the registers that the routed repair moved to split clock copies (run 32: -9.0 ps at FF) | 3b81d4b, run 34, as above |
+| Top slew | Liberty's limits | 4 pins over the 320 ps limit at every corner, worst 445.5 ps at SS at `lzd_repeater_715359/A`: three repeater inputs on nets of about 360 um from BUFx16f drivers at the die's bottom edge, and `place9609/A`, 173 um from its BUFx3; capacitance passes. Clock-pin slew: 2 of 4,092 pins over 60 ps at TT, worst 60.454 ps (run 32: 6 pins, 66.8 ps) | 3b81d4b, run 34, as above |
+| Top DRC, LVS, routing | clean | DRC passes (258 rules on 402 of the die's 2,009 windows of 10 um, which the command samples; 156,847 markers in stock rules, which it does not judge; 1,692 s at -j 10), LVS and routing pass; the levels check passes on run 33's engine (`--only slack,clocks,electrical,levels`, after the full run had read the engine's output folder while that run was still writing it) | 3b81d4b, run 34, as above |
+| Top IR drop | 2% | 0.72% on VDD, 0.63% on VSS (static, fed over the top's 19 M9 pin shapes) | 3b81d4b, run 34, as above |
+| IR drop over both levels | 3% | 1.035% on VDD (the top's drop at each engine copy plus the engine's worst) | runs 33 and 34, `make check-ir-share` (in `make signoff-checks`) |
+| Top area | not bound | 3,370.8 um2 of standard cells (23,788 cells), 152,894 um2 of macros (four engines, four banks), 81.09% utilization; 24.70 mW at the typical corner on the sign-off workload | run 34, sign-off run as above and `make CHECK_STAGE=6_final check-util-top` |
+| Flat timing, both levels | no negative slack | Runs 33 and 34, SS: setup -1.8 ps (the top's one endpoint), hold -8.8 ps from `s_axis_tvalid` (the port budgets' reference, see Open items), across the engines' boundaries setup +21.8 ps and hold -1.9 ps (`u_engine1/u_window/out_keep[8]` to `u_merger.fifo_keep[3][8]`; run 32: -6.3 ps); FF: setup +187.3 ps, hold +10.2 ps, boundaries +379.1 ps and +11.8 ps. Fails at SS | runs 33 and 34, `make check-flat-timing` (in `make signoff-checks`) |
+| Clock trees | (own check) skew at most 60 ps | engine: 94.0 ps register skew at SS, bank `u_prob_store/g_bank[1]` +86.5 ps from the registers' mean (run 33); top: 195.4 ps register skew at SS, bank `u_input_buffer.u_bank3` +65.9 ps (run 34). Fails at both levels; sign-off's port skew passes at both | runs 33 and 34, `make check-clock-tree-engine check-clock-tree-top` |
 | Top outline and channels | channels at most 12 um | 401.3 x 483.0 um die, 11.88 um channels | run 10 |
-| SLVT share | at most 25% per level | 0.7% engine (302 of 41,850 cells, run 31), 4.7% top (1,114 of 23,747, run 32), routed | runs 31 and 32, `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
-| Idle power | at most 15% of full load | engine 4.1% at SS and 0.3% at typical (run 25); top with its engines 12.6% at SS and 8.6% at typical (run 22); RTL activity on the routed netlists with extracted parasitics | run 25, `make CHECK_STAGE=6_final CHECK_ENGINE_SPEF=build/flow/results/asap7/lzd_engine/base/6_final.spef check-idle-power-engine` (and `CHECK_POWER_JUDGE=typical`); run 22, `make CHECK_STAGE=6_final check-idle-power-top` with its SPEF |
+| SLVT share | at most 25% per level | 0.5% engine (224 of 41,785 cells, run 33), 4.8% top (1,147 of 23,788, run 34), routed | runs 33 and 34, `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
+| Idle power | at most 15% of full load | engine 4.2% at SS and 0.3% at typical (run 33); top with its engines 12.7% at SS and 8.6% at typical (run 34); RTL activity on the routed netlists with extracted parasitics | runs 33 and 34, `make check-idle-power-engine check-idle-power-top` (in `make signoff-checks`) |
 
 `COPY_BYTES` is 16, as planned. The engine came out at 38,091 cells at its
 first synthesis against the estimate of 22,000. A copier of 8 bytes would save
@@ -145,64 +145,69 @@ outlines are fixed:
 
 ## Open items
 
-- The top is not signed off. Its full sign-off run of run 32 (the top of
-  `make signoff`, re-timed on run 31's engine) misses hold by 9.0 ps at FF
-  at `u_merger.fifo_data[7][22]/SI` (both modes), the slew limit at three
-  pins at SS (`place9609/A` 344.7 ps, behind a BUFx3 already at SLVT;
-  `place9710/A` 321.1 ps; `place9657/A`; one at TT) and the clock-pin slew
-  at 6 of 4,092 pins (66.8 ps at TT at `u_merger.fifo_data[6][33]`); setup
-  passes. The hold miss and the clock-pin slew both come from the five far
-  clock nets that the routed repair splits (`TOP_CLOCK_SPLIT`): each gets a
-  copy of its leaf buffer at the far registers' centroid, fed from the
-  leaf's input net, and the copy clocks its registers later than the rest
-  (the miss's capture clock passes `lzd_leaf_split_3`, already at SLVT, and
-  its path holds only RVT cells). Before the splits (run 24) setup and hold
-  passed and 13 clock pins were over the limit. Not yet tried: a split that
-  keeps the arrival (the copy beside its driver, or only the far outlier
-  registers moved), an ECO step that takes the leaf's parent buffer one Vt
-  faster, and a hold buffer with an incremental route. The widest leaves
-  already stand at the tree (run 30): a gated leaf with one register 110 um
-  from its eight others, and a leaf of three clock gates 240 um apart.
-- The top's run 27 (before this machine's rebuild) wrote its figures to
-  `runs/signoff.csv`, but its log was lost with the machine before its DRC
-  and levels lines were read.
-- Our flat timing of both routed levels (runs 23 and 24) misses hold by
-  10.6 ps at SS on 6 endpoints from the input `s_axis_tvalid` into the input
-  buffer, where the top's sign-off run reads +20.6 ps. The difference is the
+- The top is not signed off. Its full sign-off run of run 34 misses setup
+  by 1.754 ps at SS at one endpoint (`in_valid[3]` to
+  `u_input_buffer.slot_page[3][4]/D`, whose register the ECO had already
+  taken to SLVT), the slew limit at four pins at every corner (445.5 ps at
+  SS at `lzd_repeater_715359/A`) and the clock-pin slew at 2 of 4,092 pins
+  (60.454 ps at TT at `u_merger.fifo_data[6][34]`). Hold now passes (+10.2
+  ps at FF; run 32: -9.0 ps), since the routed repair splits far clock nets
+  at the widest gap between their registers and puts delay cells at the
+  registers that a split moves (11467f1). The slew misses are long nets:
+  `wire3109`, `wire3111` and `wire3104` are BUFx16f drivers at the die's
+  bottom edge, behind input ports, each with a net of about 360 um up the
+  spine; the routed repair put one repeater halfway along each, which leaves
+  segments of about 180 um that read 338 to 446 ps; `place9610` (BUFx3 at
+  SLVT) drives 173 um to `place9609`. Not yet tried: repeaters every 80 to
+  100 um along such nets in the routed repair, and a repair judged again on
+  the extraction after the full reroute. The setup endpoint's launching
+  register `in_valid[3]` sits on the copy that the repair made for
+  `net10612`; an ECO step that takes a launching register one Vt faster
+  has not been written.
+- `make signoff` has not yet run end to end in one command. At 3a6edb4 it
+  stopped at the top's fill step under `make -j2` (fixed in d2f234c); at
+  e6fe3a4 it stopped after its second step, when the engine's routed repair
+  met DRT-1231 and `flow/route_fix.sh` ended instead of retrying (fixed in
+  3b81d4b). The rest of runs 33 and 34 ran with make's own targets. On a
+  machine with nothing else running, the engine reached GDS 2 h 40 min
+  after the start (counting the hour that the failed step and its repeat
+  cost), and the top 2 h 48 min; a full sign-off run then takes 20 to 30
+  minutes at each level.
+- The top's sign-off run of run 34 failed its levels check because it was
+  started while the engine's own run was still writing its output folder; a
+  run of the checks concerned (`--only slack,clocks,electrical,levels`)
+  passes levels. Start the top's run after the engine's has ended.
+- Output ports have no slew limit in the Liberty, and the routed repair
+  now judges slew with a design limit of 290 ps: on run 34's extraction
+  before the repair, `prdata[20]` read 515.7 ps and `prdata[19]` 500.7 ps
+  with the SDC's port load. Sign-off does not judge ports' slew, and no
+  requirement sets one; the figures are listed here.
+- Our flat timing of both routed levels (runs 33 and 34) misses hold by
+  8.8 ps at SS on 7 endpoints from the input `s_axis_tvalid` into the input
+  buffer, where the top's sign-off run passes hold at every corner. The
+  difference is the
   port budgets' reference: the SDC times the ports from the register nearest
   the mean clock arrival of the registers in the session. In the flat session
-  those are all 19,043 (mean 891.9 ps at SS, reference
-  `u_engine0/u_range_decoder/last_taken`), while the top's sign-off sees the
-  top's own 3,979 (mean 922.3 ps, 30.4 ps later), since a hardened block is no
-  register to it. The check keeps failing on these endpoints; register paths
-  and the paths across the engines' boundaries pass.
+  those are all 19,043, while the top's sign-off sees the top's own 3,979,
+  since a hardened block is no register to it. Across the engines'
+  boundaries hold reads -1.9 ps at SS (`u_engine1/u_window/out_keep[8]` to
+  `u_merger.fifo_keep[3][8]`), after the top's ECO took a hold target of
+  10 ps (run 32: -6.3 ps with 2 ps).
 - The hold cells of `flow/hold_fix.tcl` are HB4xp67, one of the cells that
   the platform lists as don't-use to ease congestion; 163 of them went into
   the engine and 569 into the top, and both routed.
 - The ECO's own report of the worst setup slack disagreed with a fresh session
   until the parasitics were read again (`runs/engine_vt_eco.rst`); the stage
   now reads them again before it reports, and sign-off judges the result.
-- `make signoff` has been run once from a clean checkout (3a6edb4, runs 28
-  and 29). It stopped at the top's fill step, which under its `make -j2`
-  started before the top's router had written (fixed in d2f234c: the flow's
-  invocations run with `-j1`); the top's steps after the router and its
-  routed repair were then run by hand with the same commands. The ECO and
-  finishing stages of both levels were then run at e0a67b0 on that build
-  (runs 31 and 32). It has not yet run end to end in one command. The engine
-  took 3 h 17 min to GDS; the top, started on the engine's tree views 33
-  minutes in, took 2 h 6 min to the end of its detailed route and 1 h 11 min
-  for the steps after it and its routed repair (log times, 8 threads, other
-  runs on the machine). A full sign-off run takes 30 to 70 minutes at each
-  level.
-- Detailed routing takes 1.7 to 2.1 hours at each level on 8 threads and
-  about 21 GB when both run side by side; two at once fit in 47 GB with
-  nothing else running. The engine's incremental route in the routed repair
-  took 1 h 20 min after a first try that stopped on DRT-1231 after 15
-  minutes (run 25).
+- Detailed routing took 1.7 to 2.1 hours at each level on 8 threads on
+  earlier machines (runs 21 to 29), and 31 to 43 minutes on this one (runs
+  33 and 34), about 20 GB each when both run side by side; two at once fit
+  in 47 GB with nothing else running. The engine's routed repair meets
+  DRT-1231 on `u_range_decoder/fifo_data[0][87]/SE` in its first routing
+  session (runs 23, 25 and 33); the second, with that net's wires removed
+  too, routed clean in 28 minutes on run 33.
 - DRC samples windows: the engine's run covers 77 of its 384 windows of
-  10 um, the top's 402 of 2,009 (`--seed` draws others). The top's DRC
-  passes on run 24's GDS (4,779 s on 7 cores); run 27's DRC result was
-  lost with the machine before it was read.
+  10 um, the top's 402 of 2,009 (`--seed` draws others).
 - The engine is 67% over its cell estimate at synthesis (36,670 against
   22,000); the top is on its estimate.
 - Cells are placed in the top's 11.88 um channels and in the whitespace kept
