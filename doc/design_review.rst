@@ -187,6 +187,11 @@ early-end and reset changes. Every fix below is in the plan or in
        leaf swaps (run 23) the engine's clocks check passes, port skew
        43.3 ps at SS; the top's fails on clock-pin slew at 13 register pins
        of the merger, up to 113.2 ps at the typical corner (run 24).
+       Runs 33 and 34 (``make signoff``): the engine's clocks check passes
+       (port skew 43.7 ps at SS, clock-pin slew 27.0 ps at TT), while bank
+       ``g_bank[1]`` is clocked +86.5 ps from the registers' mean at SS
+       (``check-clock-tree-engine`` fails); at the top, 2 of 4,092 clock
+       pins are at 60.454 ps against 60 at TT, listed in ``signoff/pending``.
    * - S1
      - The early-end path that the distance check relies on did not exist in
        the base. An input error fed zero bytes to the length instead of
