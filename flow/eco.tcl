@@ -368,6 +368,56 @@ for {set round 1} {$round <= 10} {incr round} {
 }
 puts "eco: $leaf_swaps leaf clock buffers swapped to a faster Vt for the endpoints left, $leaf_undone undone"
 
+# CLOCK PIN SLEW
+# Sign-off allows 60 ps of slew at a register's clock pin at TT. With LZD_ECO_CLOCK_SLEW (ps, read
+# at the slow corner here) set, each buffer that drives register clock pins whose worst slew
+# reads over it goes one Vt faster, which keeps its outline and pins; the swap is kept when the
+# worst setup and hold slack over its registers' pins stay at the margin and the target, or at
+# what they were. On run 34 two clock pins of the top read 60.454 ps at TT at sign-off.
+set clock_slew_swaps 0
+if {[env_var_exists_and_non_empty LZD_ECO_CLOCK_SLEW]} {
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set clock_pins 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        incr clock_pins
+      }
+    }
+    if {$clock_pins == 0} continue
+    set slew_before [lzd_net_slew $net]
+    if {$slew_before <= $::env(LZD_ECO_CLOCK_SLEW)} continue
+    set faster [lzd_vt_step $master faster]
+    if {$faster eq ""} {
+      puts [format "eco: clock pin slew: %s (%s) reads %.1f ps and has no faster Vt" [$inst getName] $master $slew_before]
+      continue
+    }
+    set pins [lmap pin [lzd_leaf_registers $inst] {get_full_name $pin}]
+    set setup_before [lzd_leaf_worst [get_pins $pins] slack_max]
+    set hold_before [lzd_leaf_worst [get_pins $pins] slack_min]
+    set sta_inst [get_cells [$inst getName]]
+    lzd_replace $sta_inst $faster
+    set slew_after [lzd_net_slew $net]
+    set setup_after [lzd_leaf_worst [get_pins $pins] slack_max]
+    set hold_after [lzd_leaf_worst [get_pins $pins] slack_min]
+    if {$slew_after >= $slew_before || $setup_after < min($setup_before, $setup_margin)
+        || $hold_after < min($hold_before, $hold_margin)} {
+      lzd_replace $sta_inst $master
+      puts [format "eco: clock pin slew: %s %s to %s undone (slew %.1f to %.1f ps, setup %.1f to %.1f ps, hold %.1f to %.1f ps)" \
+        [$inst getName] $master $faster $slew_before $slew_after $setup_before $setup_after $hold_before $hold_after]
+    } else {
+      puts [format "eco: clock pin slew: %s %s to %s, %.1f to %.1f ps; its registers' setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+        [$inst getName] $master $faster $slew_before $slew_after $setup_before $setup_after $hold_before $hold_after]
+      incr clock_slew_swaps
+    }
+  }
+}
+puts "eco: $clock_slew_swaps clock buffers swapped to a faster Vt for clock pin slew"
+
 # CAPTURE REGISTERS
 # An endpoint still under the setup margin after the steps above, with every cell on its path
 # at SLVT or refused and no leaf to swap, can still gain by its own register: one Vt faster has
@@ -376,7 +426,10 @@ puts "eco: $leaf_swaps leaf clock buffers swapped to a faster Vt for the endpoin
 # -8.4 ps at sign-off, its path all SLVT but for the input buffer and the hold buffer that the
 # hold target keeps. The swap also makes the register's clock-to-output shorter, so it is kept
 # only when the endpoint gains and the worst setup and hold slack over the register's data and
-# output pins stay at the margin and the target, or at what they were.
+# output pins stay at the margin and the target, or at what they were. An endpoint that its own
+# register leaves under the margin takes its launching register next, by the same rule (a
+# shorter clock-to-output): on run 34 the top's last endpoint, u_input_buffer.slot_page[3][4]
+# from in_valid[3], read -1.75 ps here with its capture register and path at SLVT.
 proc lzd_register_pins {inst} {
   set pins {}
   foreach mterm [[$inst getMaster] getMTerms] {
@@ -391,14 +444,21 @@ set register_undone 0
 set refused [dict create]
 for {set round 1} {$round <= 4} {incr round} {
   set swaps_round 0
-  # A swap frees the paths, so the endpoints are read off by name first.
-  set end_names [lmap end [find_timing_paths -path_delay max -slack_max $setup_margin \
-    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {get_full_name [$end pin]}]
-  foreach end_name $end_names {
-    set dbpin [sta::sta_to_db_pin [get_pins $end_name]]
+  # A swap frees the paths, so the endpoints and their launching registers are read off by name
+  # first: each endpoint's own register, then its launching register.
+  set candidates {}
+  foreach end [find_timing_paths -path_delay max -slack_max $setup_margin \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set end_name [get_full_name [$end pin]]
+    set dbpin [sta::sta_to_db_pin [$end pin]]
     if {$dbpin eq "NULL"} continue
-    set inst [$dbpin getInst]
-    set name [$inst getName]
+    lappend candidates $end_name [[$dbpin getInst] getName]
+    set launch [lzd_launch_register $end]
+    if {$launch ne ""} { lappend candidates $end_name $launch }
+  }
+  foreach {end_name name} $candidates {
+    if {[lzd_slack [get_pins $end_name] slack_max] >= $setup_margin} continue
+    set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
     if {[dict exists $refused $name] || ![regexp {^(DFF|SDF)} $master]} continue
     set faster [lzd_vt_step $master faster]
@@ -419,8 +479,8 @@ for {set round 1} {$round <= 4} {incr round} {
       dict set refused $name 1
       incr register_undone
     } else {
-      puts [format "eco: register %s %s to %s: endpoint %.1f to %.1f ps; its pins' setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
-        $name $master $faster $end_before $end_after $setup_before $setup_after $hold_before $hold_after]
+      puts [format "eco: register %s %s to %s: endpoint %s %.1f to %.1f ps; its pins' setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+        $name $master $faster $end_name $end_before $end_after $setup_before $setup_after $hold_before $hold_after]
       if {[string match *_SL $faster]} { incr slvt_cells }
       incr register_swaps
       incr swaps_round
@@ -428,7 +488,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   if {$swaps_round == 0} break
 }
-puts "eco: $register_swaps endpoint registers swapped to a faster Vt, $register_undone undone"
+puts "eco: $register_swaps endpoint or launching registers swapped to a faster Vt, $register_undone undone"
 
 # SLEW
 # What the routed repair (flow/route_fix.tcl) left over the limit on this extraction: drivers go

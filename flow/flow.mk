@@ -78,9 +78,12 @@ ROUTE_FIX = flow/route_fix.sh flow/route_fix.tcl flow/route_fix_route.tcl flow/s
 TOP_CLOCK_SPLIT = 85
 # The top's hold target is 10 ps: on run 32 the flat timing of both levels read hold -6.3 ps at
 # SS across an engine's boundary (u_engine1/u_window/out_keep[6] to u_merger.fifo_keep[2][6])
-# where this ECO, on the engine's views, read +2.9 ps.
+# where this ECO, on the engine's views, read +2.9 ps. A clock buffer whose register clock pins
+# read over 65 ps at SS goes one Vt faster: on run 34 sign-off read 60.454 ps at TT (against 60)
+# behind clkbuf_4_2__f__13686_, which this extraction read at 71.6 ps at SS; the next clock net
+# read 54.2 ps.
 ENGINE_ECO_MARGINS = LZD_ECO_HOLD_MARGIN=6 LZD_ECO_SETUP_GUARD=5 LZD_ECO_PORT_SKEW=48 LZD_ECO_SETUP_MARGIN=4
-TOP_ECO_MARGINS    = LZD_ECO_HOLD_MARGIN=10 LZD_ECO_SETUP_GUARD=5
+TOP_ECO_MARGINS    = LZD_ECO_HOLD_MARGIN=10 LZD_ECO_SETUP_GUARD=5 LZD_ECO_CLOCK_SLEW=65
 $(ENGINE_RESULTS)/5_route_drt.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ENGINE_RESULTS)/5_route.odb $@
@@ -196,10 +199,28 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route_pre_eco.odb flow/eco_extract.
 	$(TOP_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  LZD_ECO_IN=5_route_pre_eco.odb LZD_ECO_OUT=5_4_eco.odb $(TOP_ECO_MARGINS)
 	grep -q "^eco: done" $(TOP_LOGS)/5_4_eco.log
+
+# The top's second repair, on its ECO's extraction: pins over the slew limit take a larger
+# driver or a repeater, and only the changed nets are routed again (no split, no hold step, no
+# margin). On run 34 the first repair's full reroute left four pins over the limit on long nets
+# (445.5 ps at sign-off), which the ECO's Vt swaps could not bring under. The ECO then runs
+# again on the repaired routing.
+$(TOP_RESULTS)/5_5_route.odb: $(TOP_RESULTS)/5_4_eco.odb $(ROUTE_FIX)
+	LZD_FIX_IN=5_4_eco.odb LZD_FIX_OUT=5_5_route.odb LZD_FIX_STEM=5_5_route_fix \
+	  sh flow/route_fix.sh $(TOP_LOGS) $(TOP_RESULTS) $(TOP_ORFS)
+
+$(TOP_RESULTS)/5_6_eco.odb: $(TOP_RESULTS)/5_5_route.odb flow/eco_extract.tcl flow/eco.tcl flow/slew_fix.tcl $(ENGINE_VIEW_LIBS)
+	rm -f $(TOP_LOGS)/5_6_eco_extract.log $(TOP_LOGS)/5_6_eco.log
+	$(TOP_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract \
+	  LZD_ECO_IN=5_5_route.odb
+	grep -q "^eco_extract: done" $(TOP_LOGS)/5_6_eco_extract.log
+	$(TOP_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco \
+	  LZD_ECO_IN=5_5_route.odb LZD_ECO_OUT=5_6_eco.odb $(TOP_ECO_MARGINS)
+	grep -q "^eco: done" $(TOP_LOGS)/5_6_eco.log
 	cp $@ $(TOP_RESULTS)/5_route.odb
 
 # The top's GDS takes the engine's in by its LEF name.
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_4_eco.odb $(ENGINE_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_6_eco.odb $(ENGINE_RESULTS)/6_final.gds
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds ADDITIONAL_GDS=$(abspath $(ENGINE_RESULTS))/6_final.gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb
@@ -216,7 +237,7 @@ top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route_pre_eco.odb
-top-eco: $(TOP_RESULTS)/5_4_eco.odb
+top-eco: $(TOP_RESULTS)/5_6_eco.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS

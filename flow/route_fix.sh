@@ -4,24 +4,31 @@
 # (flow/route_fix_route.tcl). When the router stops with DRT-1231 on a pin without access point,
 # the pin is listed and the routing session starts again; six tries at most.
 # usage: flow/route_fix.sh LOG_DIR RESULTS_DIR ORFS_COMMAND...
+# The databases and the logs' stem default to the first repair after the detailed route;
+# LZD_FIX_IN, LZD_FIX_OUT and LZD_FIX_STEM name them for a later round (the top's second repair
+# on its ECO's database).
 set -e
 logs=$1
 results=$2
 shift 2
-rm -f "$results/route_fix_pins.txt" "$logs"/5_2_route_fix*.log
-"$@" run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_fix_extract \
-  LZD_ECO_IN=5_route_drt.odb LZD_SPEF_OUT=route_fix.spef
-grep -q "^eco_extract: done" "$logs/5_2_route_fix_extract.log"
-"$@" run RUN_SCRIPT=flow/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix \
-  LZD_ROUTE_IN=5_route_drt.odb LZD_ROUTE_SPEF=route_fix.spef LZD_ROUTE_OUT=5_2_route_fix.odb
-grep -q "^route_fix: done" "$logs/5_2_route_fix.log"
+in=${LZD_FIX_IN:-5_route_drt.odb}
+out=${LZD_FIX_OUT:-5_route_pre_eco.odb}
+stem=${LZD_FIX_STEM:-5_2_route_fix}
+pins=${stem}_pins.txt
+rm -f "$results/$pins" "$logs/$stem".log "$logs/${stem}"_*.log
+"$@" run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=${stem}_extract \
+  LZD_ECO_IN=$in LZD_SPEF_OUT=$stem.spef
+grep -q "^eco_extract: done" "$logs/${stem}_extract.log"
+"$@" run RUN_SCRIPT=flow/route_fix.tcl RUN_LOG_NAME_STEM=$stem \
+  LZD_ROUTE_IN=$in LZD_ROUTE_SPEF=$stem.spef LZD_ROUTE_OUT=$stem.odb
+grep -q "^route_fix: done" "$logs/$stem.log"
 try=1
 while :; do
-  log=$logs/5_2_route_fix_route_$try.log
+  log=$logs/${stem}_route_$try.log
   # The session's failure is judged by its log below; under set -e it would end the script
   # before the retry (make signoff of e6fe3a4 stopped the engine so on its first DRT-1231).
-  "$@" run RUN_SCRIPT=flow/route_fix_route.tcl RUN_LOG_NAME_STEM=5_2_route_fix_route_$try \
-    LZD_ROUTE_IN=5_2_route_fix.odb LZD_ROUTE_OUT=5_route_pre_eco.odb || true
+  "$@" run RUN_SCRIPT=flow/route_fix_route.tcl RUN_LOG_NAME_STEM=${stem}_route_$try \
+    LZD_ROUTE_IN=$stem.odb LZD_ROUTE_OUT=$out LZD_ROUTE_PINS=$pins || true
   if grep -q "^route_fix_route: done" "$log"; then
     exit 0
   fi
@@ -31,6 +38,6 @@ while :; do
     exit 1
   fi
   echo "route_fix: try $try stopped on DRT-1231 at $pin; its net is routed again"
-  echo "$pin" >> "$results/route_fix_pins.txt"
+  echo "$pin" >> "$results/$pins"
   try=$((try + 1))
 done

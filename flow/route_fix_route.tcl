@@ -2,13 +2,14 @@
 # lays the nets whose wires were removed, among the kept ones, and the rows are filled again.
 # On a routed database the router can stop with DRT-1231 on a pin of a net that was not touched
 # (run 23's engine: u_range_decoder/fifo_data[0][87]/SE, 12 minutes in). The flow then lists the
-# pin in route_fix_pins.txt and starts this session again, which removes that net's wires too.
+# pin in its pins file (LZD_ROUTE_PINS) and starts this session again, which removes that net's
+# wires too.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(LZD_ROUTE_IN) 5_route.sdc
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
-set pins_file $::env(RESULTS_DIR)/route_fix_pins.txt
+set pins_file $::env(RESULTS_DIR)/$::env(LZD_ROUTE_PINS)
 if {[file exists $pins_file]} {
   set file [open $pins_file]
   foreach pin [split [string trim [read $file]] "\n"] {
