@@ -191,7 +191,8 @@ early-end and reset changes. Every fix below is in the plan or in
        (port skew 43.7 ps at SS, clock-pin slew 27.0 ps at TT), while bank
        ``g_bank[1]`` is clocked +86.5 ps from the registers' mean at SS
        (``check-clock-tree-engine`` fails); at the top, 2 of 4,092 clock
-       pins are at 60.454 ps against 60 at TT, listed in ``signoff/pending``.
+       pins are at 60.454 ps against 60 at TT (run 34); with the ECO's
+       clock-buffer swap the top's clocks check passes, 57.461 ps (run 35).
    * - S1
      - The early-end path that the distance check relies on did not exist in
        the base. An input error fed zero bytes to the length instead of

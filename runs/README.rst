@@ -25,7 +25,8 @@ command line, and runs 31 and 32 took runs 28 and 29's routed repair into
 the ECO and finishing stages of e0a67b0. Runs 33 and 34 were built by
 ``make signoff`` at e6fe3a4 from a clean checkout on a new machine, with
 the routed repair of 11467f1 at the top, and finished after 3b81d4b with
-make's own targets (``make_signoff.rst``).
+make's own targets (``make_signoff.rst``). Run 35 took run 34's ECO
+database through the second repair and the ECO of e2dd3aa by hand.
 
 .. list-table::
    :header-rows: 1
@@ -393,12 +394,25 @@ make's own targets (``make_signoff.rst``).
        passes
      - 81.09% utilization routed; 3,370.8 um2 of standard cells
      - ``make_signoff.rst``
+   * - 35
+     - lzd_top
+     - run 34's ECO database through a second routed repair (incremental
+       route) and the ECO of e2dd3aa, GDS, by hand; full sign-off: SIGNOFF
+       PASS
+     - -1.75 before the repair; -2.52 routed; +0.62 after the ECO; sign-off
+       +0.6 at SS, +142.0 at TT, +187.3 at FF
+     - 0 after the ECO
+     - +10.67 after the ECO; sign-off +11.8 at SS, +15.8 at TT, +10.6 at FF
+     - 0
+     - 0 after the repair's incremental route (7 passes); sign-off DRC passes
+     - 81.09% utilization routed; 3,371.6 um2 of standard cells
+     - ``make_signoff.rst``
 
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``. Pictures of the routed levels: ``engine_routed.png``
-(run 33) and ``top_routed.png`` (run 34).
+(run 33) and ``top_routed.png`` (run 35).
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
 figures of the last recorded sign-off run of each level: run 31 for the
 engine (run 33's run, from ``make signoff-engine``, was not recorded) and
-run 34 for the top.
+run 35 for the top.

@@ -1,4 +1,4 @@
-make signoff from a clean checkout (runs 28 to 34)
+make signoff from a clean checkout (runs 28 to 35)
 ===================================================
 
 ``make signoff`` was started on a clean clone of 3a6edb4 with an empty build
@@ -326,3 +326,63 @@ the repair's extraction showed. The setup endpoint's launch register
 next changes are repeaters every 80 to 100 um along a long net, a second
 repair judged on the extraction after the full reroute, and an ECO step
 that takes a launching register one Vt faster; none has been run.
+
+Top, run 35: a second routed repair and ECO on run 34's database
+----------------------------------------------------------------
+
+Run 34's ECO database (``5_4_eco.odb``), copied into a work folder of its
+own, with the scripts of 3b81d4b and the ECO of the next commit, run by
+hand with the flow's own commands on 8 threads:
+
+* Second routed repair (``flow/route_fix.sh`` without ``LZD_ROUTE_ALL``:
+  no split, no hold step, slew judged at the limit) on the ECO's
+  extraction: the 4 pins of run 34 (445.5, 386.1, 360.1 and 338.2 ps at
+  SS); a repeater halfway along each of the three nets from ``wire3109``,
+  ``wire3111`` and ``wire3104`` (now about 90 um a segment), and
+  ``place9610`` BUFx3 to BUFx24 at SLVT (360.1 to 307.8 ps on the
+  estimate); 5 nets changed and 3 new, routed incrementally: 736, 603, 602,
+  9, 2, 2 and 0 markers, 27 min 29 s, peak 21.0 GB, with no DRT-1231.
+* ECO with two new steps: a clock buffer whose register clock pins read
+  over 65 ps at SS goes one Vt faster, and an endpoint that its own register
+  leaves under the margin takes its launching register one Vt faster::
+
+      eco: clock pin slew: clkbuf_4_2__f__13686_ BUFx8_ASAP7_75t_R to BUFx8_ASAP7_75t_L, 71.5 to 65.2 ps; its registers' setup 527.1 to 539.3 ps, hold 16.9 to 13.6 ps
+      eco: register in_valid\[3\]$_SDFFE_PN0P_ SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_L: endpoint u_input_buffer.slot_page[3][4]$_DFF_P_/D -2.5 to 3.0 ps; its pins' setup -2.5 to 28.9 ps, hold 31.5 to 22.3 ps
+
+  with one leaf buffer for hold (``clkbuf_4_5_0__13696_``); setup -2.52 ps
+  before and +0.62 ps after, hold +9.94 and +10.67 ps, no pin over the slew
+  limit. A first try of the step stopped with ``eco: new cell _13712_``: the
+  clock-slew step had reused the name of the session's record of every
+  cell's master; it now keeps its own names.
+* Finishing stage and GDS (engine of run 33).
+
+* Sign-off, full (``signoff run signoff/lzd_top.toml -j 10 --record``, in
+  a clone of e2dd3aa whose build folder held this database, run 33's engine
+  and its sign-off output, and no pending row)::
+
+      PASS  electrical   13 of 13 items passed, 79 s
+      PASS  slack        42 of 42 items passed, 79 s
+      PASS  clocks       16 of 16 items passed, 512 s
+      PASS  drc          3 of 3 items passed, 1937 s
+      PASS  levels       1 of 1 items passed, 0 s
+      SIGNOFF PASS lzd_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+  Setup +0.6 ps at SS (``u_input_buffer.entry_order_discard[3]`` to
+  ``slot_page[0][3]``), +142.0 ps at TT, +187.3 ps at FF; hold +11.8, +15.8
+  and +10.6 ps; slew at most 319.5 ps (``_13864_/Y``, SS); clock-pin slew
+  57.461 ps at TT; port skew 54.3 ps at SS against 55.55 ps; IR 1.09% and
+  1.12%, with the engines' power (213.3 mW in all; run 34's run, whose levels
+  check had not found the engine's run, had read 0.72% and 24.7 mW); DRC
+  over 402 of 2,009 windows, 156,883 markers in stock rules, none judged;
+  23,791 cells, 3,371.6 um2, 81.09%.
+* Own checks on runs 33 and 35: four-state on the netlists, scan (20
+  chains), SLVT 4.8%, utilization 81.09%, idle power 12.7% at SS and 8.6% at
+  typical, IR share 1.483% (VSS) pass; flat timing fails at SS (setup
+  +0.6 ps; hold -16.9 ps from ``s_axis_tvalid`` on 10 endpoints, the port
+  budgets' reference; boundaries +21.4 and -1.4 ps) and passes at FF; the
+  clock-tree check fails (195.4 ps register skew at SS).
+
+The committed flow (flow/flow.mk) now makes these the top's stages
+``5_5_route`` and ``5_6_eco`` after its first ECO, with the same scripts
+and settings; the first ECO then has the two new steps as well, which run
+34's did not, so a rebuild from a clean checkout is not run 35 to the bit.

@@ -11,21 +11,21 @@ hardened once and placed four times under `lzd_top`, which holds the shared
 the APB registers. Streams are 128-bit AXI4-Stream with the record's tag on
 TID. The design has 36 SRAM macros (fakeram_256x128).
 
-![lzd_top routed (run 34): four engines around the spine with the input buffer's banks](runs/top_routed.png)
+![lzd_top routed (run 35): four engines around the spine with the input buffer's banks](runs/top_routed.png)
 
-**Status: the engine is signed off (SIGNOFF PASS, run 33); the top is
-not.** The RTL passes its testbench at both levels, and RTL freeze is declared
-(below). `make signoff` at e6fe3a4 built both levels from a clean checkout on
-a new machine (runs 33 and 34, `runs/make_signoff.rst`): the top to its
-routed repair, the engine to its routed repair, where `flow/route_fix.sh`
-ended on the router's DRT-1231 instead of retrying (fixed in 3b81d4b); the
-rest was finished with make's own targets. The engine's full sign-off run
-passes every check (run 33, 27 passed, GDS 2 h 40 min after the start). The
-top's full sign-off run (run 34) passes hold, DRC, LVS, routing, IR, levels
-and the rest; three checks stay open, each with its row in
-`signoff/pending`: setup by 1.754 ps at one endpoint, four pins over the
-slew limit on long nets from the spine's bottom edge, and two clock pins at
-60.454 ps against 60. See [Open items](#open-items).
+**Status: both levels are signed off: the engine (SIGNOFF PASS, run 33,
+27 checks) and the top (SIGNOFF PASS, run 35, 28 checks).** The RTL passes
+its testbench at both levels, and RTL freeze is declared (below). `make
+signoff` at e6fe3a4 built both levels from a clean checkout on a new machine
+(runs 33 and 34, `runs/make_signoff.rst`); it stopped at the engine's routed
+repair, where `flow/route_fix.sh` ended on the router's DRT-1231 instead of
+retrying (fixed in 3b81d4b), and the rest was finished with make's own
+targets. The top's run 34 missed setup by 1.754 ps, the slew limit at four
+pins on long nets and the clock-pin slew at two pins; run 35 took its
+database through a second routed repair and an ECO with two new steps
+(e2dd3aa), by hand with the flow's commands, and passes every check. The
+flow now has these stages, but `make signoff` has not yet run them, nor run
+end to end in one command. See [Open items](#open-items).
 
 ![lzd_engine routed (run 33): banks in four columns, logic in the channels between them](runs/engine_routed.png)
 
@@ -43,7 +43,7 @@ in that table.
 | Testbench on RTL | every run passes | 10 of 10 runs (top), 6 of 6 (engine) | 85af7e8, as above, both levels |
 | Line and branch coverage | at least 90% | 99.3% and 99.1% | f983a38, `--only coverage` (top); in CI from 0bd1f4a |
 | Mutants caught, engine | 85% of 30, 70% of 20 | 90% (27 of 30), 100% (20 of 20); the three survivors change nothing that the specification makes visible (`runs/mutant_survivors.rst`) | 3b81d4b (RTL of 94275db), run 33, `signoff run signoff/lzd_engine.toml -j 4` (`make signoff-engine`); the same on run 31 |
-| Mutants caught, top | 85% of 30, 70% of 20 | 86.7% (26 of 30), 85% (17 of 20); the survivors change nothing that the specification makes visible (`runs/mutant_survivors.rst`) | 3b81d4b (RTL of 94275db), run 34, `signoff run signoff/lzd_top.toml -j 10 --record`; the same on run 24 |
+| Mutants caught, top | 85% of 30, 70% of 20 | 86.7% (26 of 30), 85% (17 of 20); the survivors change nothing that the specification makes visible (`runs/mutant_survivors.rst`) | e2dd3aa (RTL of 94275db), run 35, as above; the same on runs 24 and 34 |
 | Engine cells at first synthesis | about 22,000 | 38,091 (33,305 without buffers) | run 1 in `runs/` |
 | Top cells at first synthesis | about 15,000 | 15,193 (14,044 without buffers) | runs 4 to 8 |
 | Engine setup slack | no negative slack | +4.1 ps at SS, +115.8 ps at TT, +168.6 ps at FF, after the ECO's Vt swaps (247 cells, 9 leaf buffers; -113.0 ps routed before it) | 3b81d4b, run 33, `signoff run signoff/lzd_engine.toml -j 4` (`make signoff-engine`) |
@@ -54,18 +54,18 @@ in that table.
 | Engine utilization and area | 3:2 at 46% | 156.384 x 235.44 um, 45.19% routed; 5,071.5 um2 of standard cells (41,785 cells), 11,236 um2 of macros (8 banks) | run 33, `make CHECK_STAGE=6_final check-util-engine` (in `make signoff-checks`) |
 | Engine IR drop | 1% | 0.31% on VDD, 0.36% on VSS (static, sign-off ir check) | 3b81d4b, run 33, as above |
 | Engine power, sign-off workload | not bound | 47.15 mW at the typical corner (41.28 mW of it in the eight banks) | 3b81d4b, run 33, as above |
-| Top setup slack | no negative slack | -1.754 ps at SS in the func mode, one endpoint (`in_valid[3]` to `u_input_buffer.slot_page[3][4]/D`), after the ECO's 123 data, 16 leaf-clock and 13 register Vt swaps (-81.1 ps routed before it); +141.97 ps at TT, +187.3 ps at FF; shift mode +63.8 ps at SS | 3b81d4b, run 34, `signoff run signoff/lzd_top.toml -j 10 --record` |
-| Top hold slack | no negative slack | +11.6 ps at SS, +16.7 ps at TT, +10.2 ps at FF, with 13 delay cells at the registers that the routed repair moved to split clock copies (run 32: -9.0 ps at FF) | 3b81d4b, run 34, as above |
-| Top slew | Liberty's limits | 4 pins over the 320 ps limit at every corner, worst 445.5 ps at SS at `lzd_repeater_715359/A`: three repeater inputs on nets of about 360 um from BUFx16f drivers at the die's bottom edge, and `place9609/A`, 173 um from its BUFx3; capacitance passes. Clock-pin slew: 2 of 4,092 pins over 60 ps at TT, worst 60.454 ps (run 32: 6 pins, 66.8 ps) | 3b81d4b, run 34, as above |
-| Top DRC, LVS, routing | clean | DRC passes (258 rules on 402 of the die's 2,009 windows of 10 um, which the command samples; 156,847 markers in stock rules, which it does not judge; 1,692 s at -j 10), LVS and routing pass; the levels check passes on run 33's engine (`--only slack,clocks,electrical,levels`, after the full run had read the engine's output folder while that run was still writing it) | 3b81d4b, run 34, as above |
-| Top IR drop | 2% | 0.72% on VDD, 0.63% on VSS (static, fed over the top's 19 M9 pin shapes) | 3b81d4b, run 34, as above |
-| IR drop over both levels | 3% | 1.035% on VDD (the top's drop at each engine copy plus the engine's worst) | runs 33 and 34, `make check-ir-share` (in `make signoff-checks`) |
-| Top area | not bound | 3,370.8 um2 of standard cells (23,788 cells), 152,894 um2 of macros (four engines, four banks), 81.09% utilization; 24.70 mW at the typical corner on the sign-off workload | run 34, sign-off run as above and `make CHECK_STAGE=6_final check-util-top` |
-| Flat timing, both levels | no negative slack | Runs 33 and 34, SS: setup -1.8 ps (the top's one endpoint), hold -8.8 ps from `s_axis_tvalid` (the port budgets' reference, see Open items), across the engines' boundaries setup +21.8 ps and hold -1.9 ps (`u_engine1/u_window/out_keep[8]` to `u_merger.fifo_keep[3][8]`; run 32: -6.3 ps); FF: setup +187.3 ps, hold +10.2 ps, boundaries +379.1 ps and +11.8 ps. Fails at SS | runs 33 and 34, `make check-flat-timing` (in `make signoff-checks`) |
-| Clock trees | (own check) skew at most 60 ps | engine: 94.0 ps register skew at SS, bank `u_prob_store/g_bank[1]` +86.5 ps from the registers' mean (run 33); top: 195.4 ps register skew at SS, bank `u_input_buffer.u_bank3` +65.9 ps (run 34). Fails at both levels; sign-off's port skew passes at both | runs 33 and 34, `make check-clock-tree-engine check-clock-tree-top` |
+| Top setup slack | no negative slack | +0.6 ps at SS (`u_input_buffer.entry_order_discard[3]` to `slot_page[0][3]`), +142.0 ps at TT, +187.3 ps at FF; shift mode +63.8 ps at SS; after the second routed repair and the ECO's launching-register swap (`in_valid[3]`, -2.5 to +3.0 ps on the flow's extraction; run 34: -1.754 ps at sign-off) | e2dd3aa, run 35, `signoff run signoff/lzd_top.toml -j 10 --record` |
+| Top hold slack | no negative slack | +11.8 ps at SS, +15.8 ps at TT, +10.6 ps at FF, with 13 delay cells at the registers that the routed repair moved to split clock copies (run 32: -9.0 ps at FF) | e2dd3aa, run 35, as above |
+| Top slew | Liberty's limits | no pin over the 320 ps limit at any corner (worst 319.5 ps at `_13864_/Y` at SS, 306.1 ps at `place9609/A` at TT) after the second routed repair (run 34: 4 pins, 445.5 ps); clock-pin slew 57.461 ps at TT against 60 after the ECO's clock-buffer swap (run 34: 60.454 ps) | e2dd3aa, run 35, as above |
+| Top DRC, LVS, routing | clean | DRC passes (258 rules on 402 of the die's 2,009 windows of 10 um, which the command samples; 156,883 markers in stock rules, which it does not judge; 1,937 s at -j 10), LVS, routing and levels (on run 33's engine) pass | e2dd3aa, run 35, as above |
+| Top IR drop | 2% | 1.09% on VDD, 1.12% on VSS (static, fed over the top's 19 M9 pin shapes, with the engines' power from run 33; run 34's run, whose levels check had not found the engine's run, read 0.72% without it) | e2dd3aa, run 35, as above |
+| IR drop over both levels | 3% | 1.483% on VSS (the top's drop at each engine copy plus the engine's worst) | runs 33 and 35, `make check-ir-share` |
+| Top area | not bound | 3,371.6 um2 of standard cells (23,791 cells), 152,894 um2 of macros (four engines, four banks), 81.09% utilization; 213.3 mW at the typical corner on the sign-off workload with the four engines (the top's own 24.7 mW) | run 35, sign-off run as above and `make CHECK_STAGE=6_final check-util-top` |
+| Flat timing, both levels | no negative slack | Runs 33 and 35, SS: setup +0.6 ps, hold -16.9 ps from `s_axis_tvalid` on 10 endpoints (the port budgets' reference, see Open items; -8.8 ps on run 34), across the engines' boundaries setup +21.4 ps and hold -1.4 ps (`u_engine1/u_window/out_keep[8]` to `u_merger.fifo_keep[3][8]`); FF: setup +187.3 ps, hold +10.4 ps, boundaries +378.7 ps and +12.1 ps. Fails at SS | runs 33 and 35, `make check-flat-timing` |
+| Clock trees | (own check) skew at most 60 ps | engine: 94.0 ps register skew at SS, bank `u_prob_store/g_bank[1]` +86.5 ps from the registers' mean (run 33); top: 195.4 ps register skew at SS, bank `u_input_buffer.u_bank3` +66.5 ps (run 35). Fails at both levels; sign-off's port skew passes at both (top 54.3 ps against 55.55) | runs 33 and 35, `make check-clock-tree-engine check-clock-tree-top` |
 | Top outline and channels | channels at most 12 um | 401.3 x 483.0 um die, 11.88 um channels | run 10 |
-| SLVT share | at most 25% per level | 0.5% engine (224 of 41,785 cells, run 33), 4.8% top (1,147 of 23,788, run 34), routed | runs 33 and 34, `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
-| Idle power | at most 15% of full load | engine 4.2% at SS and 0.3% at typical (run 33); top with its engines 12.7% at SS and 8.6% at typical (run 34); RTL activity on the routed netlists with extracted parasitics | runs 33 and 34, `make check-idle-power-engine check-idle-power-top` (in `make signoff-checks`) |
+| SLVT share | at most 25% per level | 0.5% engine (224 of 41,785 cells, run 33), 4.8% top (1,147 of 23,791, run 35), routed | runs 33 and 35, `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
+| Idle power | at most 15% of full load | engine 4.2% at SS and 0.3% at typical (run 33); top with its engines 12.7% at SS and 8.6% at typical (run 35); RTL activity on the routed netlists with extracted parasitics | runs 33 and 35, `make check-idle-power-engine check-idle-power-top` (and `CHECK_POWER_JUDGE=typical`) |
 
 `COPY_BYTES` is 16, as planned. The engine came out at 38,091 cells at its
 first synthesis against the estimate of 22,000. A copier of 8 bytes would save
@@ -102,7 +102,7 @@ Other targets:
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make engine-place`, `make top-place` | the flow through placement at each level |
 | `make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the engine's clock tree, global route, detailed route with the repair on the routed database (`flow/route_fix.sh`: slew by driver size or a repeater, clock leaves split at the top, the router's marked nets, then those nets routed again), timing ECO (`flow/eco_extract.tcl` extracts, `flow/eco.tcl` swaps Vt for setup, hold and slew, and places no cell), and GDS with extraction |
-| `make top-cts` to `make top-final` | the same stages at the top |
+| `make top-cts` to `make top-final` | the same stages at the top, which repairs slew once more on its ECO's routing (incremental route, stage `5_5_route`) and runs the ECO again (`5_6_eco`) |
 | `make engine-views` | the engine's abstract LEF and one Liberty model per corner, each corner in a session of its own, from the routed engine (`ENGINE_VIEW_STAGE=3_place` in CI) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode for both levels, in `build/handoff/` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own checks on the routed design; it takes hours and runs outside CI |
@@ -145,30 +145,24 @@ outlines are fixed:
 
 ## Open items
 
-- The top is not signed off. Its full sign-off run of run 34 misses setup
-  by 1.754 ps at SS at one endpoint (`in_valid[3]` to
-  `u_input_buffer.slot_page[3][4]/D`, whose register the ECO had already
-  taken to SLVT), the slew limit at four pins at every corner (445.5 ps at
-  SS at `lzd_repeater_715359/A`) and the clock-pin slew at 2 of 4,092 pins
-  (60.454 ps at TT at `u_merger.fifo_data[6][34]`). Hold now passes (+10.2
-  ps at FF; run 32: -9.0 ps), since the routed repair splits far clock nets
-  at the widest gap between their registers and puts delay cells at the
-  registers that a split moves (11467f1). The slew misses are long nets:
-  `wire3109`, `wire3111` and `wire3104` are BUFx16f drivers at the die's
-  bottom edge, behind input ports, each with a net of about 360 um up the
-  spine; the routed repair put one repeater halfway along each, which leaves
-  segments of about 180 um that read 338 to 446 ps; `place9610` (BUFx3 at
-  SLVT) drives 173 um to `place9609`. Not yet tried: repeaters every 80 to
-  100 um along such nets in the routed repair, and a repair judged again on
-  the extraction after the full reroute. The setup endpoint's launching
-  register `in_valid[3]` sits on the copy that the repair made for
-  `net10612`; an ECO step that takes a launching register one Vt faster
-  has not been written.
+- The top's sign-off (run 35) was made on run 34's database taken by hand
+  through the second routed repair and the ECO of e2dd3aa, with the flow's
+  own commands; `make signoff` from a clean checkout would also give the
+  first ECO the new steps, so it would not give run 35 to the bit, and it
+  has not been run at e2dd3aa. Its margins are thin: setup +0.6 ps at SS,
+  slew 319.5 ps against 320, port skew 54.3 ps against 55.55, clock-pin slew
+  57.461 ps against 60.
+- The top's routed repair (`LZD_ROUTE_ALL`) puts one repeater halfway
+  along a long net; on nets of about 360 um from the spine's bottom edge
+  that left 180 um segments over the slew limit after the full reroute,
+  which the second repair then halved. Repeaters every 80 to 100 um in the
+  first repair have not been tried.
 - `make signoff` has not yet run end to end in one command. At 3a6edb4 it
   stopped at the top's fill step under `make -j2` (fixed in d2f234c); at
   e6fe3a4 it stopped after its second step, when the engine's routed repair
   met DRT-1231 and `flow/route_fix.sh` ended instead of retrying (fixed in
-  3b81d4b). The rest of runs 33 and 34 ran with make's own targets. On a
+  3b81d4b). The rest of runs 33 and 34 ran with make's own targets, and run
+  35 by hand (above). On a
   machine with nothing else running, the engine reached GDS 2 h 40 min
   after the start (counting the hour that the failed step and its repeat
   cost), and the top 2 h 48 min; a full sign-off run then takes 20 to 30
@@ -182,17 +176,18 @@ outlines are fixed:
   before the repair, `prdata[20]` read 515.7 ps and `prdata[19]` 500.7 ps
   with the SDC's port load. Sign-off does not judge ports' slew, and no
   requirement sets one; the figures are listed here.
-- Our flat timing of both routed levels (runs 33 and 34) misses hold by
-  8.8 ps at SS on 7 endpoints from the input `s_axis_tvalid` into the input
-  buffer, where the top's sign-off run passes hold at every corner. The
-  difference is the
-  port budgets' reference: the SDC times the ports from the register nearest
+- Our flat timing of both routed levels misses hold at SS from the input
+  `s_axis_tvalid` into the input buffer (runs 33 and 35: -16.9 ps on 10
+  endpoints; runs 33 and 34: -8.8 ps on 7), where the top's sign-off run
+  passes hold at every corner. The difference is the port budgets'
+  reference: the SDC times the ports from the register nearest
   the mean clock arrival of the registers in the session. In the flat session
   those are all 19,043, while the top's sign-off sees the top's own 3,979,
-  since a hardened block is no register to it. Across the engines'
-  boundaries hold reads -1.9 ps at SS (`u_engine1/u_window/out_keep[8]` to
+  since a hardened block is no register to it, and the register nearest the
+  flat mean changes from run to run. Across the engines' boundaries hold
+  reads -1.4 ps at SS on run 35 (`u_engine1/u_window/out_keep[8]` to
   `u_merger.fifo_keep[3][8]`), after the top's ECO took a hold target of
-  10 ps (run 32: -6.3 ps with 2 ps).
+  10 ps (run 32: -6.3 ps with 2 ps). The check fails on both.
 - The hold cells of `flow/hold_fix.tcl` are HB4xp67, one of the cells that
   the platform lists as don't-use to ease congestion; 163 of them went into
   the engine and 569 into the top, and both routed.
