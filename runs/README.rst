@@ -26,7 +26,7 @@ the ECO and finishing stages of e0a67b0. Runs 33 and 34 were built by
 ``make signoff`` at e6fe3a4 from a clean checkout on a new machine, with
 the routed repair of 11467f1 at the top, and finished after 3b81d4b with
 make's own targets (``make_signoff.rst``). Run 35 took run 34's ECO
-database through the second repair and the ECO of e2dd3aa by hand.
+database through the second repair and the ECO of e2dd3aa outside make.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +397,7 @@ database through the second repair and the ECO of e2dd3aa by hand.
    * - 35
      - lzd_top
      - run 34's ECO database through a second routed repair (incremental
-       route) and the ECO of e2dd3aa, GDS, by hand; full sign-off: SIGNOFF
+       route) and the ECO of e2dd3aa, GDS, outside make; full sign-off: SIGNOFF
        PASS
      - -1.75 before the repair; -2.52 routed; +0.62 after the ECO; sign-off
        +0.6 at SS, +142.0 at TT, +187.3 at FF

@@ -201,7 +201,7 @@ set. 3b81d4b (``flow/route_fix.sh``) at 19:05. Times are the stage logs'.
   the last, peak 21.2 GB). These are run 29's figures: the top repeated its
   run to the end of the detailed route.
 
-The rest was started by hand at 19:22 in the same clone, at 3b81d4b, with
+The rest was started at 19:22 in the same clone, at 3b81d4b, with
 make's own targets: ``make -k -j2 FLOW_CORES=8 signoff-engine top-final``,
 then the top's sign-off run (``signoff run signoff/lzd_top.toml -j 10
 --record``, as for run 32) and ``make -k signoff-checks``.
@@ -331,8 +331,8 @@ Top, run 35: a second routed repair and ECO on run 34's database
 ----------------------------------------------------------------
 
 Run 34's ECO database (``5_4_eco.odb``), copied into a work folder of its
-own, with the scripts of 3b81d4b and the ECO of the next commit, run by
-hand with the flow's own commands on 8 threads:
+own, with the scripts of 3b81d4b and the ECO of e2dd3aa, run with the
+flow's own commands outside make, on 8 threads:
 
 * Second routed repair (``flow/route_fix.sh`` without ``LZD_ROUTE_ALL``:
   no split, no hold step, slew judged at the limit) on the ECO's

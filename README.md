@@ -23,7 +23,7 @@ retrying (fixed in 3b81d4b), and the rest was finished with make's own
 targets. The top's run 34 missed setup by 1.754 ps, the slew limit at four
 pins on long nets and the clock-pin slew at two pins; run 35 took its
 database through a second routed repair and an ECO with two new steps
-(e2dd3aa), by hand with the flow's commands, and passes every check. The
+(e2dd3aa), with the flow's commands outside make, and passes every check. The
 flow now has these stages, but `make signoff` has not yet run them, nor run
 end to end in one command. See [Open items](#open-items).
 
@@ -145,8 +145,8 @@ outlines are fixed:
 
 ## Open items
 
-- The top's sign-off (run 35) was made on run 34's database taken by hand
-  through the second routed repair and the ECO of e2dd3aa, with the flow's
+- The top's sign-off (run 35) was made on run 34's database taken outside
+  make through the second routed repair and the ECO of e2dd3aa, with the flow's
   own commands; `make signoff` from a clean checkout would also give the
   first ECO the new steps, so it would not give run 35 to the bit, and it
   has not been run at e2dd3aa. Its margins are thin: setup +0.6 ps at SS,
@@ -162,7 +162,7 @@ outlines are fixed:
   e6fe3a4 it stopped after its second step, when the engine's routed repair
   met DRT-1231 and `flow/route_fix.sh` ended instead of retrying (fixed in
   3b81d4b). The rest of runs 33 and 34 ran with make's own targets, and run
-  35 by hand (above). On a
+  35 outside make (above). On a
   machine with nothing else running, the engine reached GDS 2 h 40 min
   after the start (counting the hour that the failed step and its repeat
   cost), and the top 2 h 48 min; a full sign-off run then takes 20 to 30
