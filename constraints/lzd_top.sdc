@@ -30,6 +30,17 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
+# The engine's timing views give only its late clock-to-output delays, which the early derate
+# above would take for early ones. In the engine's own sessions an output's early arrival is
+# down to 0.936 of its late one (out_valid at every corner, runs/engine_view_hold.rst), so the
+# views need an early derate of at most 0.95 x 0.936 = 0.889 for hold from an engine output
+# to read as it would flat. 0.88 leaves room for a rebuilt engine (make check-view-derate).
+# A flat session has no such cell and no instance derate.
+set engine_views [get_lib_cells -quiet */lzd_engine]
+if {[llength $engine_views]} {
+  set_timing_derate -early 0.88 -cell_delay $engine_views
+}
+
 # TEST CONTROLS
 if {$mode eq "func"} {
   # Functional mode holds the clock gates' test enable and the scan muxes low. The physical
@@ -68,8 +79,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set apb [at_mean_arrival pclk]
+
+# A flat session of both levels names the registers that the top's own session takes, since
+# at_mean_arrival would measure the engines' registers there too (make check-flat-timing).
+if {[info exists ::lzd_port_reference]} {
+  set core [list -clock clk -reference_pin [get_pins [dict get $::lzd_port_reference clk]]]
+  set apb [list -clock pclk -reference_pin [get_pins [dict get $::lzd_port_reference pclk]]]
+} else {
+  set core [at_mean_arrival clk]
+  set apb [at_mean_arrival pclk]
+}
 
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tid[*] s_axis_tlast s_axis_tvalid
   s_desc_data[*] s_desc_valid}]

@@ -27,6 +27,8 @@ the ECO and finishing stages of e0a67b0. Runs 33 and 34 were built by
 the routed repair of 11467f1 at the top, and finished after 3b81d4b with
 make's own targets (``make_signoff.rst``). Run 35 took run 34's ECO
 database through the second repair and the ECO of e2dd3aa outside make.
+Run 36 timed run 35's databases again with the constraints and checks of
+the engine views' derate (``engine_view_hold.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -407,6 +409,19 @@ database through the second repair and the ECO of e2dd3aa outside make.
      - 0 after the repair's incremental route (7 passes); sign-off DRC passes
      - 81.09% utilization routed; 3,371.6 um2 of standard cells
      - ``make_signoff.rst``
+   * - 36
+     - lzd_top
+     - run 35's databases timed again: sign-off's timing checks with the
+       engine's views derated early to 0.88, and the flat check with the
+       top's own port reference
+     - sign-off +0.6 at SS; flat +0.6 at SS, +187.3 at FF
+     - 0
+     - sign-off -24.1 at SS (28 endpoints), -5.5 at TT, passes at FF; flat
+       -1.4 at SS (3 endpoints), +10.4 at FF
+     - not run
+     - not run
+     - as run 35
+     - ``engine_view_hold.rst``
 
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``. Pictures of the routed levels: ``engine_routed.png``

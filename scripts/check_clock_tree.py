@@ -17,36 +17,13 @@ import sim_models
 SCRIPTS = Path(__file__).resolve().parent
 ROOT = SCRIPTS.parent
 
-CORNER_LIBS = {
-    "slow": "SS",
-    "fast": "FF",
-    "typical": "TT",
-}
-LIB_TEMPLATES = (
-    "asap7sc7p5t_AO_{vt}VT_{corner}_nldm_211120.lib.gz",
-    "asap7sc7p5t_INVBUF_{vt}VT_{corner}_nldm_220122.lib.gz",
-    "asap7sc7p5t_OA_{vt}VT_{corner}_nldm_211120.lib.gz",
-    "asap7sc7p5t_SEQ_{vt}VT_{corner}_nldm_220123.lib",
-    "asap7sc7p5t_SIMPLE_{vt}VT_{corner}_nldm_211120.lib.gz",
-)
+CORNER_LIBS = sim_models.CORNER_LIBS
 SRAM = sim_models.SRAM_NAME
 
 
 def fail(message):
     print(f"check_clock_tree: FAIL {message}")
     sys.exit(1)
-
-
-def liberty_files(corner):
-    # The SRAM library is in ns, so it comes last and the session keeps the cells' ps.
-    directory = sim_models.default_platform() / "lib" / "NLDM"
-    files = [directory / template.format(vt=vt, corner=CORNER_LIBS[corner])
-             for vt in ("R", "L", "SL") for template in LIB_TEMPLATES]
-    files.append(directory / f"{SRAM}.lib")
-    for path in files:
-        if not path.is_file():
-            fail(f"Liberty file {path} is missing")
-    return files
 
 
 def group_body(text, start):
@@ -96,7 +73,7 @@ def run_corner(args, corner, blocks, threads):
     environment = {name: value for name, value in os.environ.items()
                    if name not in ("LZD_FLOW_TEST_FREE", "LZD_TIMING_VIEW", "SIGNOFF_MODE")}
     environment.setdefault("PLATFORM_DIR", str(sim_models.default_platform()))
-    libs = [str(path) for path in liberty_files(corner)]
+    libs = [str(path) for path in sim_models.liberty_files(corner, "check_clock_tree")]
     libs += [str(template).format(corner=corner) for _, template, _ in blocks]
     environment.update(CHECK_LIBS=" ".join(libs), CHECK_ODB=str(args.odb.resolve()),
                        CHECK_SDC=str(args.sdc.resolve()), CHECK_SPEF=str(args.spef.resolve()) if args.spef else "",

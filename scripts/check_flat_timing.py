@@ -14,17 +14,7 @@ import sim_models
 SCRIPTS = Path(__file__).resolve().parent
 ROOT = SCRIPTS.parent
 
-CORNER_LIBS = {
-    "slow": "SS",
-    "fast": "FF",
-}
-LIB_TEMPLATES = (
-    "asap7sc7p5t_AO_{vt}VT_{corner}_nldm_211120.lib.gz",
-    "asap7sc7p5t_INVBUF_{vt}VT_{corner}_nldm_220122.lib.gz",
-    "asap7sc7p5t_OA_{vt}VT_{corner}_nldm_211120.lib.gz",
-    "asap7sc7p5t_SEQ_{vt}VT_{corner}_nldm_220123.lib",
-    "asap7sc7p5t_SIMPLE_{vt}VT_{corner}_nldm_211120.lib.gz",
-)
+CORNERS = ("slow", "fast")
 SIDES = {"max": "setup", "min": "hold"}
 NUMBER = r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?"
 
@@ -32,18 +22,6 @@ NUMBER = r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?"
 def fail(message):
     print(f"check_flat_timing: FAIL {message}")
     sys.exit(1)
-
-
-def liberty_files(corner):
-    # The SRAM library is in ns, so it comes last and the session keeps the cells' ps.
-    directory = sim_models.default_platform() / "lib" / "NLDM"
-    files = [directory / template.format(vt=vt, corner=CORNER_LIBS[corner])
-             for vt in ("R", "L", "SL") for template in LIB_TEMPLATES]
-    files.append(directory / "fakeram_256x128.lib")
-    for path in files:
-        if not path.is_file():
-            fail(f"Liberty file {path} is missing")
-    return files
 
 
 def slack_text(value):
@@ -60,6 +38,42 @@ def worst_path(report):
     return float(slack.group(1)), start_point.group(1), end_point.group(1)
 
 
+def run_sta(args, script, environment, log, where):
+    """The log's text of an sta session that ran to its end without an error."""
+    with open(log, "w") as stream:
+        try:
+            result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
+                                     str(SCRIPTS / script)],
+                                    stdout=stream, stderr=subprocess.STDOUT, timeout=args.timeout, env=environment,
+                                    cwd=ROOT)
+        except subprocess.TimeoutExpired:
+            fail(f"sta timed out after {args.timeout} s {where}, see {log}")
+    text = log.read_text(errors="replace")
+    errors = re.findall(r"^Error.*$", text, flags=re.M)
+    if result.returncode != 0 or errors:
+        fail(f"sta stopped {where}: {errors[0] if errors else 'exit ' + str(result.returncode)}, see {log}")
+    return text
+
+
+def port_references(args, environment):
+    """{clock: register clock pin} that the SDC takes in a session of the top on the engine's view."""
+    log = args.work / f"{args.corner}_reference.log"
+    libs = sim_models.liberty_files(args.corner, "check_flat_timing") + [args.engine_view.resolve()]
+    session = dict(environment, CHECK_LIBS=" ".join(str(path) for path in libs),
+                   CHECK_NETLIST=str(args.top_netlist.resolve()), CHECK_TOP=args.top,
+                   CHECK_SPEF=str(args.top_spef.resolve()), CHECK_SDC=str(args.sdc.resolve()))
+    text = run_sta(args, "port_reference.tcl", session, log, f"on the top alone at {args.corner}")
+    if "end_of_references" not in text:
+        fail(f"no list of references in {log}")
+    black_boxes = re.findall(r"module (\S+) not found", text)
+    if black_boxes:
+        fail(f"no cell or module for {', '.join(sorted(set(black_boxes)))} on the top alone, see {log}")
+    references = dict(re.findall(r"^port_reference: (\S+) (\S+)$", text, flags=re.M))
+    for clock, pin in references.items():
+        print(f"check_flat_timing: {args.corner}: port budget: the top alone takes {pin} for {clock}")
+    return references
+
+
 def main():
     parser = argparse.ArgumentParser(description="Flat setup and hold across the top and its engine copies.")
     parser.add_argument("--top-netlist", required=True, type=Path, help="routed netlist of the top")
@@ -67,10 +81,12 @@ def main():
     parser.add_argument("--top-spef", required=True, type=Path, help="parasitics of the top")
     parser.add_argument("--engine-spef", action="append", default=[],
                         help="parasitics of the engine for every copy, or INSTANCE=FILE for one copy")
-    parser.add_argument("--corner", required=True, choices=sorted(CORNER_LIBS))
+    parser.add_argument("--corner", required=True, choices=CORNERS)
     parser.add_argument("--sdc", type=Path, default=Path("constraints/lzd_top.func.sdc"))
     parser.add_argument("--top", default="lzd_top", help="module of the top")
     parser.add_argument("--engine", default="lzd_engine", help="module of the engine")
+    parser.add_argument("--engine-view", required=True, type=Path,
+                        help="Liberty view of the engine at the corner, for the top's own port reference")
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -89,6 +105,7 @@ def main():
     if default_spef is None and not copy_spefs:
         fail("no --engine-spef")
     inputs = [args.top_netlist, args.engine_netlist, args.top_spef, args.sdc] + list(copy_spefs.values())
+    inputs.append(args.engine_view)
     inputs += [default_spef] if default_spef else []
     for path in inputs:
         if not path.is_file():
@@ -96,13 +113,16 @@ def main():
     if shutil.which("sta") is None:
         fail("sta not found")
 
-    # SESSION
+    # SESSIONS
     # The SDC sources its own files by paths from the repository root.
     args.work.mkdir(parents=True, exist_ok=True)
-    log = args.work / f"{args.corner}.log"
     environment = {name: value for name, value in os.environ.items()
                    if name not in ("LZD_FLOW_TEST_FREE", "LZD_TIMING_VIEW", "SIGNOFF_MODE")}
-    environment.update(CHECK_LIBS=" ".join(str(path) for path in liberty_files(args.corner)),
+    references = port_references(args, environment)
+    log = args.work / f"{args.corner}.log"
+    libs = sim_models.liberty_files(args.corner, "check_flat_timing")
+    environment.update(CHECK_PORT_REFERENCE=" ".join(f"{{{clock}}} {{{pin}}}" for clock, pin in references.items()),
+                       CHECK_LIBS=" ".join(str(path) for path in libs),
                        CHECK_NETLISTS=f"{args.engine_netlist.resolve()} {args.top_netlist.resolve()}",
                        CHECK_TOP=args.top, CHECK_ENGINE=args.engine,
                        CHECK_TOP_SPEF=str(args.top_spef.resolve()),
@@ -110,19 +130,8 @@ def main():
                        CHECK_COPY_SPEFS=" ".join(f"{copy} {path.resolve()}" for copy, path in copy_spefs.items()),
                        CHECK_SDC=str(args.sdc.resolve()))
     start = time.monotonic()
-    with open(log, "w") as stream:
-        try:
-            result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
-                                     str(SCRIPTS / "flat_timing.tcl")],
-                                    stdout=stream, stderr=subprocess.STDOUT, timeout=args.timeout, env=environment,
-                                    cwd=ROOT)
-        except subprocess.TimeoutExpired:
-            fail(f"sta timed out after {args.timeout} s at {args.corner}, see {log}")
+    text = run_sta(args, "flat_timing.tcl", environment, log, f"at {args.corner}")
     seconds = time.monotonic() - start
-    text = log.read_text(errors="replace")
-    errors = re.findall(r"^Error.*$", text, flags=re.M)
-    if result.returncode != 0 or errors:
-        fail(f"sta stopped at {args.corner}: {errors[0] if errors else 'exit ' + str(result.returncode)}, see {log}")
     reports = dict(re.findall(r"^report: (\S+)$(.*?)^end_of_report$", text, flags=re.M | re.S))
     for name, body in reports.items():
         (args.work / f"{args.corner}_{name}.rpt").write_text(body.lstrip("\n"))
@@ -158,9 +167,14 @@ def main():
              f"loads left out (first {', '.join(first[:3])}), see {log}")
     print(f"check_flat_timing: {args.corner}: parasitics on every driver from {args.top_spef.name} and "
           f"{len(copies)} copies ({', '.join(f'{copy} {Path(path).name}' for copy, path in copies)})")
-    # The port budgets' reference and mean clock arrivals, for the reader; not part of the verdict.
+    # The port budgets' reference and mean clock arrivals, for the reader.
     for line in re.findall(r"^port_budget: (.*)$", text, flags=re.M):
         print(f"check_flat_timing: {args.corner}: port budget: {line}")
+    chosen = re.findall(r"^port_budget: reference (\S+) (\S+)$", text, flags=re.M)
+    named = dict(re.findall(r"^port_budget: named (\S+) (\S+)$", text, flags=re.M))
+    if chosen or named != references:
+        fail(f"the SDC did not take the top's own port reference ({', '.join(f'{c} {p}' for c, p in references.items())}), "
+             f"see {log}")
 
     # SLACK
     tns = dict(re.findall(r"^tns (max|min) (\S+)$", text, flags=re.M))

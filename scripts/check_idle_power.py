@@ -19,33 +19,12 @@ GROUPS = ("Sequential", "Combinational", "Clock")
 SRAM = sim_models.SRAM_NAME
 
 # The flow's CORNERS lists; ORFS names them WC and TC in the platform.
-CORNER_LIBS = {
-    "slow": "SS",
-    "typical": "TT",
-}
-LIB_TEMPLATES = (
-    "asap7sc7p5t_AO_{vt}VT_{corner}_nldm_211120.lib.gz",
-    "asap7sc7p5t_INVBUF_{vt}VT_{corner}_nldm_220122.lib.gz",
-    "asap7sc7p5t_OA_{vt}VT_{corner}_nldm_211120.lib.gz",
-    "asap7sc7p5t_SEQ_{vt}VT_{corner}_nldm_220123.lib",
-    "asap7sc7p5t_SIMPLE_{vt}VT_{corner}_nldm_211120.lib.gz",
-)
+CORNER_LIBS = sim_models.CORNER_LIBS
 
 
 def fail(message):
     print(f"check_idle_power: FAIL {message}")
     sys.exit(1)
-
-
-def liberty_files(corner):
-    directory = sim_models.default_platform() / "lib" / "NLDM"
-    files = [directory / template.format(vt=vt, corner=CORNER_LIBS[corner])
-             for vt in ("R", "L", "SL") for template in LIB_TEMPLATES]
-    files.append(directory / "fakeram_256x128.lib")
-    for path in files:
-        if not path.is_file():
-            fail(f"Liberty file {path} is missing")
-    return files
 
 
 def register_activity(design, top, activity, scope, output):
@@ -133,7 +112,8 @@ class Level:
         log = self.work / f"{corner}.log"
         environment = dict(os.environ)
         environment.setdefault("PLATFORM_DIR", str(sim_models.default_platform()))
-        environment.update(CHECK_LIBS=" ".join(str(path) for path in liberty_files(corner)),
+        libs = sim_models.liberty_files(corner, "check_idle_power")
+        environment.update(CHECK_LIBS=" ".join(str(path) for path in libs),
                            CHECK_ODB=str(self.odb), CHECK_SDC=str(self.sdc),
                            CHECK_SPEF=str(self.spef or ""), CHECK_RC=str(self.rc),
                            CHECK_RUNS=" ".join(f"{{{name}}} {{{path}}} {{{scope}}} {{{registers}}}"

@@ -12,7 +12,7 @@ CHECK_SCRIPTS  = scripts
 .PHONY: check-tests check-four-state check-four-state-netlist check-scan-engine check-scan-top \
   check-vt-engine check-vt-top check-util-engine check-util-top check-activity \
   check-idle-power-engine check-idle-power-top check-flat-timing check-flat-timing-slow check-flat-timing-fast \
-  check-clock-tree-engine check-clock-tree-top check-ir-share
+  check-clock-tree-engine check-clock-tree-top check-ir-share check-view-derate
 
 # FOUR-STATE START-UP
 check-four-state:
@@ -87,11 +87,24 @@ CHECK_FLAT_FILES    = --top-netlist $(CHECK_FINAL_TOP).v --top-spef $(CHECK_FINA
 
 check-flat-timing: check-flat-timing-slow check-flat-timing-fast
 
+# The engine's views give the port reference that the top's sign-off takes.
+CHECK_ENGINE_VIEWS ?= build/lzd_engine/views
+
 check-flat-timing-slow:
-	$(PYTHON) $(CHECK_SCRIPTS)/check_flat_timing.py --work $(CHECKS_BUILD)/flat_timing --corner slow $(CHECK_FLAT_FILES)
+	$(PYTHON) $(CHECK_SCRIPTS)/check_flat_timing.py --work $(CHECKS_BUILD)/flat_timing --corner slow $(CHECK_FLAT_FILES) \
+	  --engine-view $(CHECK_ENGINE_VIEWS)/lzd_engine_slow.lib
 
 check-flat-timing-fast:
-	$(PYTHON) $(CHECK_SCRIPTS)/check_flat_timing.py --work $(CHECKS_BUILD)/flat_timing --corner fast $(CHECK_FLAT_FILES)
+	$(PYTHON) $(CHECK_SCRIPTS)/check_flat_timing.py --work $(CHECKS_BUILD)/flat_timing --corner fast $(CHECK_FLAT_FILES) \
+	  --engine-view $(CHECK_ENGINE_VIEWS)/lzd_engine_fast.lib
+
+# ENGINE VIEWS AT THE TOP
+# The top's SDC derates the engine's views early to cover the spread between the early and late
+# clock-to-output arrivals that the views leave out. The routed engine gives that spread.
+check-view-derate:
+	$(PYTHON) $(CHECK_SCRIPTS)/check_view_derate.py --work $(CHECKS_BUILD)/view_derate \
+	  --netlist $(CHECK_FINAL_ENGINE).v --spef $(CHECK_FINAL_ENGINE).spef \
+	  --sdc constraints/lzd_engine.func.sdc --top-sdc constraints/lzd_top.sdc
 
 # CLOCK TREES
 # After CTS the wires are estimated from placement, with clock wires on M5 as the tree was

@@ -30,21 +30,30 @@ proc read_parasitics {spefs} {
 }
 
 # PARASITICS AND CONSTRAINTS
-# The SDC measures the mean clock arrival for its port budgets, so parasitics are read first.
-# Its set_load then drops the wire of each loaded net, so every SPEF is read again after it.
-read_parasitics $spefs
+# The top's own port reference is named, so the SDC measures nothing and parasitics are read
+# once, after its set_load. Two reads with no timing between them add up.
 set ::clock_tree_built 1
+if {$::env(CHECK_PORT_REFERENCE) ne ""} {
+  set ::lzd_port_reference $::env(CHECK_PORT_REFERENCE)
+}
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 read_parasitics $spefs
 
 # PORT BUDGETS
 # The SDC sets its port budgets from the register nearest the mean clock arrival of the
-# registers that it sees: here the top's and every copy's. The top's sign-off sees the top's
-# own registers only, since a hardened block is no register to it. Both means are printed with
-# the chosen reference; the verdict does not use them.
-foreach {key pin} [array get ::clock_arrival::chosen] {
-  puts "port_budget: reference [lindex [split $key ,] 0] [get_full_name $pin]"
+# registers that it sees. The top's sign-off sees the top's own registers only, since a hardened
+# block is no register to it, so the session names the register that the top alone takes. A
+# reference that the SDC chose here instead is printed, and fails the check.
+if {[array exists ::clock_arrival::chosen]} {
+  foreach {key pin} [array get ::clock_arrival::chosen] {
+    puts "port_budget: reference [lindex [split $key ,] 0] [get_full_name $pin]"
+  }
+}
+if {[info exists ::lzd_port_reference]} {
+  dict for {clock name} $::lzd_port_reference {
+    puts "port_budget: named $clock [get_full_name [get_pins $name]]"
+  }
 }
 foreach clock [all_clocks] {
   set name [get_name $clock]

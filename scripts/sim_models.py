@@ -104,6 +104,35 @@ def default_platform():
     return Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 
 
+# TIMING LIBRARIES
+CORNER_LIBS = {
+    "slow": "SS",
+    "fast": "FF",
+    "typical": "TT",
+}
+LIB_TEMPLATES = (
+    "asap7sc7p5t_AO_{vt}VT_{corner}_nldm_211120.lib.gz",
+    "asap7sc7p5t_INVBUF_{vt}VT_{corner}_nldm_220122.lib.gz",
+    "asap7sc7p5t_OA_{vt}VT_{corner}_nldm_211120.lib.gz",
+    "asap7sc7p5t_SEQ_{vt}VT_{corner}_nldm_220123.lib",
+    "asap7sc7p5t_SIMPLE_{vt}VT_{corner}_nldm_211120.lib.gz",
+)
+
+
+def liberty_files(corner, check):
+    """The cells' Liberty files of every Vt at a corner, then the SRAM's; a missing one fails the check."""
+    # The SRAM library is in ns, so it comes last and the session keeps the cells' ps.
+    directory = default_platform() / "lib" / "NLDM"
+    files = [directory / template.format(vt=vt, corner=CORNER_LIBS[corner])
+             for vt in VT_SUFFIXES for template in LIB_TEMPLATES]
+    files.append(directory / f"{SRAM_NAME}.lib")
+    for path in files:
+        if not path.is_file():
+            print(f"{check}: FAIL Liberty file {path} is missing")
+            sys.exit(1)
+    return files
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run-time copies of the kit's cell and SRAM models for Icarus.")
     parser.add_argument("--out", required=True, type=Path, help="folder for the copies")

@@ -1,11 +1,26 @@
 import tiny_design
 
 
+REFERENCE_SDC = """create_clock -name clk -period {period} [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold {hold_uncertainty} [get_clocks clk]
+source /opt/signoff/sdc.tcl
+if {{[info exists ::lzd_port_reference]}} {{
+  set core [list -clock clk -reference_pin [get_pins [dict get $::lzd_port_reference clk]]]
+}} else {{
+  set core [at_mean_arrival clk]
+}}
+set_input_delay 100 {{*}}$core [get_ports a]
+set_output_delay 100 {{*}}$core [get_ports y]
+set_load 5 [get_ports y]
+"""
+
+
 def flat(script, tmp_path, corner="slow", spefs=None, **changes):
     files = tiny_design.hierarchy(tmp_path / "design", **changes)
     spefs = spefs or [files["block_spef"]]
     arguments = ["--top-netlist", files["top"], "--engine-netlist", files["block"], "--top-spef", files["top_spef"],
-                 "--corner", corner, "--sdc", files["sdc"], "--top", "tiny_top", "--engine", "tiny",
+                 "--engine-view", files["view"], "--corner", corner, "--sdc", files["sdc"], "--top", "tiny_top", "--engine", "tiny",
                  "--work", tmp_path / "work", "--threads", 1]
     for spef in spefs:
         arguments += ["--engine-spef", spef]
@@ -64,6 +79,20 @@ def test_missing_netlist_fails(script, tmp_path):
     files = tiny_design.hierarchy(tmp_path / "design")
     code, output = script("check_flat_timing.py", "--top-netlist", tmp_path / "absent.v", "--engine-netlist",
                           files["block"], "--top-spef", files["top_spef"], "--engine-spef", files["block_spef"],
-                          "--corner", "slow", "--work", tmp_path / "work")
+                          "--engine-view", files["view"], "--corner", "slow", "--work", tmp_path / "work")
     assert code == 1
     assert "absent.v is missing" in output
+
+
+def test_top_port_reference_is_taken(script, tmp_path):
+    code, output = flat(script, tmp_path, top_sdc=REFERENCE_SDC)
+    assert code == 0, output
+    assert "port budget: the top alone takes r_" in output
+    assert "port budget: named clk r_" in output
+
+
+def test_reference_of_the_flat_session_fails(script, tmp_path):
+    # an SDC that measures the mean arrival of every register, the copies' too
+    code, output = flat(script, tmp_path, top_sdc=REFERENCE_SDC.replace("::lzd_port_reference]", "::no_reference]"))
+    assert code == 1, output
+    assert "check_flat_timing: FAIL the SDC did not take the top's own port reference (clk r_" in output

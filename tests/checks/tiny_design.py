@@ -144,18 +144,41 @@ def spef(path, design, ports, nets, caps=None, leave_out=()):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def hierarchy(folder, period=1111, hold_uncertainty=10, caps=None, leave_out=()):
-    """Netlists, SPEF and constraints of the two-level design; caps and leave_out name top nets."""
+VIEW_SCRIPT = """foreach lib {{{libs}}} {{
+  read_liberty $lib
+}}
+read_verilog {netlist}
+link_design tiny
+read_sdc {sdc}
+read_spef {spef}
+set_propagated_clock [all_clocks]
+write_timing_model -library_name tiny_slow -cell_name tiny {view}
+"""
+
+
+def hierarchy(folder, period=1111, hold_uncertainty=10, caps=None, leave_out=(), top_sdc=None):
+    """Netlists, SPEF, constraints and the block's slow view of the two-level design; caps and
+    leave_out name top nets."""
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     files = {"block": folder / "tiny.v", "top": folder / "tiny_top.v", "block_spef": folder / "tiny.spef",
-             "top_spef": folder / "tiny_top.spef", "sdc": folder / "tiny_top.sdc"}
+             "top_spef": folder / "tiny_top.spef", "sdc": folder / "tiny_top.sdc", "view": folder / "tiny_slow.lib"}
     files["block"].write_text(NETLIST)
     files["top"].write_text(TOP_NETLIST)
     ports = [("clk", "I"), ("a", "I"), ("y", "O")]
     spef(files["block_spef"], "tiny", ports, BLOCK_NETS)
     spef(files["top_spef"], "tiny_top", ports, TOP_NETS, caps, leave_out)
-    files["sdc"].write_text(TOP_SDC.format(period=period, hold_uncertainty=hold_uncertainty))
+    files["sdc"].write_text((top_sdc or TOP_SDC).format(period=period, hold_uncertainty=hold_uncertainty))
+
+    # BLOCK VIEW
+    (folder / "tiny.sdc").write_text(SDC)
+    libs = " ".join(str(path) for path in sorted((PLATFORM / "lib" / "NLDM").glob("asap7sc7p5t_*_SS_nldm_2*.lib*")))
+    script = folder / "tiny_view.tcl"
+    script.write_text(VIEW_SCRIPT.format(libs=libs, netlist=files["block"], sdc=folder / "tiny.sdc",
+                                         spef=files["block_spef"], view=files["view"]))
+    result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)],
+                            capture_output=True, text=True, timeout=300)
+    assert result.returncode == 0 and files["view"].is_file(), result.stdout + result.stderr
     return files
 
 

@@ -25,7 +25,9 @@ pins on long nets and the clock-pin slew at two pins; run 35 took its
 database through a second routed repair and an ECO with two new steps
 (e2dd3aa), with the flow's commands outside make, and passes every check. The
 flow now has these stages, but `make signoff` has not yet run them, nor run
-end to end in one command. See [Open items](#open-items).
+end to end in one command. The top's SDC has since been given an early
+derate on the engine's views for hold from the engines' outputs, and no
+database has been built with it yet. See [Open items](#open-items).
 
 ![lzd_engine routed (run 33): banks in four columns, logic in the channels between them](runs/engine_routed.png)
 
@@ -61,7 +63,7 @@ in that table.
 | Top IR drop | 2% | 1.09% on VDD, 1.12% on VSS (static, fed over the top's 19 M9 pin shapes, with the engines' power from run 33; run 34's run, whose levels check had not found the engine's run, read 0.72% without it) | e2dd3aa, run 35, as above |
 | IR drop over both levels | 3% | 1.483% on VSS (the top's drop at each engine copy plus the engine's worst) | runs 33 and 35, `make check-ir-share` |
 | Top area | not bound | 3,371.6 um2 of standard cells (23,791 cells), 152,894 um2 of macros (four engines, four banks), 81.09% utilization; 213.3 mW at the typical corner on the sign-off workload with the four engines (the top's own 24.7 mW) | run 35, sign-off run as above and `make CHECK_STAGE=6_final check-util-top` |
-| Flat timing, both levels | no negative slack | Runs 33 and 35, SS: setup +0.6 ps, hold -16.9 ps from `s_axis_tvalid` on 10 endpoints (the port budgets' reference, see Open items; -8.8 ps on run 34), across the engines' boundaries setup +21.4 ps and hold -1.4 ps (`u_engine1/u_window/out_keep[8]` to `u_merger.fifo_keep[3][8]`); FF: setup +187.3 ps, hold +10.4 ps, boundaries +378.7 ps and +12.1 ps. Fails at SS | runs 33 and 35, `make check-flat-timing` |
+| Flat timing, both levels | no negative slack | Run 36 (run 35's databases), SS, with the top's own port reference (`runs/engine_view_hold.rst`): setup +0.6 ps, hold -1.4 ps on 3 endpoints, all from an engine output into the merger (`u_engine1/u_window/out_keep[8]` to `u_merger.fifo_keep[3][8]`); across the boundaries setup +21.4 ps. FF: setup +187.3 ps, hold +10.4 ps, boundaries +378.7 ps and +12.1 ps. Fails at SS | run 36, `make check-flat-timing` |
 | Clock trees | (own check) skew at most 60 ps | engine: 94.0 ps register skew at SS, bank `u_prob_store/g_bank[1]` +86.5 ps from the registers' mean (run 33); top: 195.4 ps register skew at SS, bank `u_input_buffer.u_bank3` +66.5 ps (run 35). Fails at both levels; sign-off's port skew passes at both (top 54.3 ps against 55.55) | runs 33 and 35, `make check-clock-tree-engine check-clock-tree-top` |
 | Top outline and channels | channels at most 12 um | 401.3 x 483.0 um die, 11.88 um channels | run 10 |
 | SLVT share | at most 25% per level | 0.5% engine (224 of 41,785 cells, run 33), 4.8% top (1,147 of 23,791, run 35), routed | runs 33 and 35, `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
@@ -109,6 +111,7 @@ Other targets:
 | `make check-scan-engine`, `make check-scan-top` | scan shift simulation through every chain |
 | `make check-four-state-netlist` | four-state start-up on the netlists |
 | `make check-flat-timing` | both routed netlists and each engine copy's SPEF timed as one design, at SS and FF |
+| `make check-view-derate` | the early over late arrival at the engine's outputs, against the early derate of its views in the top's SDC |
 | `make check-clock-tree-engine`, `make check-clock-tree-top` | insertion delay and skew at register and SRAM clock pins |
 | `make check-ir-share` | the two levels' static drops from their sign-off runs, added, against 3% |
 | `make check-vt-engine`, `make check-util-engine` | Vt share and utilization |
@@ -176,18 +179,19 @@ outlines are fixed:
   before the repair, `prdata[20]` read 515.7 ps and `prdata[19]` 500.7 ps
   with the SDC's port load. Sign-off does not judge ports' slew, and no
   requirement sets one; the figures are listed here.
-- Our flat timing of both routed levels misses hold at SS from the input
-  `s_axis_tvalid` into the input buffer (runs 33 and 35: -16.9 ps on 10
-  endpoints; runs 33 and 34: -8.8 ps on 7), where the top's sign-off run
-  passes hold at every corner. The difference is the port budgets'
-  reference: the SDC times the ports from the register nearest
-  the mean clock arrival of the registers in the session. In the flat session
-  those are all 19,043, while the top's sign-off sees the top's own 3,979,
-  since a hardened block is no register to it, and the register nearest the
-  flat mean changes from run to run. Across the engines' boundaries hold
-  reads -1.4 ps at SS on run 35 (`u_engine1/u_window/out_keep[8]` to
-  `u_merger.fifo_keep[3][8]`), after the top's ECO took a hold target of
-  10 ps (run 32: -6.3 ps with 2 ps). The check fails on both.
+- The engine's timing views give only late clock-to-output delays
+  (OpenSTA's `write_timing_model`), which the top timed as early ones, so
+  the top's hold from an engine output read up to 6% of the arc too high.
+  Our flat timing of run 35's databases missed hold by 1.4 ps at SS on
+  three such paths (run 36), where the top's sign-off passed. The top's SDC now derates the views
+  early to 0.88 (`runs/engine_view_hold.rst`, `make check-view-derate`);
+  on run 35's database sign-off then reads hold -24.1 ps at SS on 28
+  endpoints and -5.5 ps at TT on 11 (run 36). No database has been built with this
+  SDC yet: runs 33 to 35 were made without it.
+- The flat check timed the ports from a register inside an engine copy
+  (runs 33 to 35: hold -16.9 ps at `s_axis_tvalid`), because the SDC took
+  the mean clock arrival over the copies' registers too. It now names the
+  register that the top alone takes.
 - The hold cells of `flow/hold_fix.tcl` are HB4xp67, one of the cells that
   the platform lists as don't-use to ease congestion; 163 of them went into
   the engine and 569 into the top, and both routed.
