@@ -12,6 +12,7 @@ localparam int MAX_FAILURES  = 30;
 localparam int STALL_CYCLES  = 20000;   // clk cycles with no transfer on any port
 localparam real STATUS_LAG_NS = 90.0;   // 8 pclk cycles of crossing delay plus one of sampling
 localparam real PCLK_NS       = 10.0;
+localparam longint ERRORS_LATENCY = 206589;   // timed pass of the errors set, in clk cycles
 
 // REGISTER MAP
 localparam logic [11:0] ID_ADDR          = 12'h000;
@@ -146,6 +147,7 @@ longint  record_first_cycle [MAX_RECORDS];
 longint  record_last_cycle  [MAX_RECORDS];
 real     record_first_time  [MAX_RECORDS];
 real     record_close_time  [MAX_RECORDS];
+longint  record_desc_cycle  [MAX_RECORDS];   // descriptor handshake
 int      closed_count = 0;
 
 // CLOSING BEAT LOG
@@ -188,6 +190,8 @@ bit           beat_fire = 1'b0;
 bit           out_fire = 1'b0;
 bit           out_waiting = 1'b0;
 logic [167:0] out_waiting_beat = '0;
+bit           idle_judged = 1'b0;
+logic [167:0] idle_fields = '0;
 bit           pready_seen = 1'b0;
 bit           pslverr_seen = 1'b0;
 logic [31:0]  prdata_seen = '0;
@@ -276,10 +280,20 @@ function automatic void sample_core();
   out_waiting = rst_n && m_axis_tvalid && !m_axis_tready;
   out_waiting_beat = {m_axis_tid, 3'b000, m_axis_tlast, m_axis_tuser, m_axis_tkeep, m_axis_tdata};
 
+  // The merger's slice loads only with a beat, so between beats the fields
+  // keep the last beat (or their reset value) and the output bus stays still.
+  if (idle_judged && rst_n && !m_axis_tvalid && out_waiting_beat != idle_fields)
+    fail($sformatf("m_axis fields changed while m_axis_tvalid was low (tid %04h to %04h, keep %04h to %04h)",
+                   idle_fields[167:152], m_axis_tid, idle_fields[143:128], m_axis_tkeep));
+  idle_judged = rst_n;
+  idle_fields = out_waiting_beat;
+
   if (desc_fire) begin
     descriptors_taken++;
-    if (desc_index < record_count && record_state[desc_index] == WAITING)
+    if (desc_index < record_count && record_state[desc_index] == WAITING) begin
       record_state[desc_index] = SENT;
+      record_desc_cycle[desc_index] = cycle;
+    end
   end
   if (beat_fire) begin
     if (input_records_done >= descriptors_taken)
@@ -908,6 +922,37 @@ task automatic run_serial(input int first, input int last);
   end
 endtask
 
+// Records that closed are offered again, under the same tags.
+task automatic rearm_records(input int first, input int last);
+  for (int r = first; r <= last; r++) begin
+    record_state[r] = WAITING;
+    record_seen[r] = 0;
+    record_broken[r] = 1'b0;
+  end
+endtask
+
+// TIMED PASS
+// Straight after reset, with m_axis_tready high and no input gaps, a pass
+// draws no random number, so each record's latency from its descriptor
+// handshake to its closing beat is fixed by the RTL alone. Their sum moves
+// with the three cycles between an engine's gate opening and cmd_valid
+// (doc/plan.rst) and with every word fetch of the copiers. It is checked
+// exactly, and a change to either must come with a new figure.
+task automatic run_timed(input longint expected);
+  longint latency;
+  ready_mode = READY_ALWAYS;
+  gap_percent = 0;
+  run_set(0, record_count - 1);
+
+  latency = 0;
+  for (int r = 0; r < record_count; r++)
+    latency += record_last_cycle[r] - record_desc_cycle[r];
+  note($sformatf("timed pass: %0d records, summed latency %0d cycles", record_count, latency));
+  if (latency != expected)
+    fail($sformatf("timed pass: summed latency %0d cycles, expected %0d", latency, expected));
+  rearm_records(0, record_count - 1);
+endtask
+
 // FIGURES
 function automatic bit is_incompressible(input int r);
   return record_status[r] == 0 && record_literals[r] * 50 >= record_bytes[r] * 49 && record_bytes[r] > 16;
@@ -992,6 +1037,7 @@ task automatic test_contexts();
 endtask
 
 task automatic test_errors();
+  run_timed(ERRORS_LATENCY);
   ready_mode = READY_MOSTLY;
   gap_percent = 10;
   write_register(IRQ_MASK_ADDR, 32'h5);
