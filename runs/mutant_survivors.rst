@@ -127,3 +127,121 @@ None of the ten changes a behaviour that the specification makes visible at
 the ports, so the bench is unchanged. Mutants 4 and 27 of the top move beats
 in time only. A stated bound on the time from a descriptor to its first beat,
 or on the first word of a copy, would let the bench judge them.
+
+Checks added in b4dca36
+-----------------------
+
+Three of the ten do reach the ports, in ways the bench did not judge. The
+merger's mutant changes the ``m_axis`` fields between beats, which the
+interface leaves open but the design holds, and mutants 4 and 27 of the top
+move beats in time. We added two checks to ``tb/lzd_top_tb.sv``, which the
+benches of both levels run.
+
+- The ``m_axis`` fields (TDATA, TKEEP, TID, TUSER and TLAST) must not change
+  on an edge where ``m_axis_tvalid`` is low, from the second edge after
+  ``rst_n`` rises. The merger's slice loads only with a beat, so between
+  beats the bus keeps the last beat and does not toggle.
+- The errors run begins with a timed pass of its set, straight after reset,
+  with ``m_axis_tready`` high and no input gaps. Such a pass draws no random
+  number, so each record's latency from its descriptor handshake to its
+  closing beat is fixed by the RTL. The sum over the 19 records is 206,589
+  cycles (``ERRORS_LATENCY``) and is checked exactly. It moves with the three
+  cycles between an engine's gate opening and ``cmd_valid``
+  (``doc/plan.rst``) and with every word fetch of the copiers, so a
+  deliberate change to either must come with a new figure.
+
+The sum was the same in all ten runs with Verilator seeds 1, 2, 3 and 7, and
+with variables and memories started at zeros, ones and random values
+(``--x-initial unique``). In our own builds the errors run took 0.69 s
+instead of 0.40 s. In the sign-off's bench check below it took 0.98 s, the
+top's ten runs 4.28 s together and the engine's six 3.04 s.
+
+Each mutant was applied by hand to a copy of the RTL outside the
+repository, an engine's mutant in a renamed copy of its module that only
+that engine uses, and the bench was built on it and run with all ten runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change applied
+     - Failing runs
+     - Bench output
+   * - top 4
+     - ``2'd0`` in the compare at ``lzd_dispatcher.v:295``, for each engine
+       in turn and for all four
+     - errors
+     - summed latency 206,583 cycles (engines 0, 1 and 3), 206,563
+       (engine 2), 206,545 (all four), expected 206,589
+   * - top 10
+     - ``main_load = main_free`` (``lzd_merger.v:159``)
+     - all ten
+     - ``m_axis fields changed while m_axis_tvalid was low (tid 1001 to
+       0000, keep ffff to 0000)``, at 721 ns in workload
+   * - top 27
+     - ``need_high`` without ``chunk_last & match_outside`` in engine 1
+       (``lzd_copier.v:192``)
+     - errors
+     - summed latency 206,592 cycles, expected 206,589
+
+The other seven, applied the same way, pass every run.
+
+We then ran the mutant check at both levels on b4dca36, one level after the
+other, with ``ulimit -v 30000000``:
+
+.. code-block:: text
+
+   signoff run signoff/lzd_engine.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/engine-mut
+   signoff run signoff/lzd_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/top-mut
+
+Both ended SIGNOFF PARTIAL with design, bench, coverage and mutants passing.
+Lock read N/A, as there is no lock file to compare with. The top's report:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 747 s
+   96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+   85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+In ``mutants/mutants.csv`` mutants 4 and 27 are caught by the errors run and
+mutant 10 by core_reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All mutants, before
+     - All mutants, after
+     - Control, before
+     - Control, after
+     - Mutant check
+     - Whole run
+   * - ``lzd_engine``
+     - 27 of 30
+     - 27 of 30 (90%)
+     - 20 of 20
+     - 20 of 20 (100%)
+     - 159 s
+     - 161 s
+   * - ``lzd_top``
+     - 26 of 30
+     - 29 of 30 (96.7%)
+     - 17 of 20
+     - 17 of 20 (85%)
+     - 747 s
+     - 748 s
+
+The machine was busy with another job during both runs (load average 13
+to 18 on 15 cores). The sign-off's log of top mutant 4 shows a summed
+latency of 206,583 cycles, as our copy gave for a single engine.
+
+Seven survivors remain, engine 0, 15 and 19 and top 16, 99, 107 and 110, for
+the reasons in the table above. None of them changed the top's ports on any
+edge of the ten runs. Each could be judged only through the hierarchy (the
+upper bits of a probability slot, a bank read, a field register that nothing
+reads), and the sign-off does not let a bench reach inside ``dut``. Its
+mutant and gate-level benches are also built on a flattened netlist, where
+those names do not exist.
+
+The gate-level check (``gatesim``) was not run on the new bench, and it
+will see the longer errors run on both netlists. No other check was run.

@@ -44,8 +44,8 @@ in that table.
 | Copy rate, whole record with its decoding | not bound | 2.55 (distance bands 3.00, 2.92, 1.83) | 85af7e8, as above, `+test=copy_sweep` |
 | Testbench on RTL | every run passes | 10 of 10 runs (top), 6 of 6 (engine) | 85af7e8, as above, both levels |
 | Line and branch coverage | at least 90% | 99.3% and 99.1% | f983a38, `--only coverage` (top); in CI from 0bd1f4a |
-| Mutants caught, engine | 85% of 30, 70% of 20 | 90% (27 of 30), 100% (20 of 20); the three survivors change nothing that the specification makes visible (`runs/mutant_survivors.rst`) | 3b81d4b (RTL of 94275db), run 33, `signoff run signoff/lzd_engine.toml -j 4` (`make signoff-engine`); the same on run 31 |
-| Mutants caught, top | 85% of 30, 70% of 20 | 86.7% (26 of 30), 85% (17 of 20); the survivors change nothing that the specification makes visible (`runs/mutant_survivors.rst`) | e2dd3aa (RTL of 94275db), run 35, as above; the same on runs 24 and 34 |
+| Mutants caught, engine | 85% of 30, 70% of 20 | 90% (27 of 30), 100% (20 of 20); the three survivors changed no port in any run (`runs/mutant_survivors.rst`) | b4dca36 (RTL of 94275db), `signoff run signoff/lzd_engine.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/engine-mut`; the same on runs 31 and 33 |
+| Mutants caught, top | 85% of 30, 70% of 20 | 96.7% (29 of 30), 85% (17 of 20), after the bench's m_axis hold check and timed pass of b4dca36 (86.7%, 26 of 30, before); the four survivors changed no port in any run (`runs/mutant_survivors.rst`) | b4dca36 (RTL of 94275db), `signoff run signoff/lzd_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/top-mut`; 86.7% on runs 24, 34 and 35 |
 | Engine cells at first synthesis | about 22,000 | 38,091 (33,305 without buffers) | run 1 in `runs/` |
 | Top cells at first synthesis | about 15,000 | 15,193 (14,044 without buffers) | runs 4 to 8 |
 | Engine setup slack | no negative slack | +4.1 ps at SS, +115.8 ps at TT, +168.6 ps at FF, after the ECO's Vt swaps (247 cells, 9 leaf buffers; -113.0 ps routed before it) | 3b81d4b, run 33, `signoff run signoff/lzd_engine.toml -j 4` (`make signoff-engine`) |
@@ -215,17 +215,19 @@ outlines are fixed:
   over their enable, so fewer registers are gated than planned.
 - The mutant analysis of a whole level needs several GB (6 GB at the top); CI
   caps it at 30 GB.
-- Surviving mutants on the RTL of 94275db: engine, an SRAM write-data bit of
-  probability bank 1, the copier's `low_prev` (line 199) and the sequencer's
-  `node_n[5]` (line 644); top, a constant bit in the dispatcher (line 295),
-  the merger (line 159), the copier's `ex_high_src[7]` on the `plan_active`
-  load (line 379) and its `need_high` (line 192), and control mutants in the
-  sequencer (lines 316, 409) and the copier (line 215). None of them changes
-  a behaviour that the specification makes visible at the ports, so none has
-  a test (`runs/mutant_survivors.rst`). Two of them move beats in time only.
-  The dispatcher's constant starts each record two cycles earlier, and
-  `need_high` adds or saves a cycle at the first word of some copies. The
-  specification bounds neither. Earlier survivors that the specification does
+- Surviving mutants on the RTL of 94275db with the bench of b4dca36
+  (`signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 3`
+  at both levels): engine, an SRAM write-data bit of probability bank 1, the
+  copier's `low_prev` (line 199) and the sequencer's `node_n[5]` (line 644);
+  top, the copier's `ex_high_src[7]` on the `plan_active` load (line 379),
+  and control mutants in the sequencer (lines 316, 409) and the copier (line
+  215). None of them changed a port in any run, and each could be judged
+  only inside the design, where the sign-off does not let a bench reach, so
+  none has a test (`runs/mutant_survivors.rst`). The dispatcher's constant (line 295),
+  the merger's load (line 159) and the copier's `need_high` (line 192) no
+  longer survive. The bench now checks that the m_axis fields hold while
+  TVALID is low, and the errors run starts with a timed pass whose summed
+  record latency is exact. Earlier survivors that the specification does
   not make visible are listed in the mutant reports: the clock-gate open
   count before a command, stale m_axis fields while TVALID is low, an extra
   window read for some distances, and an unused upper bit of a probability
