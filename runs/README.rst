@@ -28,7 +28,9 @@ the routed repair of 11467f1 at the top, and finished after 3b81d4b with
 make's own targets (``make_signoff.rst``). Run 35 took run 34's ECO
 database through the second repair and the ECO of e2dd3aa outside make.
 Run 36 timed run 35's databases again with the constraints and checks of
-the engine views' derate (``engine_view_hold.rst``).
+the engine views' derate (``engine_view_hold.rst``). Runs 37 and 38 were
+built by ``make signoff`` at 76252f1 in one command from a clean checkout,
+and run 39 took the top of 0f5ca33 to its routed repair.
 
 .. list-table::
    :header-rows: 1
@@ -423,11 +425,53 @@ the engine views' derate (``engine_view_hold.rst``).
      - as run 35
      - ``engine_view_hold.rst``
 
+   * - 37
+     - lzd_engine
+     - ``make signoff`` of 76252f1 in one command, from a clean checkout to
+       GDS; full sign-off: SIGNOFF PASS
+     - -192.69 at global route; +4.08 after the ECO; sign-off +4.1 at SS,
+       +120.7 at TT, +180.0 at FF
+     - 0 after the ECO
+     - +12.07 at global route; +9.49 after the ECO; sign-off +3.2 at SS,
+       +9.7 at TT, +9.5 at FF
+     - 0
+     - 0 after the detailed route and after the repair's incremental route;
+       sign-off DRC passes
+     - 45.19% utilization routed; 5,071.2 um2 of standard cells
+     - ``make_signoff.rst``
+   * - 38
+     - lzd_top
+     - the same ``make signoff``, both routed repairs and ECOs as make
+       stages; full sign-off: SIGNOFF PASS
+     - -71.46 at global route; -83.31 routed; +3.70 after the first ECO,
+       +4.27 after the second; sign-off +4.3 at SS, +140.1 at TT, +186.5 at
+       FF
+     - 0 after the ECO
+     - +11.48 at global route; +9.70 after the second ECO; sign-off +10.1 at
+       SS, +17.3 at TT, +8.0 at FF
+     - 0
+     - 0 after the full reroute and after the incremental route; sign-off
+       DRC passes
+     - 81.09% utilization routed; 3,369.0 um2 of standard cells
+     - ``make_signoff.rst``
+   * - 39
+     - lzd_top
+     - 0f5ca33 (engine views derated to 0.88) to the routed repair's full
+       reroute, on the engine's tree views, 4 threads to global route and 6
+       after it; stopped there
+     - -62.68 at global route
+     - not run
+     - +12.02 at global route (+12.34 at SS, +12.02 at FF)
+     - 0
+     - 0 after the detailed route and the full reroute; no sign-off
+     - 24,161 cells at global route
+     - ``engine_view_hold.rst``
+
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``. Pictures of the routed levels: ``engine_routed.png``
-(run 33) and ``top_routed.png`` (run 35).
+(run 37) and ``top_routed.png`` (run 38).
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
 figures of the last recorded sign-off run of each level: run 31 for the
-engine (run 33's run, from ``make signoff-engine``, was not recorded) and
-run 35 for the top.
+engine and run 35 for the top. The runs of ``make signoff`` (33, 37 and 38)
+are not recorded there, since its targets do not pass ``--record``.

@@ -83,6 +83,40 @@ on the top alone, so delay cells there cost no setup. Run 35's database is left 
 into the next build of the top, whose hold repair at the tree and at global
 route sees it.
 
+Run 39 built the top with the derate to global route, on 4 threads at a
+lower priority beside run 38 (``make FLOW_CORES=4 ENGINE_VIEW_STAGE=4_cts
+engine-views`` and ``top-grt`` on a clean clone of 0f5ca33). Against run 38,
+the same flow without the derate, the tree's repair added 286 more hold
+buffers and the global route's delay-cell step 183 more, and hold closed
+at the stage's 12 ps target at both corners:
+
+.. list-table:: Top at global route, SS
+   :header-rows: 1
+
+   * - Run
+     - Hold buffers at the tree
+     - Delay cells at global route
+     - Setup
+     - Hold (SS, FF)
+     - Cells
+     - Overflow
+   * - 38, without the derate
+     - 4,118
+     - 513
+     - -71.46 ps
+     - +12.01 ps, +12.07 ps
+     - 23,693
+     - 0
+   * - 39, engine views derated to 0.88
+     - 4,404
+     - 696
+     - -62.68 ps
+     - +12.34 ps, +12.02 ps
+     - 24,161
+     - 0
+
+Run 39 stopped at global route, and its detailed route and sign-off remain.
+
 Port reference of the flat check
 --------------------------------
 

@@ -386,3 +386,115 @@ The committed flow (flow/flow.mk) now makes these the top's stages
 ``5_5_route`` and ``5_6_eco`` after its first ECO, with the same scripts
 and settings; the first ECO then has the two new steps as well, which run
 34's did not, so a rebuild from a clean checkout is not run 35 to the bit.
+
+make signoff of 76252f1 in one command (runs 37 and 38)
+-------------------------------------------------------
+
+``make FLOW_CORES=8 signoff`` was started at 22:59 on a clean clone of
+76252f1 with an empty build folder, and ran to its end in one command for
+the first time. Nothing was pulled into the clone. For most of the run the
+machine also ran the mutant analysis of a bench change (3 threads), the
+project's CI (at a lower priority) and the top of run 39 (4 and then 6
+threads at a lower priority), so the load average stood at 15 to 28 on 15
+cores between 23:30 and 01:00. Times are the stage logs' and the database
+files'.
+
+Engine, run 37
+~~~~~~~~~~~~~~
+
+* Synthesis 1 min 11 s, global route 7 min 26 s (-192.69 ps and hold
+  +12.07 ps after its repair, 162 delay cells), as on run 33.
+* Detailed route 43 min 8 s: 16,852 markers after the first pass and none
+  at the end, where run 33 had kept two (on ``cw_read_data[167]``). The
+  routed repair therefore took no marked net: 3 drivers resized, 36 nets
+  routed again (746, 360, 355, 5 and 0 markers), with no DRT-1231 this
+  time.
+* ECO: 215 cells to another Vt; setup +4.08 ps and hold +9.49 ps after it.
+* GDS at 00:34, 1 h 35 min after the start.
+* Sign-off (``signoff run signoff/lzd_engine.toml -j 4``, from ``make
+  signoff-engine``)::
+
+      PASS  slack        36 of 36 items passed, 580 s
+      PASS  drc          3 of 3 items passed, 1318 s
+      SIGNOFF PASS lzd_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+  Setup +4.1 ps at SS (``u_copier.plan_left[4]`` to the address of
+  ``u_window/g_bank[2]``), +120.7 ps at TT, +180.0 ps at FF; hold +3.2 ps at
+  SS (``scan_in[0]`` to ``u_copier.held_word[9]/SI``), +9.7 ps at TT,
+  +9.5 ps at FF; slew at most 317.2 ps (``_23830_/C``, SS) against 320;
+  port skew 43.0 ps at SS against 55.55 ps; clock-pin slew 26.4 ps; IR
+  0.36%; 47.15 mW; mutants 27 of 30 and 20 of 20; 41,784 cells,
+  5,071.2 um2, 45.19%; 21,492 markers in the stock rules, none judged.
+
+Top, run 38
+~~~~~~~~~~~
+
+* Placed, given its tree and globally routed on the engine's tree views as
+  run 34 was, with the same figures: 4,118 hold buffers at the tree, global
+  route -71.46 ps and hold +11.48 ps after 513 delay cells, detailed route
+  34 min 36 s (7,161 markers after the first pass, none at the end).
+* First routed repair as on run 34: 71 pins over 290 ps (the ``prdata``
+  ports left, up to 633.4 ps), 5 drivers resized, 5 clock nets split at
+  the same gaps, 13 delay cells on the moved registers; full reroute 7,170,
+  968, 633, 20, 7, 7 and 0 markers.
+* First ECO, now with the clock-pin and launching-register steps of e2dd3aa
+  (run 34's had neither): -83.31 ps and hold +2.39 ps before it; 105 cells
+  faster for setup, 2 slower for hold, 16 leaf clock buffers faster,
+  ``clkbuf_4_2__f__13686_`` one Vt faster for clock-pin slew (74.1 to 68.0 ps
+  at SS) and ``u_input_buffer.slot_page[3][4]`` one Vt faster (-7.5 to
+  +4.0 ps); +3.70 ps and hold +9.74 ps after it.
+* Second routed repair: 4 pins over 290 ps, 3 repeaters
+  (``wire3109``, ``wire3107`` and ``u_engine3``'s ``out_keep[54]``) and
+  ``place9610`` from BUFx3 to BUFx8 (343.1 to 306.3 ps); incremental route
+  of 5 nets, 6 markers and then 0, 33 minutes.
+* Second ECO: ``clkbuf_4_2__f__13686_`` one Vt faster again (68.3 to
+  64.7 ps); +4.27 ps and hold +9.70 ps after it.
+* GDS at 01:39, 2 h 40 min after the start.
+* Sign-off (``signoff run signoff/lzd_top.toml -j 4``, from ``make
+  signoff-top``, started after the engine's run had ended)::
+
+      PASS  slack        42 of 42 items passed, 309 s
+      PASS  clocks       16 of 16 items passed, 710 s
+      PASS  drc          3 of 3 items passed, 3898 s
+      PASS  levels       1 of 1 items passed, 0 s
+      SIGNOFF PASS lzd_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+  Setup +4.3 ps at SS (``in_valid[3]`` to ``u_input_buffer.slot_page[3][4]``,
+  the endpoint that run 34 missed by 1.754 ps), +140.1 ps at TT, +186.5 ps at
+  FF; hold +10.1 ps at SS (``u_engine1/out_keep[6]`` to
+  ``u_merger.fifo_keep[2][6]``), +17.3 ps at TT, +8.0 ps at FF
+  (``m_axis_tready`` to ``merger_tvalid``); slew at most 315.0 ps
+  (``lzd_repeater_315331/A``, SS) against 320; clock-pin slew 59.202 ps at
+  TT (``u_merger.fifo_data[6][34]``) against 60; port skew 54.2 ps at SS
+  against 55.55 ps; IR 1.094% on VDD and 1.119% on VSS, with the engines'
+  power (213.3 mW); mutants 26 of 30 and 17 of 20 (the bench of 76252f1);
+  DRC over 402 of 2,009 windows, 156,979 markers in stock rules, none
+  judged; 23,768 cells, 3,369.0 um2, 81.09%.
+
+The sign-off runs were not made with ``--record``, so ``signoff.csv`` still
+holds runs 31 and 35.
+
+Own checks (``make -k signoff-checks``, the checks of 76252f1): four-state
+on the RTL and on the netlists, scan (4 chains of 938 to 940 flops in the
+engine, 20 of 115 to 1,325 at the top), SLVT share (0.5%, 4.8%),
+utilization (45.19%, 81.09%), idle power at SS (engine 4.2%, top with its
+engines 12.7%) and the IR share (1.481% on VSS) pass. Flat timing fails at
+SS (setup +4.3 ps, hold -14.9 ps from the port budgets' reference, and
+-4.4 ps across the engines' boundaries) and passes at FF. The clock-tree
+check fails at both levels (register skew 95.7 ps at SS in the engine, with
+bank ``u_prob_store/g_bank[1]`` +86.6 ps from the registers' mean; 193.9 ps
+at the top). ``make signoff`` therefore ended with status 2 at 03:04, after
+its last step, and the typical-corner idle power that follows the failing
+step in ``signoff-checks`` did not run. We ran it afterwards with the same
+command line (``make -k CHECK_STAGE=6_final CHECK_POWER_JUDGE=typical
+... check-idle-power-engine check-idle-power-top``): 0.3% and 8.6%, pass.
+
+The checks of 0f5ca33 on the same databases: the flat check with the top's
+own port reference fails at SS only on the engines' boundaries (hold
+-4.4 ps on 3 endpoints, ``u_engine1/u_window/out_keep[8]`` to
+``u_merger.fifo_keep[2][8]``; setup +4.3 ps) and passes at FF (setup
++186.5 ps, hold +7.8 ps, boundaries +383.2 ps and +10.4 ps). ``make
+check-view-derate`` passes on run 37's engine: the lowest early-over-late
+ratio is 0.9364 at ``out_valid`` (SS), so the views may take at most 0.8896
+against the SDC's 0.88. These boundary paths are the ones that the derate
+is for (``engine_view_hold.rst``); runs 37 and 38 were built without it.

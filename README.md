@@ -11,25 +11,24 @@ hardened once and placed four times under `lzd_top`, which holds the shared
 the APB registers. Streams are 128-bit AXI4-Stream with the record's tag on
 TID. The design has 36 SRAM macros (fakeram_256x128).
 
-![lzd_top routed (run 35): four engines around the spine with the input buffer's banks](runs/top_routed.png)
+![lzd_top routed (run 38): four engines around the spine with the input buffer's banks](runs/top_routed.png)
 
-**Status: both levels are signed off: the engine (SIGNOFF PASS, run 33,
-27 checks) and the top (SIGNOFF PASS, run 35, 28 checks).** The RTL passes
-its testbench at both levels, and RTL freeze is declared (below). `make
-signoff` at e6fe3a4 built both levels from a clean checkout on a new machine
-(runs 33 and 34, `runs/make_signoff.rst`); it stopped at the engine's routed
-repair, where `flow/route_fix.sh` ended on the router's DRT-1231 instead of
-retrying (fixed in 3b81d4b), and the rest was finished with make's own
-targets. The top's run 34 missed setup by 1.754 ps, the slew limit at four
-pins on long nets and the clock-pin slew at two pins; run 35 took its
-database through a second routed repair and an ECO with two new steps
-(e2dd3aa), with the flow's commands outside make, and passes every check. The
-flow now has these stages, but `make signoff` has not yet run them, nor run
-end to end in one command. The top's SDC has since been given an early
-derate on the engine's views for hold from the engines' outputs, and no
-database has been built with it yet. See [Open items](#open-items).
+**Status: both levels are signed off from one `make signoff` of 76252f1 on
+a clean checkout: the engine (SIGNOFF PASS, run 37, 27 checks) and the top
+(SIGNOFF PASS, run 38, 29 checks).** The RTL passes its testbench at both
+levels, and RTL freeze is declared (below). The command built both levels to
+GDS, with the top's two routed repairs and ECOs as make stages, in 2 h 40 min,
+and then ran the sign-off at each level and our own checks
+(`runs/make_signoff.rst`). It ends with status 2, because two of our checks
+fail: flat timing misses hold at SS by 4.4 ps on three paths from an engine
+output, and the clock-tree skew check fails at both levels. Since then the
+top's SDC derates the engine's views early, so that the top's own timing
+sees those hold paths, and the bench has two more checks (mutants 29 of 30
+at the top). Neither has been through `make signoff` yet; the top with the
+derate has been taken to its routed repair (run 39). See
+[Open items](#open-items).
 
-![lzd_engine routed (run 33): banks in four columns, logic in the channels between them](runs/engine_routed.png)
+![lzd_engine routed (run 37): banks in four columns, logic in the channels between them](runs/engine_routed.png)
 
 ## Targets and results
 
@@ -48,26 +47,26 @@ in that table.
 | Mutants caught, top | 85% of 30, 70% of 20 | 96.7% (29 of 30), 85% (17 of 20), after the bench's m_axis hold check and timed pass of b4dca36 (86.7%, 26 of 30, before); the four survivors changed no port in any run (`runs/mutant_survivors.rst`) | b4dca36 (RTL of 94275db), `signoff run signoff/lzd_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/top-mut`; 86.7% on runs 24, 34 and 35 |
 | Engine cells at first synthesis | about 22,000 | 38,091 (33,305 without buffers) | run 1 in `runs/` |
 | Top cells at first synthesis | about 15,000 | 15,193 (14,044 without buffers) | runs 4 to 8 |
-| Engine setup slack | no negative slack | +4.1 ps at SS, +115.8 ps at TT, +168.6 ps at FF, after the ECO's Vt swaps (247 cells, 9 leaf buffers; -113.0 ps routed before it) | 3b81d4b, run 33, `signoff run signoff/lzd_engine.toml -j 4` (`make signoff-engine`) |
-| Engine hold slack | no negative slack | +4.8 ps at SS, +10.3 ps at TT, +9.6 ps at FF, with the delay cells of global route | 3b81d4b, run 33, as above |
-| Engine slew and capacitance | Liberty's limits | no pin over the 320 ps slew limit at any corner (worst 319.0 ps at `place9296/A` at SS) after the routed repair (41 pins and 367.3 ps on the flow's extraction before it); capacitance at most 11.54 fF against 23.04 | 3b81d4b, run 33, as above |
-| Engine DRC, LVS, routing | clean | DRC (258 rules on 77 of the 384 windows that the command samples; 21,547 markers in the stock rules, which it does not judge), LVS and routing pass; the routed repair left no router marker | 3b81d4b, run 33, as above |
-| Engine clock tree | port skew within 5% of the period (sign-off) | passes: 43.7 ps at SS against 55.55 ps, 37.1 ps at TT, 35.5 ps at FF; clock-pin slew 27.0 ps at TT against 60 | 3b81d4b, run 33, as above |
-| Engine utilization and area | 3:2 at 46% | 156.384 x 235.44 um, 45.19% routed; 5,071.5 um2 of standard cells (41,785 cells), 11,236 um2 of macros (8 banks) | run 33, `make CHECK_STAGE=6_final check-util-engine` (in `make signoff-checks`) |
-| Engine IR drop | 1% | 0.31% on VDD, 0.36% on VSS (static, sign-off ir check) | 3b81d4b, run 33, as above |
-| Engine power, sign-off workload | not bound | 47.15 mW at the typical corner (41.28 mW of it in the eight banks) | 3b81d4b, run 33, as above |
-| Top setup slack | no negative slack | +0.6 ps at SS (`u_input_buffer.entry_order_discard[3]` to `slot_page[0][3]`), +142.0 ps at TT, +187.3 ps at FF; shift mode +63.8 ps at SS; after the second routed repair and the ECO's launching-register swap (`in_valid[3]`, -2.5 to +3.0 ps on the flow's extraction; run 34: -1.754 ps at sign-off) | e2dd3aa, run 35, `signoff run signoff/lzd_top.toml -j 10 --record` |
-| Top hold slack | no negative slack | +11.8 ps at SS, +15.8 ps at TT, +10.6 ps at FF, with 13 delay cells at the registers that the routed repair moved to split clock copies (run 32: -9.0 ps at FF) | e2dd3aa, run 35, as above |
-| Top slew | Liberty's limits | no pin over the 320 ps limit at any corner (worst 319.5 ps at `_13864_/Y` at SS, 306.1 ps at `place9609/A` at TT) after the second routed repair (run 34: 4 pins, 445.5 ps); clock-pin slew 57.461 ps at TT against 60 after the ECO's clock-buffer swap (run 34: 60.454 ps) | e2dd3aa, run 35, as above |
-| Top DRC, LVS, routing | clean | DRC passes (258 rules on 402 of the die's 2,009 windows of 10 um, which the command samples; 156,883 markers in stock rules, which it does not judge; 1,937 s at -j 10), LVS, routing and levels (on run 33's engine) pass | e2dd3aa, run 35, as above |
-| Top IR drop | 2% | 1.09% on VDD, 1.12% on VSS (static, fed over the top's 19 M9 pin shapes, with the engines' power from run 33; run 34's run, whose levels check had not found the engine's run, read 0.72% without it) | e2dd3aa, run 35, as above |
-| IR drop over both levels | 3% | 1.483% on VSS (the top's drop at each engine copy plus the engine's worst) | runs 33 and 35, `make check-ir-share` |
-| Top area | not bound | 3,371.6 um2 of standard cells (23,791 cells), 152,894 um2 of macros (four engines, four banks), 81.09% utilization; 213.3 mW at the typical corner on the sign-off workload with the four engines (the top's own 24.7 mW) | run 35, sign-off run as above and `make CHECK_STAGE=6_final check-util-top` |
-| Flat timing, both levels | no negative slack | Run 36 (run 35's databases), SS, with the top's own port reference (`runs/engine_view_hold.rst`): setup +0.6 ps, hold -1.4 ps on 3 endpoints, all from an engine output into the merger (`u_engine1/u_window/out_keep[8]` to `u_merger.fifo_keep[3][8]`); across the boundaries setup +21.4 ps. FF: setup +187.3 ps, hold +10.4 ps, boundaries +378.7 ps and +12.1 ps. Fails at SS | run 36, `make check-flat-timing` |
-| Clock trees | (own check) skew at most 60 ps | engine: 94.0 ps register skew at SS, bank `u_prob_store/g_bank[1]` +86.5 ps from the registers' mean (run 33); top: 195.4 ps register skew at SS, bank `u_input_buffer.u_bank3` +66.5 ps (run 35). Fails at both levels; sign-off's port skew passes at both (top 54.3 ps against 55.55) | runs 33 and 35, `make check-clock-tree-engine check-clock-tree-top` |
+| Engine setup slack | no negative slack | +4.1 ps at SS, +120.7 ps at TT, +180.0 ps at FF, after the ECO's Vt swaps (215 cells; -192.69 ps at global route) | 76252f1, run 37, `make signoff` (`signoff run signoff/lzd_engine.toml -j 4`) |
+| Engine hold slack | no negative slack | +3.2 ps at SS (`scan_in[0]` to `u_copier.held_word[9]/SI`), +9.7 ps at TT, +9.5 ps at FF, with the delay cells of global route | 76252f1, run 37, as above |
+| Engine slew and capacitance | Liberty's limits | no pin over the 320 ps slew limit at any corner (worst 317.2 ps at `_23830_/C` at SS) after the routed repair; capacitance at most 11.69 fF against 23.04 | 76252f1, run 37, as above |
+| Engine DRC, LVS, routing | clean | DRC (258 rules on 77 of the 384 windows that the command samples; 21,492 markers in the stock rules, which it does not judge), LVS and routing pass; the detailed route and the routed repair left no router marker | 76252f1, run 37, as above |
+| Engine clock tree | port skew within 5% of the period (sign-off) | passes: 43.0 ps at SS against 55.55 ps, 36.1 ps at TT, 35.8 ps at FF; clock-pin slew 26.4 ps at TT against 60 | 76252f1, run 37, as above |
+| Engine utilization and area | 3:2 at 46% | 156.384 x 235.44 um, 45.19% routed; 5,071.2 um2 of standard cells (41,784 cells), 11,236 um2 of macros (8 banks) | run 37, `make CHECK_STAGE=6_final check-util-engine` (in `make signoff`) |
+| Engine IR drop | 1% | 0.31% on VDD, 0.36% on VSS (static, sign-off ir check) | 76252f1, run 37, as above |
+| Engine power, sign-off workload | not bound | 47.15 mW at the typical corner (41.28 mW of it in the eight banks) | 76252f1, run 37, as above |
+| Top setup slack | no negative slack | +4.3 ps at SS (`in_valid[3]` to `u_input_buffer.slot_page[3][4]`, which run 34 missed by 1.754 ps), +140.1 ps at TT, +186.5 ps at FF; shift mode +60.0 ps at SS; after two routed repairs and two ECOs (-83.31 ps routed) | 76252f1, run 38, `make signoff` (`signoff run signoff/lzd_top.toml -j 4`) |
+| Top hold slack | no negative slack | +10.1 ps at SS (`u_engine1/out_keep[6]` to `u_merger.fifo_keep[2][6]`), +17.3 ps at TT, +8.0 ps at FF, with 13 delay cells at the registers that the routed repair moved to split clock copies. Timed on the engine's views, whose clock-to-output arcs are late only; see Open items | 76252f1, run 38, as above |
+| Top slew | Liberty's limits | no pin over the 320 ps limit at any corner (worst 315.0 ps at `lzd_repeater_315331/A` at SS) after the second routed repair; capacitance at most 13.17 fF against 23.04; clock-pin slew 59.202 ps at TT against 60 (`u_merger.fifo_data[6][34]`) after the ECO's clock-buffer swaps | 76252f1, run 38, as above |
+| Top DRC, LVS, routing | clean | DRC passes (258 rules on 402 of the die's 2,009 windows of 10 um, which the command samples; 156,979 markers in stock rules, which it does not judge; 3,898 s at -j 4), LVS, routing and levels (on run 37's engine) pass | 76252f1, run 38, as above |
+| Top IR drop | 2% | 1.094% on VDD, 1.119% on VSS (static, fed over the top's 19 M9 pin shapes, with the engines' power from run 37) | 76252f1, run 38, as above |
+| IR drop over both levels | 3% | 1.481% on VSS (the top's drop at each engine copy plus the engine's worst) | runs 37 and 38, `make check-ir-share` (in `make signoff`) |
+| Top area | not bound | 3,369.0 um2 of standard cells (23,768 cells), 152,894 um2 of macros (four engines, four banks), 81.09% utilization; 213.3 mW at the typical corner on the sign-off workload with the four engines (24.7 mW without them) | run 38, sign-off run as above and `make CHECK_STAGE=6_final check-util-top` |
+| Flat timing, both levels | no negative slack | Runs 37 and 38, SS, with the top's own port reference (the check of 1a3ddf1, `runs/engine_view_hold.rst`): setup +4.3 ps, hold -4.4 ps on 3 endpoints, all from an engine output into the merger (`u_engine1/u_window/out_keep[8]` to `u_merger.fifo_keep[2][8]`); across the boundaries setup +11.9 ps. FF: setup +186.5 ps, hold +7.8 ps, boundaries +383.2 ps and +10.4 ps. Fails at SS (the check of 76252f1 in `make signoff` read hold -14.9 ps from the old port reference) | runs 37 and 38, `make check-flat-timing` |
+| Clock trees | (own check) skew at most 60 ps | engine: 95.7 ps register skew at SS, bank `u_prob_store/g_bank[1]` +86.6 ps from the registers' mean; top: 193.9 ps register skew at SS, bank `u_input_buffer.u_bank3` +66.5 ps. Fails at both levels; sign-off's port skew passes at both (top 54.2 ps against 55.55) | runs 37 and 38, `make check-clock-tree-engine check-clock-tree-top` (in `make signoff`) |
 | Top outline and channels | channels at most 12 um | 401.3 x 483.0 um die, 11.88 um channels | run 10 |
-| SLVT share | at most 25% per level | 0.5% engine (224 of 41,785 cells, run 33), 4.8% top (1,147 of 23,791, run 35), routed | runs 33 and 35, `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
-| Idle power | at most 15% of full load | engine 4.2% at SS and 0.3% at typical (run 33); top with its engines 12.7% at SS and 8.6% at typical (run 35); RTL activity on the routed netlists with extracted parasitics | runs 33 and 35, `make check-idle-power-engine check-idle-power-top` (and `CHECK_POWER_JUDGE=typical`) |
+| SLVT share | at most 25% per level | 0.5% engine (221 of 41,784 cells), 4.8% top (1,129 of 23,768), routed | runs 37 and 38, `make CHECK_STAGE=6_final check-vt-engine check-vt-top` (in `make signoff`) |
+| Idle power | at most 15% of full load | engine 4.2% at SS and 0.3% at typical; top with its engines 12.7% at SS and 8.6% at typical; RTL activity on the routed netlists with extracted parasitics | runs 37 and 38, `make check-idle-power-engine check-idle-power-top` (`CHECK_POWER_JUDGE=typical` run after `make signoff`) |
 
 `COPY_BYTES` is 16, as planned. The engine came out at 38,091 cells at its
 first synthesis against the estimate of 22,000. A copier of 8 bytes would save
@@ -148,28 +147,21 @@ outlines are fixed:
 
 ## Open items
 
-- The top's sign-off (run 35) was made on run 34's database taken outside
-  make through the second routed repair and the ECO of e2dd3aa, with the flow's
-  own commands; `make signoff` from a clean checkout would also give the
-  first ECO the new steps, so it would not give run 35 to the bit, and it
-  has not been run at e2dd3aa. Its margins are thin: setup +0.6 ps at SS,
-  slew 319.5 ps against 320, port skew 54.3 ps against 55.55, clock-pin slew
-  57.461 ps against 60.
+- The top's margins in run 38 are thin: setup +4.3 ps at SS, clock-pin
+  slew 59.202 ps against 60, port skew 54.2 ps against 55.55, slew 315.0 ps
+  against 320. A rebuild that moves the detailed route could miss one of
+  them.
 - The top's routed repair (`LZD_ROUTE_ALL`) puts one repeater halfway
-  along a long net; on nets of about 360 um from the spine's bottom edge
-  that left 180 um segments over the slew limit after the full reroute,
-  which the second repair then halved. Repeaters every 80 to 100 um in the
-  first repair have not been tried.
-- `make signoff` has not yet run end to end in one command. At 3a6edb4 it
-  stopped at the top's fill step under `make -j2` (fixed in d2f234c); at
-  e6fe3a4 it stopped after its second step, when the engine's routed repair
-  met DRT-1231 and `flow/route_fix.sh` ended instead of retrying (fixed in
-  3b81d4b). The rest of runs 33 and 34 ran with make's own targets, and run
-  35 outside make (above). On a
-  machine with nothing else running, the engine reached GDS 2 h 40 min
-  after the start (counting the hour that the failed step and its repeat
-  cost), and the top 2 h 48 min; a full sign-off run then takes 20 to 30
-  minutes at each level.
+  along a long net, and the second repair then halves the segments that
+  stay over the limit. Repeaters every 80 to 100 um in the first repair
+  have not been tried.
+- `make signoff` of 76252f1 ran end to end in one command (runs 37 and 38):
+  the engine reached GDS 1 h 35 min after the start and the top 2 h 40 min,
+  on a machine that also ran other jobs. The engine's detailed route left
+  no marker this time, so its routed repair did not meet the DRT-1231 of
+  runs 23, 25 and 33. The command ends with status 2 while any of our
+  checks fails, and the typical-corner idle power, which comes after the
+  failing step, then does not run.
 - The top's sign-off run of run 34 failed its levels check because it was
   started while the engine's own run was still writing its output folder; a
   run of the checks concerned (`--only slack,clocks,electrical,levels`)
@@ -183,15 +175,25 @@ outlines are fixed:
   (OpenSTA's `write_timing_model`), which the top timed as early ones, so
   the top's hold from an engine output read up to 6% of the arc too high.
   Our flat timing of run 35's databases missed hold by 1.4 ps at SS on
-  three such paths (run 36), where the top's sign-off passed. The top's SDC now derates the views
-  early to 0.88 (`runs/engine_view_hold.rst`, `make check-view-derate`);
+  three such paths (run 36), where the top's sign-off passed. The top's
+  SDC now derates the views early to 0.88 (`runs/engine_view_hold.rst`,
+  `make check-view-derate`);
   on run 35's database sign-off then reads hold -24.1 ps at SS on 28
-  endpoints and -5.5 ps at TT on 11 (run 36). No database has been built with this
-  SDC yet: runs 33 to 35 were made without it.
+  endpoints and -5.5 ps at TT on 11 (run 36). Runs 37 and 38 were built
+  without it, and our flat check misses hold on them by 4.4 ps at SS on
+  three such paths. Run 39 took the top with the derate to its routed
+  repair: the hold repair at the tree and at global route added 469 more
+  delay cells and closed hold at 12 ps at global route. Its ECOs, GDS and
+  sign-off have not been run.
 - The flat check timed the ports from a register inside an engine copy
-  (runs 33 to 35: hold -16.9 ps at `s_axis_tvalid`), because the SDC took
-  the mean clock arrival over the copies' registers too. It now names the
-  register that the top alone takes.
+  (runs 33 to 38: hold -16.9 ps and -14.9 ps at `s_axis_tvalid`), because
+  the SDC took the mean clock arrival over the copies' registers too. It now
+  names the register that the top alone takes.
+- Our clock-tree check fails at both levels against its own 60 ps: register
+  skew 95.7 ps at SS in the engine, where bank `u_prob_store/g_bank[1]`
+  sits 86.6 ps after the registers' mean, and 193.9 ps at the top (runs 37
+  and 38). No change to the trees has been made for it; sign-off's port
+  skew passes at both levels.
 - The hold cells of `flow/hold_fix.tcl` are HB4xp67, one of the cells that
   the platform lists as don't-use to ease congestion; 163 of them went into
   the engine and 569 into the top, and both routed.
@@ -201,10 +203,11 @@ outlines are fixed:
 - Detailed routing took 1.7 to 2.1 hours at each level on 8 threads on
   earlier machines (runs 21 to 29), and 31 to 43 minutes on this one (runs
   33 and 34), about 20 GB each when both run side by side; two at once fit
-  in 47 GB with nothing else running. The engine's routed repair meets
+  in 47 GB with nothing else running. The engine's routed repair met
   DRT-1231 on `u_range_decoder/fifo_data[0][87]/SE` in its first routing
-  session (runs 23, 25 and 33); the second, with that net's wires removed
-  too, routed clean in 28 minutes on run 33.
+  session on runs 23, 25 and 33; the second, with that net's wires removed
+  too, routed clean in 28 minutes on run 33. The detailed routes of runs 37
+  and 38 took 43 and 35 minutes.
 - DRC samples windows: the engine's run covers 77 of its 384 windows of
   10 um, the top's 402 of 2,009 (`--seed` draws others).
 - The engine is 67% over its cell estimate at synthesis (36,670 against
