@@ -56,7 +56,8 @@ $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/2_floorplan.odb flow/scan_stitc
 	$(ENGINE_ORFS) do-place
 	cp $@ $(ENGINE_OUT)/placed.odb
 
-$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
+$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl \
+    flow/lzd_engine.cts_pre.tcl flow/lzd_engine.cts_balance.tcl flow/cts_register_balance.tcl flow/cts_cells.tcl
 	$(ENGINE_ORFS) do-cts
 
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/grt_post.tcl flow/hold_fix.tcl
@@ -87,12 +88,20 @@ TOP_CLOCK_SPLIT = 85
 ROUTED_SLEW_MARGIN = 15
 ENGINE_ECO_MARGINS = LZD_ECO_HOLD_MARGIN=8 LZD_ECO_SETUP_GUARD=5 LZD_ECO_PORT_SKEW=48 LZD_ECO_SETUP_MARGIN=8
 TOP_ECO_MARGINS    = LZD_ECO_HOLD_MARGIN=12 LZD_ECO_SETUP_GUARD=5 LZD_ECO_CLOCK_SLEW=60 LZD_ECO_SETUP_MARGIN=8
+# Where a routed repair routes only its changed nets (the engine's, the top's second), it mends
+# hold by delay cells on every endpoint under the ECO's hold target plus 2 ps, on its extraction,
+# keeping 15 ps of setup at the cell's pin, and brings register clock pins under 60 ps at SS by
+# the driving buffer's Vt or size, since the ECO's Vt swaps cannot mend a scan link and undo a
+# clock buffer's swap that costs hold (run 41).
+ENGINE_ROUTE_REPAIR = LZD_ROUTE_HOLD=10 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 LZD_ROUTE_CLOCK_SLEW=60
+TOP_ROUTE_REPAIR    = LZD_ROUTE_HOLD=14 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 LZD_ROUTE_CLOCK_SLEW=60
 $(ENGINE_RESULTS)/5_route_drt.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ENGINE_RESULTS)/5_route.odb $@
 
 $(ENGINE_RESULTS)/5_route_pre_eco.odb: $(ENGINE_RESULTS)/5_route_drt.odb $(ROUTE_FIX)
-	sh flow/route_fix.sh $(ENGINE_LOGS) $(ENGINE_RESULTS) $(ENGINE_ORFS) LZD_SLEW_MARGIN=$(ROUTED_SLEW_MARGIN)
+	sh flow/route_fix.sh $(ENGINE_LOGS) $(ENGINE_RESULTS) $(ENGINE_ORFS) LZD_SLEW_MARGIN=$(ROUTED_SLEW_MARGIN) \
+	  $(ENGINE_ROUTE_REPAIR)
 
 $(ENGINE_RESULTS)/5_4_eco.odb: $(ENGINE_RESULTS)/5_route_pre_eco.odb flow/eco_extract.tcl flow/eco.tcl flow/slew_fix.tcl
 	rm -f $(ENGINE_LOGS)/5_4_eco_extract.log $(ENGINE_LOGS)/5_4_eco.log
@@ -179,7 +188,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl 
 	cp $@ $(TOP_OUT)/placed.odb
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl \
-    flow/lzd_top.cts_pre.tcl flow/lzd_top.cts_balance.tcl
+    flow/lzd_top.cts_pre.tcl flow/lzd_top.cts_balance.tcl flow/cts_register_balance.tcl flow/cts_cells.tcl
 	$(TOP_ORFS) do-cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/grt_post.tcl flow/hold_fix.tcl
@@ -204,13 +213,14 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route_pre_eco.odb flow/eco_extract.
 	grep -q "^eco: done" $(TOP_LOGS)/5_4_eco.log
 
 # The top's second repair, on its ECO's extraction: pins over the slew limit take a larger
-# driver or a repeater, and only the changed nets are routed again (no split, no hold step, no
-# margin). On run 34 the first repair's full reroute left four pins over the limit on long nets
+# driver or a repeater, register clock pins and hold are repaired (TOP_ROUTE_REPAIR), and only
+# the changed nets are routed again (no split). On run 34 the first repair's full reroute left four pins over the limit on long nets
 # (445.5 ps at sign-off), which the ECO's Vt swaps could not bring under. The ECO then runs
 # again on the repaired routing.
 $(TOP_RESULTS)/5_5_route.odb: $(TOP_RESULTS)/5_4_eco.odb $(ROUTE_FIX)
 	LZD_FIX_IN=5_4_eco.odb LZD_FIX_OUT=5_5_route.odb LZD_FIX_STEM=5_5_route_fix \
-	  sh flow/route_fix.sh $(TOP_LOGS) $(TOP_RESULTS) $(TOP_ORFS) LZD_SLEW_MARGIN=$(ROUTED_SLEW_MARGIN)
+	  sh flow/route_fix.sh $(TOP_LOGS) $(TOP_RESULTS) $(TOP_ORFS) LZD_SLEW_MARGIN=$(ROUTED_SLEW_MARGIN) \
+	  $(TOP_ROUTE_REPAIR)
 
 $(TOP_RESULTS)/5_6_eco.odb: $(TOP_RESULTS)/5_5_route.odb flow/eco_extract.tcl flow/eco.tcl flow/slew_fix.tcl $(ENGINE_VIEW_LIBS)
 	rm -f $(TOP_LOGS)/5_6_eco_extract.log $(TOP_LOGS)/5_6_eco.log

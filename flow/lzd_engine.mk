@@ -62,10 +62,13 @@ export TNS_END_PERCENT    = 100
 
 # CLOCK TREE
 # The tree is built on estimated M5 wires with the SRAM clock pins taken off (cts_pre.tcl),
-# which get their own drivers afterwards; timing is repaired once the SDC has been read
-# again with the tree built (cts_post.tcl).
+# which get their own drivers afterwards, and without the tree builder's latency padding
+# (lzd_engine.cts_pre.tcl); the branches are then balanced on the timer's arrivals
+# (lzd_engine.cts_balance.tcl), and timing is repaired once the SDC has been read again with
+# the tree built (cts_post.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = flow/cts_pre.tcl
+export PRE_CTS_TCL            = flow/lzd_engine.cts_pre.tcl
+export LZD_CTS_BALANCE_TCL    = flow/lzd_engine.cts_balance.tcl
 export POST_CTS_TCL           = flow/cts_post.tcl
 export LZD_SDC                = constraints/lzd_engine.func.sdc
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R

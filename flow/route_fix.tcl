@@ -89,6 +89,55 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set resized [lzd_slew_fix 1 10 4 5]
 
+# CLOCK PIN SLEW
+# Sign-off allows 60 ps of slew at a register's clock pin at TT. With LZD_ROUTE_CLOCK_SLEW (ps,
+# read at the slow corner here) set, each buffer that drives register clock pins whose worst
+# slew reads over it takes the first faster Vt or larger size of its family (flow/slew_fix.tcl)
+# that brings them under it, or the best one tried. Hold is not judged here: the hold step below
+# mends what the faster clock costs. On run 41 the top's ECO undid such a swap on
+# clkbuf_4_10__f__13686_, because it took hold from 14.6 to 9.9 ps against its 12 ps target, and
+# sign-off read 75.9 ps at TT on u_merger.fifo_data[7][70].
+set clock_resized 0
+if {[env_var_exists_and_non_empty LZD_ROUTE_CLOCK_SLEW]} {
+  set clock_limit $::env(LZD_ROUTE_CLOCK_SLEW)
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set clock_pins 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        incr clock_pins
+      }
+    }
+    if {$clock_pins == 0} continue
+    set slew_before [lzd_net_slew $net]
+    if {$slew_before <= $clock_limit} continue
+    set sta_inst [get_cells [$inst getName]]
+    set best $master
+    set best_slew $slew_before
+    foreach candidate [lzd_slew_candidates $master 1] {
+      replace_cell $sta_inst [lindex [get_lib_cells "*_SS_*/$candidate"] 0]
+      set slew [lzd_net_slew $net]
+      if {$slew < $best_slew} {
+        set best $candidate
+        set best_slew $slew
+      }
+      if {$slew <= $clock_limit} break
+    }
+    replace_cell $sta_inst [lindex [get_lib_cells "*_SS_*/$best"] 0]
+    puts [format "route_fix: clock pin slew: %s %s to %s, %.1f to %.1f ps at %d register clock pins" \
+      [$inst getName] $master $best $slew_before $best_slew $clock_pins]
+    if {$best ne $master} {
+      incr clock_resized
+      if {[$inst getName] ni $resized} { lappend resized [$inst getName] }
+    }
+  }
+  puts "route_fix: $clock_resized clock buffers changed for clock pin slew over $clock_limit ps"
+}
+
 # CLOCK LEAVES
 # Sign-off allows 60 ps at a clock pin (TT). On run 24 the top kept 13 pins over it, on two
 # leaf nets whose few registers lie far apart (clknet_leaf_2_clk: four registers over 241 um,
@@ -205,22 +254,36 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # -49.7 ps where the stage had read -192.7 and +12.1 ps. So a delay cell is kept only where its
 # pin keeps 250 ps of setup here, which a scan input (a register's output straight to the next
 # one's SI) has; the miss of run 32 was such a path.
+#
+# With LZD_ROUTE_HOLD_ALL set, where only the changed nets are routed again after this session
+# (the engine's repair, the top's second), every endpoint under the target is taken, on this
+# session's extraction, which the changed nets alone leave; a cell is then kept where its pin
+# keeps LZD_ROUTE_HOLD_GUARD (ps) of setup. The ECO that follows swaps Vts only, and a register's
+# output wired straight to the next one's scan input has no cell to swap: run 41's top failed
+# sign-off's hold at FF by 8.8 ps on four such links, and run 40's engine by 1.8 ps.
 set held 0
-if {$hold_target ne "" && [dict size $::lzd_split_sinks] > 0} {
-  rename lzd_hold_ends lzd_hold_ends_all
-  proc lzd_hold_ends {corner target} {
-    set result [dict create]
-    dict for {pin entry} [lzd_hold_ends_all $corner $target] {
-      # Names are compared without their escapes, which the timer doubles.
-      set inst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {[dict exists $::lzd_split_sinks $inst]} {
-        dict set result $pin $entry
+set hold_all [expr {[env_var_exists_and_non_empty LZD_ROUTE_HOLD_ALL] && $::env(LZD_ROUTE_HOLD_ALL)}]
+set hold_guard 250
+if {[env_var_exists_and_non_empty LZD_ROUTE_HOLD_GUARD]} { set hold_guard $::env(LZD_ROUTE_HOLD_GUARD) }
+if {$hold_target ne "" && ($hold_all || [dict size $::lzd_split_sinks] > 0)} {
+  if {$hold_all} {
+    puts "route_fix: hold on every endpoint, on the extraction, setup guard $hold_guard ps"
+  } else {
+    rename lzd_hold_ends lzd_hold_ends_all
+    proc lzd_hold_ends {corner target} {
+      set result [dict create]
+      dict for {pin entry} [lzd_hold_ends_all $corner $target] {
+        # Names are compared without their escapes, which the timer doubles.
+        set inst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {[dict exists $::lzd_split_sinks $inst]} {
+          dict set result $pin $entry
+        }
       }
+      return $result
     }
-    return $result
+    estimate_parasitics -global_routing
+    puts "route_fix: on the global routes"
   }
-  estimate_parasitics -global_routing
-  puts "route_fix: on the global routes"
   report_worst_slack -max
   report_worst_slack -min
   set placed {}
@@ -228,7 +291,7 @@ if {$hold_target ne "" && [dict size $::lzd_split_sinks] > 0} {
     if {[$inst getPlacementStatus] eq "PLACED"} { lappend placed $inst }
   }
   global_route -start_incremental
-  set held [lzd_hold_fix $hold_target 250 4]
+  set held [lzd_hold_fix $hold_target $hold_guard 4]
   foreach inst $placed { $inst setPlacementStatus LOCKED }
   detailed_placement
   foreach inst $placed { $inst setPlacementStatus PLACED }
@@ -236,7 +299,7 @@ if {$hold_target ne "" && [dict size $::lzd_split_sinks] > 0} {
   global_connect
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_fix_hold.rpt
   puts "route_fix: $held delay cells for hold"
-  estimate_parasitics -global_routing
+  if {!$hold_all} { estimate_parasitics -global_routing }
 }
 
 # WIRES
@@ -259,7 +322,7 @@ foreach net [$block getNets] {
 }
 puts "route_fix: $changed nets changed, $created new, [llength $marked] marked; their wires are removed"
 
-puts "route_fix: after ([expr {$held ? "global routes" : "changed nets as the resizer estimates them, the others extracted"}])"
+puts "route_fix: after ([expr {$held && !$hold_all ? "global routes" : "changed nets as the resizer estimates them, the others extracted"}])"
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min

@@ -1,0 +1,212 @@
+# Register balance of a tree built without the tree builder's latency padding (CTS_ARGS with
+# -no_insertion_delay): each clock gate's branch is then as deep as its fanout makes it, and the
+# early branches are padded here on the timer's arrivals. The caller sets ::lzd_balance_root to
+# the database net above the registers to balance, and the SDC's clocks are defined.
+source flow/cts_cells.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set balance_root_name [$::lzd_balance_root getName]
+
+# BALANCE
+# Without the tree builder's padding (CTS_ARGS in lzd_top.cts_pre.tcl and lzd_engine.cts_pre.tcl) each clock gate's branch is as deep
+# as its fanout makes it. Early branches are padded at their inputs from the root down: the first
+# pass to the latest register, four more to the 95th percentile, since each pass loads the nets
+# above it and a tap's delay grows with its load.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set stage_delay 33.0 ;# ps, one stage at SS
+
+# Tree cells on a net, skipping the engines' chains and the dummy loads
+proc lzd_tree_output {pin} {
+  set cell [get_cells -of_objects $pin]
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {[regexp {^(lzd_root_clkbuf_|lzd_engine_clk_|u_engine[0-9]_gate)} $name] || $master eq "lzd_engine"} {
+    return skip
+  }
+  set clock_pin [expr {[string match ICG* $master] ? "CLK" : "A"}]
+  if {![regexp {^(BUF|INV|ICG)} $master] || [get_property $pin lib_pin_name] ne $clock_pin} { return "" }
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set net [get_nets -quiet -of_objects $output]
+  if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { return skip }
+  return $output
+}
+
+# Latest arrival below each net
+proc lzd_latest {net} {
+  if {[dict exists $::lzd_latest_below $net]} { return [dict get $::lzd_latest_below $net] }
+  set latest -1e30
+  set children {}
+  set sinks {}
+  set sinks_latest -1e30
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set output [lzd_tree_output $pin]
+    if {$output eq "skip"} continue
+    if {$output eq ""} {
+      set arrival [get_property $pin arrival_max_rise]
+      lappend sinks $pin
+      lappend ::lzd_arrivals $arrival
+      set sinks_latest [expr {max($sinks_latest, $arrival)}]
+      continue
+    }
+    set below [lzd_latest [get_nets -of_objects $output]]
+    lappend children [list $pin $below]
+    set latest [expr {max($latest, $below)}]
+  }
+  dict set ::lzd_latest_below $net [expr {max($latest, $sinks_latest)}]
+  dict set ::lzd_children $net $children
+  dict set ::lzd_sinks $net [list $sinks_latest $sinks]
+  return [expr {max($latest, $sinks_latest)}]
+}
+
+# Padding plan
+# A branch is padded once it is three quarters of a stage early, so that a later pass does not
+# chase its own overshoot. Sinks beside a clock gate on one net move together.
+proc lzd_stages {target latest stage} {
+  return [expr {max(0, int(floor(($target - $latest) / $stage + 0.25)))}]
+}
+
+proc lzd_plan_padding {net extra target stage} {
+  set moves {}
+  lassign [dict get $::lzd_sinks $net] sinks_latest sinks
+  if {[llength $sinks] && [llength [dict get $::lzd_children $net]]} {
+    set stages [lzd_stages $target [expr {$sinks_latest + $extra}] $stage]
+    if {$stages} { lappend moves [list $sinks $stages] }
+  }
+  set plan {}
+  foreach child [dict get $::lzd_children $net] {
+    lassign $child pin below
+    if {$below < -1e29} continue
+    set stages [lzd_stages $target [expr {$below + $extra}] $stage]
+    if {$stages} { lappend moves [list [list $pin] $stages] }
+    set output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+    lappend plan {*}[lzd_plan_padding [get_nets -of_objects $output] [expr {$extra + $stages * $stage}] \
+      $target $stage]
+  }
+  if {[llength $moves]} { lappend plan [list $net $moves] }
+  return $plan
+}
+
+# WIDE LEAVES
+# A leaf whose registers lie far apart cannot be padded: its far register sets the leaf's latest
+# arrival and the rest stays early. Such a leaf's later half moves to a copy of its buffer at
+# their centre, fed from the same net, as the routed repair splits a leaf for slew.
+set split_spread [expr {$stage_delay / 2}]
+set splits 0
+set ::lzd_latest_below [dict create]
+set ::lzd_children [dict create]
+set ::lzd_sinks [dict create]
+set ::lzd_arrivals {}
+lzd_latest [get_nets $balance_root_name]
+dict for {net entry} $::lzd_sinks {
+  set sinks [lmap pin [lindex $entry 1] { list [get_property $pin arrival_max_rise] $pin }]
+  if {[llength [dict get $::lzd_children $net]] || [llength $sinks] < 2} continue
+  set driver_cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  if {![string match BUF* [get_property $driver_cell ref_name]]} continue
+  set sinks [lsort -real -index 0 $sinks]
+  set early [lindex $sinks 0 0]
+  set late [lindex $sinks end 0]
+  if {$late - $early <= $split_spread} continue
+  set moved {}
+  foreach item $sinks {
+    if {[lindex $item 0] > ($early + $late) / 2} { lappend moved [lindex $item 1] }
+  }
+  set sx 0
+  set sy 0
+  foreach pin $moved {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    incr sx $x
+    incr sy $y
+  }
+  set inst [sta::sta_to_db_inst $driver_cell]
+  set copy_net [lzd_clock_net lzd_leaf_copy_net_$splits]
+  set copy [lzd_buffer lzd_leaf_copy_$splits [$inst getMaster] [[$inst findITerm A] getNet] $copy_net \
+    [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]]
+  foreach pin $moved {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  puts [format "cts_balance: %s spread %.1f ps, %d of %d registers to %s" [get_full_name $net] \
+    [expr {$late - $early}] [llength $moved] [llength $sinks] [$copy getName]]
+  incr splits
+}
+puts "cts_balance: $splits wide leaves split"
+estimate_parasitics -placement
+
+# SRAM buffers one level up
+# From a leaf's input net the BUFx4 into the 25 fF pin came out later than the registers beside
+# it (run 38), so it is fed from the net above and padded like any branch.
+foreach inst [$block getInsts] {
+  if {![string match lzd_sram_clkbuf_* [$inst getName]]} continue
+  set input [$inst findITerm A]
+  set feeder ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set feeder [$iterm getInst] }
+  }
+  if {$feeder eq "" || ![string match BUF* [[$feeder getMaster] getName]]} continue
+  set upper [[$feeder findITerm A] getNet]
+  $input disconnect
+  $input connect $upper
+  puts "cts_balance: [$inst getName] fed from [$upper getName] above [$feeder getName]"
+}
+estimate_parasitics -placement
+
+# Tapped chains
+# One chain per padded net, beside its driver. A tap takes the driver's size (BUFx8 below a clock
+# gate), since it drives the same spread of loads.
+set leaf_cell [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set count 0
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set ::lzd_latest_below [dict create]
+  set ::lzd_children [dict create]
+  set ::lzd_sinks [dict create]
+  set ::lzd_arrivals {}
+  set root [get_nets $balance_root_name]
+  set latest [lzd_latest $root]
+  set ordered [lsort -real $::lzd_arrivals]
+  set target [expr {$pass == 1 ? $latest : [lindex $ordered [expr {int(0.95 * [llength $ordered])}]]}]
+  set plan [lzd_plan_padding $root 0.0 $target $stage_delay]
+  set added 0
+  foreach entry $plan {
+    lassign $entry net moves
+    set source [sta::sta_to_db_net $net]
+    set taps [dict create]
+    set longest 0
+    foreach move $moves {
+      lassign $move pins stages
+      dict lappend taps $stages {*}[lmap pin $pins { sta::sta_to_db_pin $pin }]
+      set longest [expr {max($longest, $stages)}]
+    }
+    set x ""
+    set stage_cell $leaf_cell
+    foreach iterm [$source getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set stage_cell [[$iterm getInst] getMaster] }
+    }
+    if {$x eq ""} { lassign [[[lindex [dict get $taps $longest] 0] getInst] getLocation] x y }
+    for {set k 1} {$k <= $longest} {incr k} {
+      set next [lzd_clock_net lzd_balance_net_$count]
+      lzd_buffer lzd_balance_buf_$count [expr {[dict exists $taps $k] ? $stage_cell : $delay_cell}] $source $next \
+        [expr {$x + $k * 2 * $dbu}] $y
+      set source $next
+      incr count
+      incr added
+      if {[dict exists $taps $k]} {
+        foreach iterm [dict get $taps $k] {
+          $iterm disconnect
+          $iterm connect $source
+        }
+      }
+    }
+  }
+  puts [format "cts_balance: pass %d, latest register %.1f ps against %.1f ps, %d nets padded with %d stages" \
+    $pass $latest $target [llength $plan] $added]
+  estimate_parasitics -placement
+  if {!$added} break
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
