@@ -729,8 +729,12 @@ Each synchronizer asserts asynchronously and releases on the second edge of
 its clock. Its two flops are the only asynchronous flops in the design. Every
 other register resets synchronously, because the ASAP7 scan flop has no reset
 pin. The core synchronizer's output reaches each top unit and each engine
-through one register per unit, so they all leave reset on the same edge, and
-each engine registers ``rst_n`` again at its port like every other input.
+through one register per unit, so they all leave reset on the same edge. Each
+engine registers ``rst_n`` once more at its port (``rst_q``) and resets its
+units on that register, so the engines leave reset one edge after the top's
+units, inside the 16 cycles below. The engine's port budget then covers one
+flop, where on run 40 it had to carry the reset's fanout of about 3,000
+registers and missed setup by 52.8 ps.
 
 After ``rst_n`` is released, a 16-cycle counter holds the engines' root gates
 open and keeps ``s_axis_tready``, ``s_desc_ready`` and ``m_axis_tvalid`` low.

@@ -42,6 +42,16 @@ module lzd_engine #(
   // function in the RTL yet.
   assign scan_out = 4'd0;
 
+  // RESET
+  // rst_n is registered once at the port, like the other inputs, and the units reset on that
+  // register. The port's input budget then covers one flop, and the reset's fanout of about
+  // 3,000 registers has the whole cycle. The engine leaves reset one edge after the top's units;
+  // the top takes no descriptor for 16 cycles after rst_n rises (doc/plan.rst, Resets).
+  reg rst_q;
+
+  always @(posedge clk)
+    rst_q <= rst_n;
+
   // COMMAND PORT
   reg         idle_q;
   reg         start_q;
@@ -56,7 +66,7 @@ module lzd_engine #(
   assign sts_idle = idle_q;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       idle_q <= 1'b1;
       start_q <= 1'b0;
       unc_len_q <= 15'd0;
@@ -138,7 +148,7 @@ module lzd_engine #(
 
   lzd_range_decoder u_range_decoder (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_q),
     .in_data     (in_data),
     .in_last     (in_last),
     .in_bytes    (in_bytes),
@@ -160,7 +170,7 @@ module lzd_engine #(
 
   lzd_prob_store u_prob_store (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_q),
     .init_start     (blk_start),
     .init_busy      (init_busy),
     .adv_a          (adv_a),
@@ -185,7 +195,7 @@ module lzd_engine #(
 
   lzd_sequencer u_sequencer (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_q),
     .start          (start_q),
     .unc_len        (unc_len_q),
     .lc             (lc_q),
@@ -235,7 +245,7 @@ module lzd_engine #(
     .COPY_BYTES(COPY_BYTES)
   ) u_copier (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_q),
     .blk_start     (blk_start),
     .cq_valid      (cq_valid),
     .cq_ready      (cq_ready),
@@ -265,7 +275,7 @@ module lzd_engine #(
 
   lzd_window u_window (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_q),
     .blk_start     (blk_start),
     .cw_read_valid (cw_read_valid),
     .cw_read_word  (cw_read_word),
