@@ -701,10 +701,23 @@ the split of wide leaves, read 61.0 ps of register skew at the tree stage and
 needed 1,000 and 673 delay cells at global route. The trial was not routed
 in detail.
 
-The engine's tree is built as before. Its skew has the same cause: on run 37
-the latest registers (``u_prob_store/succ_low``) sit below gate
-``u_prob_store/_18214_`` behind two of the builder's delay buffers, and the
-earliest (``u_range_decoder/bound_carry[12]``) on the ungated tree.
+The engine's tree had the same cause: on run 37 the latest registers
+(``u_prob_store/succ_low``) sat below gate ``u_prob_store/_18214_`` behind two
+of the builder's delay buffers, and the earliest
+(``u_range_decoder/bound_carry[12]``) on the ungated tree; run 40 read 139.0 ps.
+The engine is now built the same way as the top, without the builder's
+padding and with the same balance step (``flow/lzd_engine.cts_pre.tcl``,
+``flow/lzd_engine.cts_balance.tcl``, ``flow/cts_register_balance.tcl``). On
+run 40's placement (tree stage and global route at 4 threads) it read 61.0 ps
+of register skew at global route, SRAM pins -6.4 to +7.4 ps from the
+registers' mean, and setup -124.57 ps and hold -30.76 ps at global route
+against -116.32 and +10.62 ps on run 40.
+
+At both levels an SRAM's own buffer is padded to the registers' mean rather
+than to the balance target (the 95th percentile of the registers' arrivals),
+since the budget measures an SRAM's offset from that mean: padded to the target,
+the top's SRAM pins stood 18.2 to 30.6 ps after the mean at global route
+(trial on run 41's placement), against 27.8 ps.
 
 Resets
 ------
@@ -1647,7 +1660,8 @@ come with that depth:
 Both levels fail the checks on their routed databases (runs 37 and 38). The
 top's tree has been rebuilt for it and tried to global route, where it meets
 the skew and SRAM figures and misses the engines' by less than 2 ps (see
-`Tree skew`_). The engine's tree has not been rebuilt.
+`Tree skew`_). The engine's tree has been rebuilt the same way and read
+61.0 ps at global route on run 40's placement (`Tree skew`_).
 
 Power and IR
 ------------

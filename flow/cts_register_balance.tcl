@@ -78,7 +78,14 @@ proc lzd_plan_padding {net extra target stage} {
   foreach child [dict get $::lzd_children $net] {
     lassign $child pin below
     if {$below < -1e29} continue
-    set stages [lzd_stages $target [expr {$below + $extra}] $stage]
+    # An SRAM's own buffer is padded to the registers' mean, against which the clock budget
+    # measures an SRAM's offset; padded to the target (the 95th percentile) it stood 18 to 31 ps
+    # after the top's mean at global route, against 27.8 ps.
+    set branch_target $target
+    if {[string match lzd_sram_clkbuf_* [get_full_name [get_cells -of_objects $pin]]]} {
+      set branch_target $::lzd_sram_target
+    }
+    set stages [lzd_stages $branch_target [expr {$below + $extra}] $stage]
     if {$stages} { lappend moves [list [list $pin] $stages] }
     set output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
     lappend plan {*}[lzd_plan_padding [get_nets -of_objects $output] [expr {$extra + $stages * $stage}] \
@@ -167,6 +174,9 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   set latest [lzd_latest $root]
   set ordered [lsort -real $::lzd_arrivals]
   set target [expr {$pass == 1 ? $latest : [lindex $ordered [expr {int(0.95 * [llength $ordered])}]]}]
+  set sum 0.0
+  foreach arrival $ordered { set sum [expr {$sum + $arrival}] }
+  set ::lzd_sram_target [expr {$sum / [llength $ordered]}]
   set plan [lzd_plan_padding $root 0.0 $target $stage_delay]
   set added 0
   foreach entry $plan {
