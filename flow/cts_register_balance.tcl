@@ -142,21 +142,29 @@ dict for {net entry} $::lzd_sinks {
 puts "cts_balance: $splits wide leaves split"
 estimate_parasitics -placement
 
-# SRAM buffers one level up
+# SRAM buffers moved up the tree
 # From a leaf's input net the BUFx4 into the 25 fF pin came out later than the registers beside
-# it (run 38), so it is fed from the net above and padded like any branch.
+# it (run 38), so it is fed from a net LZD_SRAM_CLIMB buffers above (default 1) and padded like
+# any branch, to the registers' mean. One level up left the top's SRAM pins 20.5 to 33.4 ps
+# after the mean at the tree stage (trial on run 41's placement), with no padding to remove;
+# two levels, with a wire repeater counted as one, -8.5 to +30.0 ps.
+set sram_climb [expr {[info exists ::env(LZD_SRAM_CLIMB)] ? $::env(LZD_SRAM_CLIMB) : 1}]
 foreach inst [$block getInsts] {
   if {![string match lzd_sram_clkbuf_* [$inst getName]]} continue
   set input [$inst findITerm A]
-  set feeder ""
-  foreach iterm [[$input getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { set feeder [$iterm getInst] }
+  for {set level 0} {$level < $sram_climb} {incr level} {
+    set feeder ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set feeder [$iterm getInst] }
+    }
+    if {$feeder eq "" || ![string match BUF* [[$feeder getMaster] getName]]} break
+    set upper [[$feeder findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    puts "cts_balance: [$inst getName] fed from [$upper getName] above [$feeder getName]"
+    # The tree builder's wire repeaters are not a level of the tree.
+    if {[string match wire* [$feeder getName]]} { incr level -1 }
   }
-  if {$feeder eq "" || ![string match BUF* [[$feeder getMaster] getName]]} continue
-  set upper [[$feeder findITerm A] getNet]
-  $input disconnect
-  $input connect $upper
-  puts "cts_balance: [$inst getName] fed from [$upper getName] above [$feeder getName]"
 }
 estimate_parasitics -placement
 

@@ -84,16 +84,23 @@ ROUTE_FIX = flow/route_fix.sh flow/route_fix.tcl flow/route_fix_route.tcl flow/s
 # The top's clock nets whose worst pin reads over TOP_CLOCK_SPLIT (ps, SS, on the flow's
 # extraction) are split at the routed repair, and its repair routes every net again on the kept
 # guides (LZD_ROUTE_ALL, see flow/route_fix_route.tcl).
-TOP_CLOCK_SPLIT = 85
+# At 85 ps, clkbuf_4_10__f__13686_'s leaf read 70.0 ps here and was not split; a larger driver
+# took it to 58.2 ps in the second repair, and sign-off still read 77.1 ps at TT at its far
+# register u_merger.fifo_data[7][70] (run 46), since the wire, not the driver, sets that slew.
+TOP_CLOCK_SPLIT = 60
 ROUTED_SLEW_MARGIN = 15
 ENGINE_ECO_MARGINS = LZD_ECO_HOLD_MARGIN=8 LZD_ECO_SETUP_GUARD=5 LZD_ECO_PORT_SKEW=48 LZD_ECO_SETUP_MARGIN=8
 TOP_ECO_MARGINS    = LZD_ECO_HOLD_MARGIN=12 LZD_ECO_SETUP_GUARD=5 LZD_ECO_CLOCK_SLEW=60 LZD_ECO_SETUP_MARGIN=8
 # Where a routed repair routes only its changed nets (the engine's, the top's second), it mends
 # hold by delay cells on every endpoint under the ECO's hold target plus 2 ps, on its extraction,
-# keeping 15 ps of setup at the cell's pin, and brings register clock pins under 60 ps at SS by
-# the driving buffer's Vt or size, since the ECO's Vt swaps cannot mend a scan link and undo a
-# clock buffer's swap that costs hold (run 41).
-ENGINE_ROUTE_REPAIR = LZD_ROUTE_HOLD=10 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 LZD_ROUTE_CLOCK_SLEW=60
+# keeping 15 ps of setup at the cell's pin, since the ECO's Vt swaps cannot mend a scan link
+# (run 41). The top's also brings register clock pins under 60 ps at SS by the driving buffer's
+# Vt or size, since its ECO undid such a swap where it cost hold (run 41).
+# The engine's repair leaves clock buffers alone: on run 45 the faster BUFx10 of
+# clkbuf_4_13__f_clk_regs clocked port registers early and sign-off read 69.9 ps of port skew
+# against 55.6 (u_window/g_fifo[2].last_above), which the ECO's port step, making late leaves
+# faster only, cannot mend; run 40's engine read 58.9 ps of clock-pin slew against 60 without it.
+ENGINE_ROUTE_REPAIR = LZD_ROUTE_HOLD=10 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15
 TOP_ROUTE_REPAIR    = LZD_ROUTE_HOLD=14 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 LZD_ROUTE_CLOCK_SLEW=60
 $(ENGINE_RESULTS)/5_route_drt.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

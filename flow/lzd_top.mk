@@ -82,6 +82,8 @@ export TNS_END_PERCENT    = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/lzd_top.cts_pre.tcl
 export LZD_CTS_BALANCE_TCL    = flow/lzd_top.cts_balance.tcl
+# The SRAMs' own buffers are fed from two buffers above the leaf next to them (cts_register_balance.tcl).
+export LZD_SRAM_CLIMB         = 2
 export POST_CTS_TCL           = flow/cts_post.tcl
 export LZD_SDC                = constraints/lzd_top.func.sdc
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R

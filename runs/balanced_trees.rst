@@ -1,0 +1,130 @@
+Balanced clock trees at both levels (runs 42 to 44)
+===================================================
+
+Runs 40 and 41 failed the clock-tree check on the tree builder's latency
+padding (engine register skew 139.0 ps, top 171.7 ps, against the budget's
+55.5 ps), and the engine missed setup by 52.8 ps on ``rst_n``'s resets into
+``u_prob_store``, whose registers the padding clocked 70 ps before sign-off's
+port reference. These runs try the trees without the padding, balanced on the
+timer's arrivals (``flow/cts_register_balance.tcl``), on the placements of
+runs 40 and 41. Each ran the flow's tree stage and global route (ORFS
+``do-cts`` and ``do-grt`` at 4 threads) on a copy of the placed database, not
+under make. Figures are at SS unless named; the clock-tree figures are those
+of ``make check-clock-tree-*`` (``CHECK_TREE_STAGE`` as given), on estimated
+parasitics with M5 clock wires.
+
+Run 42: the engine, flow of 33b9d62, on run 40's placement
+-----------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 40 (padded tree)
+     - Run 42
+   * - Register skew at global route, SS / FF / TT
+     - 139.0 ps at sign-off
+     - 61.0 / 39.2 / 43.3 ps
+   * - SRAM clock pins from the registers' mean, SS
+     - +46.1 ps at sign-off
+     - -6.4 to +7.4 ps
+   * - Clock gate branches, register means at SS
+     - not measured
+     - 522.7 to 556.5 ps
+   * - Setup and hold after the tree's repair
+     - not recorded
+     - +5.57 ps, +17.86 ps
+   * - Setup and hold at global route, after its hold step
+     - -116.32 ps, +10.62 ps
+     - -124.57 ps, -30.76 ps
+   * - Delay cells of global route's hold step
+     - 688
+     - 1,141, and 999 more tried and taken out again for setup
+
+The balance step padded 32 nets with 117 stages in its first pass and 26 to
+41 nets in each of four more. Global route's hold step left 18 endpoints
+without setup room for a cell. A session on the global-route database
+(placement parasitics) named the worst setup paths: ``out_ready`` and
+``rst_n`` into ``u_window/out_keep`` and ``u_window/closed``, whose path
+carried three HB4xp67 cells (about 330 ps) that the hold step had put there
+for ``rst_n``'s paths of zero minimum input delay. That reading used the
+platform's clock-wire resistance, not the tree's M5, and is not a sign-off
+figure. The engine's reset is now registered at its port (37fe2b1), which
+takes ``rst_n``'s fanout out of the port budget and those hold paths with it;
+no run has measured that change yet.
+
+With the SRAM buffers padded to the registers' mean (aa1a214), the tree stage
+alone on the same placement read register skew 59.4 ps at SS, 42.1 ps at FF
+and 48.9 ps at TT, SRAM pins -15.9 to +11.8 ps at SS, and setup +2.00 ps and
+hold +17.28 ps after the tree's repair.
+
+Run 43: the top, flow of 33b9d62, on run 41's placement
+-------------------------------------------------------
+
+The top's tree scripts without padding were merged after 20ac61f, so run 41
+did not use them. Run 43 ran them on run 41's placement with run 40's
+engine views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 41 (padded tree)
+     - Run 43
+   * - Register skew at global route, SS / FF / TT
+     - 171.7 ps at sign-off (SS)
+     - 46.0 / 55.9 / 45.1 ps
+   * - SRAM clock pins from the registers' mean, SS
+     - +85.4 ps at sign-off
+     - +18.2 to +30.6 ps
+   * - Engine registers from the registers' mean, SS and FF
+     - up to +43.5 ps (FF) at sign-off
+     - -13.0 to -3.6 ps, +18.9 to +25.8 ps
+   * - Setup and hold at global route, after its hold step
+     - -42.96 ps, +9.90 ps
+     - -38.14 ps, +11.47 ps
+
+So the balanced top costs no setup on run 41's placement, where the trial on
+run 38's (``doc/plan.rst``, Tree skew) read -103.35 ps. It fails the check by
+0.4 ps of skew at FF and 2.8 ps on ``u_input_buffer.u_bank1``'s SRAM pin.
+
+Tree-stage trials of the SRAM buffers' feed, on run 41's placement (the tree
+stage alone, 2 to 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow
+     - Register skew SS / FF / TT
+     - SRAM pins from the mean
+     - Engine registers, FF
+   * - aa1a214: SRAM buffers one level up, padded to the mean
+     - 64.4 / 75.0 / 68.3 ps
+     - +20.5 to +33.4 ps (SS)
+     - +20.0 to +26.1 ps
+   * - Two levels up (``LZD_SRAM_CLIMB = 2``), a wire repeater counted as a level
+     - 48.8 / 44.9 / 40.5 ps
+     - -8.5 to +30.0 ps (FF and TT)
+     - +22.2 to +28.3 ps
+
+With one level up the SRAM buffers were already later than the mean before any
+padding, so padding to the mean changed nothing. Two levels up brought banks 0
+and 1 near the mean; banks 2 and 3 climbed through a wire repeater of the tree
+builder, which counted as a level, and stayed late. The flow now skips wire
+repeaters when it climbs.
+
+Run 44: the top with a flatter free-page search (not adopted)
+-------------------------------------------------------------
+
+Run 41's worst top paths end at ``u_input_buffer.slot_page``. A restructured
+``lzd_input_buffer`` searched the lowest free bit of all eight groups beside
+the group search and then selected one. Yosys's ``equiv_make``,
+``equiv_simple -seq 2`` and ``equiv_induct -seq 2`` proved it equal to the
+committed RTL (2,073 equivalence cells proven), and a copy with the selected
+bit inverted left 2 unproven. The top built from synthesis to global route
+on it (4 threads, run 40's engine views) read -83.48 ps of setup at global
+route before its hold step, against -39.11 ps on run 43, with the worst path
+from ``in_valid[3]`` into ``slot_page[5][4]`` rather than from ``free_map``.
+A new placement moves such figures by tens of picoseconds, so the run does
+not show the change to be worse, but it shows no gain; the change was not
+committed.
