@@ -32,7 +32,9 @@ the engine views' derate (``engine_view_hold.rst``). Runs 37 and 38 were
 built by ``make signoff`` at 76252f1 in one command from a clean checkout,
 and run 39 took the top of 0f5ca33 to its routed repair. Runs 40 and 41 were
 built by ``make signoff`` at 20ac61f from a clean checkout, resumed once in
-the same build after a memory kill (``make_signoff.rst``).
+the same build after a memory kill (``make_signoff.rst``). Runs 42 to 46
+started from copies of runs 40 and 41's databases, outside make
+(``balanced_trees.rst``, ``routed_hold_repair.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -499,6 +501,62 @@ the same build after a memory kill (``make_signoff.rst``).
        slack (hold -8.8 ps at FF), clocks (clock-pin slew 75.9 ps at TT) and
        levels; setup +8.1 ps at SS; DRC passes
      - ``make_signoff.rst``
+   * - 42
+     - lzd_engine
+     - tree stage and global route of 33b9d62 (tree without the builder's
+       padding) on run 40's placement, 4 threads, outside make
+     - -124.57 at global route
+     - not recorded
+     - -30.76 at global route (1,141 delay cells)
+     - 0
+     - not run
+     - register skew 61.0 ps at SS at global route
+     - ``balanced_trees.rst``
+   * - 43
+     - lzd_top
+     - tree stage and global route of 33b9d62 on run 41's placement, 4
+       threads, outside make
+     - -38.14 at global route
+     - not recorded
+     - +11.47 at global route
+     - 0
+     - not run
+     - register skew 46.0 / 55.9 / 45.1 ps at SS / FF / TT
+     - ``balanced_trees.rst``
+   * - 44
+     - lzd_top
+     - synthesis to global route with a restructured free-page search (not
+       adopted), 4 threads
+     - -83.48 at global route before its hold step
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - ``balanced_trees.rst``
+   * - 45
+     - lzd_engine
+     - run 40's detailed route through the routed repair of 33b9d62 (250 delay
+       cells), the ECO, finishing and sign-off's slack and clocks groups
+     - -106.08 before the ECO, +7.92 after; sign-off -29.1 at SS (``rst_n``)
+     - not recorded
+     - +6.80 before the ECO, +8.18 after; sign-off passes
+     - 0
+     - 0 after the repair's second routing try
+     - port skew 69.9 ps at sign-off (fails)
+     - ``routed_hold_repair.rst``
+   * - 46
+     - lzd_top
+     - run 41's first ECO through the second repair of 33b9d62 (124 delay
+       cells, 3 clock buffers), the ECO, finishing and sign-off's slack and
+       clocks groups
+     - +7.75 before the ECO, +8.08 after; sign-off passes (+8.1)
+     - not recorded
+     - +13.23 before and after the ECO; sign-off passes (+13.2)
+     - 0
+     - 0 after the repair's routing
+     - clock-pin slew 77.1 ps at TT at sign-off (fails)
+     - ``routed_hold_repair.rst``
 
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``. Pictures of the routed levels: ``engine_routed.png``
