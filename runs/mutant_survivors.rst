@@ -245,3 +245,14 @@ those names do not exist.
 
 The gate-level check (``gatesim``) was not run on the new bench, and it
 will see the longer errors run on both netlists. No other check was run.
+
+CI run of aa1a214
+-----------------
+
+``make ci`` in a clean clone of aa1a214 (the engine's reset registered at its
+port) passed both mutant groups: the engine's survivors are 0, 15 and 19 as
+before; at the top, 99, 107 and 110 survive, and 14 and 16 were "set aside
+by rule, without proof, and redrawn" by the sign-off command, which says of
+them that each changes only a RAM's idle pins, unused reads or order of
+words, or scan mode. Top 16 is therefore no longer drawn, and six survivors
+remain.

@@ -25,7 +25,14 @@ engine's sign-off fails on slack: setup misses by 52.8 ps at SS on reset
 paths from `rst_n` and hold by 1.8 ps at FF. The top's sign-off (run 41)
 fails hold by 8.8 ps at FF on four scan links, clock-pin slew (75.9 ps at TT
 on 3 pins) and levels, which fails because the engine's run failed. No base revision
-for the two ECOs is named yet. Both ECOs are prepared as patch sets with
+for the two ECOs is named yet.
+
+Since then (runs 42 to 46, on copies of runs 40 and 41's databases): the
+engine's clock tree is built without the builder's padding like the top's
+(register skew 61.0 ps at global route, against 139.0), the engine registers
+`rst_n` at its port, and the routed repair mends hold with delay cells on
+every endpoint, which took both levels' sign-off hold to a pass on runs 40
+and 41's routing (`runs/routed_hold_repair.rst`). Both ECOs are prepared as patch sets with
 their tests and sign-off configurations (`eco/`), and the functional ECO stage
 has been tried on run 37's engine (`runs/eco_flow_trial.rst`). Full figures
 are in `runs/results.rst` and `runs/make_signoff.rst`.
@@ -46,7 +53,7 @@ Runs are numbered as in `runs/README.rst`.
 | Engine cells at first synthesis | about 22,000 | 38,091 | run 1 in `runs/` |
 | Top cells at first synthesis | about 15,000 | 15,193 | runs 4 to 8 |
 | Engine setup slack | no negative slack | fails, -52.8 ps at SS (318 endpoints from `rst_n` and `in_last`); +4.1 ps on run 37 | 20ac61f, run 40, `make signoff` (`signoff run signoff/lzd_engine.toml -j 4 --record`) |
-| Engine hold slack | no negative slack | fails, -1.8 ps at FF (1 endpoint); +3.2 ps on run 37 | 20ac61f, run 40, as above |
+| Engine hold slack | no negative slack | fails, -1.8 ps at FF (1 endpoint); passes with the routed hold repair on run 40's routing (run 45) | 20ac61f, run 40, as above; 33b9d62, run 45, `signoff run --only slack,clocks` |
 | Engine slew and capacitance | Liberty's limits | no pin over | 20ac61f, run 40, as above |
 | Engine DRC, LVS, routing | clean | pass | 20ac61f, run 40, as above |
 | Engine clock tree | port skew within 5% of the period (sign-off) | 46.8 ps against 55.55 ps | 20ac61f, run 40, as above |
@@ -54,7 +61,7 @@ Runs are numbered as in `runs/README.rst`.
 | Engine IR drop | 1% | 0.39% | 20ac61f, run 40, as above |
 | Engine power, sign-off workload | not bound | 47.14 mW at TT | 20ac61f, run 40, as above |
 | Top setup slack | no negative slack | +8.1 ps at SS, +128.1 at TT, +178.6 at FF | 20ac61f, run 41, `make signoff` (`signoff run signoff/lzd_top.toml -j 4 --record`) |
-| Top hold slack | no negative slack | fails, -8.8 ps at FF on 4 scan links and -3.8 ps at TT on 1; +0.9 ps at SS | 20ac61f, run 41, as above |
+| Top hold slack | no negative slack | fails, -8.8 ps at FF on 4 scan links and -3.8 ps at TT on 1; passes (+13.2 ps) with the routed hold repair on run 41's routing (run 46) | 20ac61f, run 41, as above; 33b9d62, run 46, `signoff run --only slack,clocks` |
 | Top slew | Liberty's limits | no pin over | 20ac61f, run 41, as above |
 | Top clock-pin slew | at most 60 ps at TT | fails, 75.9 ps at `u_merger.fifo_data[7][70]` (3 of 4,092 pins); 59.2 ps on run 38 | 20ac61f, run 41, as above |
 | Top DRC, LVS, routing | clean | pass | 20ac61f, run 41, as above |
@@ -62,7 +69,7 @@ Runs are numbered as in `runs/README.rst`.
 | IR drop over both levels | 3% | 1.467% on VDD | runs 40 and 41, `make check-ir-share` (run after the top's sign-off, which `make signoff` ran beside it) |
 | Top area | not bound | 81.00%, 3,371 um2 of cells (23,882 cells) | run 41, `make CHECK_STAGE=6_final check-util-top check-vt-top` (in `make signoff`) |
 | Flat timing, both levels | no negative slack | SS passes (+8.1 ps setup, +0.9 ps hold, engine boundaries +43.1 ps hold); FF fails, hold -8.8 ps on the top's scan links (boundaries +22.9 ps) | runs 40 and 41, `make check-flat-timing` (in `make signoff`); runs 37 and 38 failed boundary hold by 4.4 ps at SS |
-| Clock trees | (own check) register skew at most 55.5 ps, SRAM and engine offsets at most 27.8 ps (plan, Clock budget) | fails, 95.7 ps (engine) and 193.9 ps (top) at SS; 43.7 ps on the rebuilt top tree at the tree stage | runs 37 and 38; trial on run 38's placement, `make check-clock-tree-engine check-clock-tree-top` |
+| Clock trees | (own check) register skew at most 55.5 ps, SRAM and engine offsets at most 27.8 ps (plan, Clock budget) | fails, 139.0 ps (engine) and 171.7 ps (top) at SS on the padded trees; balanced trees at global route: engine 61.0 ps, top 55.9 ps at FF and an SRAM +30.6 ps | runs 40 and 41 (`make signoff`); runs 42 and 43 (33b9d62), `make check-clock-tree-engine check-clock-tree-top CHECK_TREE_STAGE=5_1_grt` |
 | ECO sites | room for 150 cells within 20 um of the logic | copier 44.3 um2 free (17.5 needed, 10.2 um away), sequencer passes, APB 42.2 um2 (17.1 needed, 10.1 um away) | runs 40 and 41, `make check-eco-whitespace-engine check-eco-whitespace-top` (in `make signoff`) |
 | Top outline and channels | at most 193,900 um2 (locked goal), channels at most 12 um | 190,879 um2, 398.736 x 478.71 um, channels 11.88 um | 20ac61f, run 41 floorplan |
 | SLVT share | at most 25% per level | 0.9% (engine), 2.1% (top) | runs 40 and 41, `make CHECK_STAGE=6_final check-vt-engine check-vt-top` (in `make signoff`) |
@@ -83,22 +90,34 @@ off, which takes hours. Other targets are in `doc/build.rst`.
 ## Open items
 
 - Engine sign-off of the refitted outline (run 40) fails setup by 52.8 ps
-  at SS on `rst_n`'s synchronous resets into the probability store, whose
-  registers are clocked 70 ps before the port reference, and hold by 1.8 ps
-  at FF. The engine's tree still carries the tree builder's latency padding.
-- The top's tree without that padding (flow/lzd_top.cts_*.tcl, merged after
-  20ac61f) meets the skew budget at the tree stage on run 38's placement but
-  costs setup (-103.35 against -71.46 ps at global route) and has not been
-  routed. The engine's tree has not been rebuilt.
+  at SS on `rst_n`'s synchronous resets into the probability store. The reset
+  is now registered at the engine's port (37fe2b1); no routed run has
+  measured it yet.
+- The balanced engine tree (run 42) reads -124.57 ps of setup and -30.76 ps
+  of hold at global route, against -116.32 and +10.62 ps on the padded tree,
+  and 61.0 ps of register skew against the budget's 55.5 ps. It has not been
+  routed.
+- The balanced top tree costs no setup on run 41's placement (-38.14 against
+  -42.96 ps at global route, run 43) but misses the budget by 0.4 ps of skew
+  at FF and 2.8 ps on an SRAM pin. Feeding the SRAM buffers two levels up
+  (9a57bbd) was tried at the tree stage only.
+- The top's clock-pin slew still fails with a larger leaf driver (77.1 ps at
+  TT, run 46): the far register's wire sets it. Leaves are now split from
+  60 ps at the first routed repair; not yet run.
+- The engine's routed repair raised port skew to 69.9 ps (run 45) when it
+  sped up a clock buffer for slew; that step is now off at the engine.
 - The B stepping removes a stall that the integrated engine never takes, so
   it changes no cycle at the ports, and only the copier's unit bench reaches
   its new logic (`eco/b_stepping/README.rst`).
 - The base's distance registers and status lanes were removed by synthesis,
   so the distance check reads the copier's tail position instead.
-- Flat timing missed hold by 4.4 ps at SS on runs 37 and 38; the derated top
-  of run 41 has not yet been checked.
+- Flat timing (runs 40 and 41) passes at SS and fails hold at FF by 8.8 ps
+  on the top's scan links, which the routed hold repair mends at the top's
+  own sign-off (run 46); the flat check has not been run on it.
 - Our clock-tree check fails at both levels on the derived budget.
-- Four surviving mutants at the top and three in the engine have no test.
+- Three surviving mutants at the top and three in the engine have no test;
+  the fourth at the top (16) is now set aside by the sign-off command's rule
+  (CI run of aa1a214).
 - Output ports have no slew limit, and `prdata` read up to 711.9 ps before
   the routed repair (run 41).
 - Sign-off's DRC samples windows only (77 of the engine's 384 on run 37).
