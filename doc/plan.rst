@@ -1470,10 +1470,18 @@ The limits themselves are unchanged. Runs 37 and 38 signed off with setup
        full reroute
      - Repairs are judged 15 ps (30 ps) under the limit and mended to 10 ps
        below that.
+   * - Hold, routed repair that routes only its changed nets
+     - 0 ps
+     - 10 ps engine, 14 ps top, with 15 ps of setup kept at the cell's pin
+     - Delay cells on every endpoint under the target, on the extraction,
+       since the ECO's Vt swaps cannot mend a scan link; runs 45 and 46 then
+       passed sign-off's hold at both levels.
    * - Clock-pin slew
      - 60 ps at TT
-     - 60 ps at SS
-     - Run 38 read 59.2 ps at TT with a 65 ps target at SS.
+     - 60 ps at SS, and top leaves split from 60 ps at SS
+     - Run 38 read 59.2 ps at TT with a 65 ps target at SS. A leaf whose far
+       register's wire sets the slew gains nothing from a larger driver: run
+       46 read 77.1 ps at TT on a leaf that the session read at 58.2 ps.
    * - Engine port skew
      - 55.6 ps
      - 48 ps at SS
