@@ -1466,10 +1466,10 @@ The limits themselves are unchanged. Runs 37 and 38 signed off with setup
        runs 37 and 38, ahead of routing and the routed repairs.
    * - Slew, routed repair
      - 320 ps
-     - 295 ps where only changed nets are routed again, 280 ps at the top's
-       full reroute
-     - Repairs are judged 15 ps (30 ps) under the limit and mended to 10 ps
-       below that.
+     - 280 ps
+     - Repairs are judged 30 ps under the limit and mended to 10 ps below
+       that. Sign-off reads each corner on its own extraction: on run 47 a
+       net that read 301.8 ps at SS read 325.2 ps at FF.
    * - Hold, routed repair that routes only its changed nets
      - 0 ps
      - 10 ps engine, 14 ps top, with 15 ps of setup kept at the cell's pin

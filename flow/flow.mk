@@ -88,7 +88,11 @@ ROUTE_FIX = flow/route_fix.sh flow/route_fix.tcl flow/route_fix_route.tcl flow/s
 # took it to 58.2 ps in the second repair, and sign-off still read 77.1 ps at TT at its far
 # register u_merger.fifo_data[7][70] (run 46), since the wire, not the driver, sets that slew.
 TOP_CLOCK_SPLIT = 60
-ROUTED_SLEW_MARGIN = 15
+# Sign-off reads slew at each corner on its own extraction: on run 47 one net of 51 loads
+# (net8731, a BUFx24 at SLVT) read 301.8 ps at SS and 325.2 ps at FF, against 320, where the
+# routed repair, judging 15 ps under the limit on its one extraction, had left it; so the
+# routed repairs judge 30 ps under the limit.
+ROUTED_SLEW_MARGIN = 30
 ENGINE_ECO_MARGINS = LZD_ECO_HOLD_MARGIN=8 LZD_ECO_SETUP_GUARD=5 LZD_ECO_PORT_SKEW=48 LZD_ECO_SETUP_MARGIN=8
 TOP_ECO_MARGINS    = LZD_ECO_HOLD_MARGIN=12 LZD_ECO_SETUP_GUARD=5 LZD_ECO_CLOCK_SLEW=60 LZD_ECO_SETUP_MARGIN=8
 # Where a routed repair routes only its changed nets (the engine's, the top's second), it mends
