@@ -106,12 +106,20 @@ stage alone, 2 to 4 threads):
      - 48.8 / 44.9 / 40.5 ps
      - -8.5 to +30.0 ps (FF and TT)
      - +22.2 to +28.3 ps
+   * - 9a57bbd: two levels up, wire repeaters not counted
+     - 47.6 / 49.9 / 40.4 ps
+     - +15.0 to +16.5 ps (SS), -3.7 to +12.2 ps (FF)
+     - +19.3 to +25.4 ps
 
 With one level up the SRAM buffers were already later than the mean before any
 padding, so padding to the mean changed nothing. Two levels up brought banks 0
 and 1 near the mean; banks 2 and 3 climbed through a wire repeater of the tree
 builder, which counted as a level, and stayed late. The flow now skips wire
-repeaters when it climbs.
+repeaters when it climbs, and with that the top's tree stage passes the
+clock-tree check at every corner (9a57bbd, ``make check-clock-tree-top
+CHECK_TREE_STAGE=4_cts``); setup and hold after the tree's repair read
++4.95 ps and -82.09 ps, the hold left for global route's step. It has not
+been taken further.
 
 Run 44: the top with a flatter free-page search (not adopted)
 -------------------------------------------------------------
