@@ -34,7 +34,9 @@ and run 39 took the top of 0f5ca33 to its routed repair. Runs 40 and 41 were
 built by ``make signoff`` at 20ac61f from a clean checkout, resumed once in
 the same build after a memory kill (``make_signoff.rst``). Runs 42 to 46
 started from copies of runs 40 and 41's databases, outside make
-(``balanced_trees.rst``, ``routed_hold_repair.rst``).
+(``balanced_trees.rst``, ``routed_hold_repair.rst``). Runs 47 and 48 were
+built by ``make signoff`` at aa1a214 from a clean checkout, with the pending
+rows of 2297a58 (``make_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -557,6 +559,20 @@ started from copies of runs 40 and 41's databases, outside make
      - 0 after the repair's routing
      - clock-pin slew 77.1 ps at TT at sign-off (fails)
      - ``routed_hold_repair.rst``
+   * - 47
+     - lzd_engine
+     - ``make signoff`` of aa1a214 from a clean checkout (balanced tree,
+       reset registered at the port, routed hold repair); full sign-off:
+       SIGNOFF FAIL on electrical
+     - -246.87 at global route; -209.10 routed; +8.29 after the ECO;
+       sign-off +8.29
+     - not recorded
+     - +9.64 at global route (825 delay cells); +9.79 routed (75 delay
+       cells) and after the ECO; sign-off +9.79
+     - 0
+     - 0 after the detailed route and after the repair's routing
+     - 45.95% utilization routed; slew 325.2 ps at FF on one net (fails)
+     - ``make_signoff.rst``
 
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``. Pictures of the routed levels: ``engine_routed.png``

@@ -592,3 +592,65 @@ run after the sign-off, read 1.467% over both levels (PASS).
 .. code-block:: text
 
    SIGNOFF FAIL lzd_top (not signed off): 25 passed; failed: slack, clocks, levels
+
+make signoff of aa1a214 (runs 47 and 48)
+----------------------------------------
+
+aa1a214 carries the balanced engine tree, the engine's reset registered at
+its port, the routed repair's hold step on every endpoint and its clock-pin
+slew step, and the SRAM buffers padded to the registers' mean. ``make
+FLOW_CORES=8 signoff`` started at 13:52 in a clean clone under
+``/var/cache``, with other jobs on the machine (trials, CI) until about 15:45.
+
+At 15:24 the clone was fast-forwarded by mistake to a later commit of the
+main line, whose flow files differ, and at about 15:27 it was reset to
+2297a58, which differs from aa1a214 only in ``signoff/pending`` (the hold rows
+of both levels and the engine's setup row taken out), with the three flow
+files that had changed given back their earlier dates so that make would not
+rebuild from them. Every stage of the engine had run by then on aa1a214's
+files; the top was in its first full reroute, whose make had already read its
+settings. The engine's sign-off run started at 15:23, on aa1a214's files and
+the pending rows of 6e49fa5 (aa1a214 with the hold rows taken out); the top's
+sign-off reads 2297a58.
+
+Engine, run 47
+~~~~~~~~~~~~~~
+
+- Tree stage 5 min 30 s (the balance step padded 31 nets with 114 stages in
+  its first pass and 19 to 34 in each of four more); setup +3.28 ps and hold
+  +17.66 ps after the tree's repair.
+- Global route 8 min 17 s: 825 delay cells (140 more tried and taken out);
+  setup -246.87 ps and hold +9.64 ps on the global routes.
+- Detailed route 34 min 11 s at a peak of 19.9 GB, 0 markers.
+- Routed repair: no clock buffer over 60 ps, 75 delay cells (50 more tried
+  and taken out), 137 changed and 75 new nets, routed on the first try.
+- ECO: from -209.10 ps of setup and +9.79 ps of hold to +8.29 and +9.79 ps on
+  its extraction, after 463 swaps for setup, 10 leaf clock buffers for the
+  endpoints left and 1 register (421 cells changed Vt).
+
+``signoff run signoff/lzd_engine.toml -j 4 --record`` passed every group but
+one, slack, clocks, DRC, LVS, IR, power, goals and mutants among them:
+setup +8.29 ps and hold +9.79 ps (the figures' worst over the corners),
+power 47.65 mW. It failed electrical: slew at FF 325.2 ps against 320 on 11
+pins of one net, ``net8731``, a BUFx24 at SLVT with 51 loads, which reads
+301.8 ps at SS. The routed repair had judged slew 15 ps under the limit on
+its one extraction; the flow now judges it 30 ps under (5c37b0b).
+
+.. code-block:: text
+
+   SIGNOFF FAIL lzd_engine (not signed off): 26 passed; failed: electrical
+
+The project's checks on run 47's engine, run beside the top's flow from
+another clone of the same checks (``CHECK_RESULTS`` on this build):
+
+- clock tree: FAIL, register skew 152.6 ps at SS, 100.4 ps at FF and
+  120.6 ps at TT, SRAM pins -44.7 to +6.5 ps from the registers' mean at SS.
+  The tree stage had read 59.4 ps on run 40's placement. The latest register,
+  ``u_copier.tail_pos[5]``, is clocked at 651.6 ps through stages of 81 ps
+  (``lzd_balance_buf_190``) and 89 ps (``clkbuf_leaf_157_clk``) on the
+  routed wires; the cause has not been traced further.
+- Vt share: PASS, SLVT 1.0% of 41,144 cells.
+- Utilization: PASS, 45.95%.
+- Scan: PASS, 4 chains of 939 to 940 flops.
+- ECO whitespace: PASS, least free 44.97 um2 (copier) against 17.68 um2,
+  9.6 um from its logic.

@@ -52,14 +52,14 @@ Runs are numbered as in `runs/README.rst`.
 | Mutants caught, top | 85% of 30, 70% of 20 | 96.7% (29 of 30), 85% (17 of 20) | b4dca36 (RTL of 94275db), `signoff run signoff/lzd_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/top-mut`; 86.7% on runs 24, 34 and 35 |
 | Engine cells at first synthesis | about 22,000 | 38,091 | run 1 in `runs/` |
 | Top cells at first synthesis | about 15,000 | 15,193 | runs 4 to 8 |
-| Engine setup slack | no negative slack | fails, -52.8 ps at SS (318 endpoints from `rst_n` and `in_last`); +4.1 ps on run 37 | 20ac61f, run 40, `make signoff` (`signoff run signoff/lzd_engine.toml -j 4 --record`) |
-| Engine hold slack | no negative slack | fails, -1.8 ps at FF (1 endpoint); passes with the routed hold repair on run 40's routing (run 45) | 20ac61f, run 40, as above; 33b9d62, run 45, `signoff run --only slack,clocks` |
-| Engine slew and capacitance | Liberty's limits | no pin over | 20ac61f, run 40, as above |
-| Engine DRC, LVS, routing | clean | pass | 20ac61f, run 40, as above |
-| Engine clock tree | port skew within 5% of the period (sign-off) | 46.8 ps against 55.55 ps | 20ac61f, run 40, as above |
+| Engine setup slack | no negative slack | +8.29 ps (run 47); -52.8 ps at SS on run 40 | aa1a214, run 47, `make signoff` (`signoff run signoff/lzd_engine.toml -j 4 --record`) |
+| Engine hold slack | no negative slack | +9.79 ps (run 47); -1.8 ps at FF on run 40 | aa1a214, run 47, as above |
+| Engine slew and capacitance | Liberty's limits | fails, 325.2 ps at FF against 320 on 11 pins of one net (301.8 ps at SS); no pin over on run 40 | aa1a214, run 47, as above |
+| Engine DRC, LVS, routing | clean | pass | aa1a214, run 47, as above |
+| Engine clock tree | port skew within 5% of the period, clock-pin slew 60 ps (sign-off) | pass | aa1a214, run 47, as above |
 | Engine outline | at most 36,200 um2 (locked goal), 3:2 at 46% | 36,179 um2, 155.088 x 233.28 um, 46.05% routed (41,868 cells) | 20ac61f, run 40, sign-off goals and `make check-util-engine` |
 | Engine IR drop | 1% | 0.39% | 20ac61f, run 40, as above |
-| Engine power, sign-off workload | not bound | 47.14 mW at TT | 20ac61f, run 40, as above |
+| Engine power, sign-off workload | not bound | 47.65 mW at TT | aa1a214, run 47, as above |
 | Top setup slack | no negative slack | +8.1 ps at SS, +128.1 at TT, +178.6 at FF | 20ac61f, run 41, `make signoff` (`signoff run signoff/lzd_top.toml -j 4 --record`) |
 | Top hold slack | no negative slack | fails, -8.8 ps at FF on 4 scan links and -3.8 ps at TT on 1; passes (+13.2 ps) with the routed hold repair on run 41's routing (run 46) | 20ac61f, run 41, as above; 33b9d62, run 46, `signoff run --only slack,clocks` |
 | Top slew | Liberty's limits | no pin over | 20ac61f, run 41, as above |
