@@ -32,7 +32,10 @@ engine's clock tree is built without the builder's padding like the top's
 (register skew 61.0 ps at global route, against 139.0), the engine registers
 `rst_n` at its port, and the routed repair mends hold with delay cells on
 every endpoint, which took both levels' sign-off hold to a pass on runs 40
-and 41's routing (`runs/routed_hold_repair.rst`). Both ECOs are prepared as patch sets with
+and 41's routing (`runs/routed_hold_repair.rst`). `make signoff` of aa1a214
+built the engine with all three (run 47): its sign-off passes every group
+but electrical, which fails by 5.2 ps of slew at FF on one net; setup and
+hold pass (+8.29 and +9.79 ps). Both ECOs are prepared as patch sets with
 their tests and sign-off configurations (`eco/`), and the functional ECO stage
 has been tried on run 37's engine (`runs/eco_flow_trial.rst`). Full figures
 are in `runs/results.rst` and `runs/make_signoff.rst`.
@@ -89,14 +92,13 @@ off, which takes hours. Other targets are in `doc/build.rst`.
 
 ## Open items
 
-- Engine sign-off of the refitted outline (run 40) fails setup by 52.8 ps
-  at SS on `rst_n`'s synchronous resets into the probability store. The reset
-  is now registered at the engine's port (37fe2b1); no routed run has
-  measured it yet.
-- The balanced engine tree (run 42) reads -124.57 ps of setup and -30.76 ps
-  of hold at global route, against -116.32 and +10.62 ps on the padded tree,
-  and 61.0 ps of register skew against the budget's 55.5 ps. It has not been
-  routed.
+- The engine's sign-off (run 47) fails electrical: 325.2 ps of slew at FF
+  against 320 on one net of 51 loads, which the routed repair read under its
+  15 ps margin at SS. The repairs now judge slew 30 ps under the limit; not
+  yet run.
+- The balanced engine tree reads 152.6 ps of register skew on the routed
+  engine (run 47), against 59.4 ps at the tree stage; two stages on the
+  latest register's path take 81 and 89 ps on the routed wires. Not traced.
 - The balanced top tree costs no setup on run 41's placement (-38.14 against
   -42.96 ps at global route, run 43) but misses the budget by 0.4 ps of skew
   at FF and 2.8 ps on an SRAM pin. Feeding the SRAM buffers two levels up
