@@ -65,10 +65,15 @@ SIGNOFF_OUT = build/signoff
 # flow/flow.mk copies a view over only when its content changed, so the top's floorplan stands
 # when the routed views replace the tree's. This takes the run from about eleven hours to
 # about eight.
+# A failing level does not stop the others: the last line runs whatever the second line's
+# status, and the recipe fails at the end if either failed. On make signoff of aa1a214 the
+# engine's failing sign-off ended the recipe after its second line, before the top's ECOs.
 signoff:
 	$(MAKE) ENGINE_VIEW_STAGE=4_cts engine-views
-	$(MAKE) -k -j2 signoff-engine top-route-on-tree
-	$(MAKE) -k signoff-top signoff-checks
+	status=0; \
+	$(MAKE) -k -j2 signoff-engine top-route-on-tree || status=1; \
+	$(MAKE) -k signoff-top signoff-checks || status=1; \
+	exit $$status
 
 .PHONY: top-route-on-tree
 top-route-on-tree:

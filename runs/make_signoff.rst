@@ -613,6 +613,13 @@ settings. The engine's sign-off run started at 15:23, on aa1a214's files and
 the pending rows of 6e49fa5 (aa1a214 with the hold rows taken out); the top's
 sign-off reads 2297a58.
 
+The engine's sign-off failed, and ``make -k -j2 signoff-engine
+top-route-on-tree`` then exited with an error once the top's first reroute
+had ended (15:57), which ended ``make signoff``'s recipe before its last
+line. That line, ``make -k signoff-top signoff-checks``, was started by hand
+in the same build at 15:59, as on run 41; the Makefile now runs it whatever
+the line before returns.
+
 Engine, run 47
 ~~~~~~~~~~~~~~
 
