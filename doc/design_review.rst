@@ -25,10 +25,13 @@ run that covers each finding and its final figure. The runs are numbered as in
      - Serious
      - Root gates open during the core reset and 16 cycles after it.
        Inferred gates see the reset, which comes ahead of the load enable.
-       The dispatcher waits for ``sts_idle``.
+       The dispatcher waits for ``sts_idle``. Each engine registers
+       ``rst_n`` at its port and leaves reset one edge after the top's
+       units, inside those 16 cycles.
      - ``+test=core_reset`` passes. Four-state start-up on the routed
        netlists of runs 37 and 38 shows 0 unknown control samples in 1,744
-       cycles.
+       cycles, and on the RTL with the engine's registered reset (37fe2b1)
+       the same.
    * - R2
      - Updates to nodes sharing one word were built on stale copies, so a
        literal tree diverged by the second literal of a context.
