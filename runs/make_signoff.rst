@@ -661,3 +661,31 @@ another clone of the same checks (``CHECK_RESULTS`` on this build):
 - Scan: PASS, 4 chains of 939 to 940 flops.
 - ECO whitespace: PASS, least free 44.97 um2 (copier) against 17.68 um2,
   9.6 um from its logic.
+
+Top, run 48
+~~~~~~~~~~~
+
+Placed and routed on the engine's tree views while the engine routed:
+
+- Tree stage 23 min 43 s: the balance put 8 stages between the spine and the
+  top's tree (engine registers within 31.6 ps of the top's mean on the tree
+  views), and the tree's repair left setup -44.41 ps and hold -82.54 ps.
+- Global route 5 min 29 s: 443 delay cells; setup -63.05 ps and hold
+  +11.65 ps on the global routes (run 41: -42.96 and +9.90).
+- Detailed route 36 min 13 s at a peak of 21.2 GB, 0 markers.
+- First routed repair: 16 cells resized, no clock leaf over 85 ps split;
+  it read -65.47 ps of setup and -6.78 ps of hold before it. The full
+  reroute took 33 minutes.
+- First ECO, on the routed engine's views: from -65.39 ps of setup and
+  -21.59 ps of hold to -28.01 and -5.22 ps, after 489 cells changed Vt
+  (160 leaf clock buffers among them). The worst setup endpoints are the
+  engines' root clock gates (``u_engine1_gate.u_icg``, -28.01 ps, from
+  ``u_dispatcher.engine_state``), a clock gate's enable from ``free_map``
+  (-18.42 ps) and ``u_input_buffer.slot_page`` (-13.04 ps). Run 41's first
+  ECO ended at +8.37 ps on the padded tree.
+- Second routed repair: one clock buffer changed for clock-pin slew
+  (``wire10207``, 60.2 to 58.8 ps), 3 drivers resized and 5 repeater chains
+  on long nets, and 257 delay cells on 257 endpoints, after which the session
+  read hold +14.01 ps at FF. Its routing stopped twice on DRT-1231
+  (``in_data[441]``'s SE pin, then ``u_merger.fifo_data[0][121]``'s D pin)
+  and was started a third time with both nets' wires removed.
