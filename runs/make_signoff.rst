@@ -684,8 +684,8 @@ Placed and routed on the engine's tree views while the engine routed:
   (-18.42 ps) and ``u_input_buffer.slot_page`` (-13.04 ps). Run 41's first
   ECO ended at +8.37 ps on the padded tree.
 - Second routed repair: one clock buffer changed for clock-pin slew
-  (``wire10207``, 60.2 to 58.8 ps), 3 drivers resized and 5 repeater chains
-  on long nets, and 257 delay cells on 257 endpoints, after which the session
+  (``wire10207``, 60.2 to 58.8 ps), 3 drivers given a faster Vt or a larger
+  size and 7 repeaters on 4 long nets, and 257 delay cells on 257 endpoints, after which the session
   read hold +14.01 ps at FF. Its routing stopped twice on DRT-1231
   (``in_data[441]``'s SE pin, then ``u_merger.fifo_data[0][121]``'s D pin)
   and was started a third time with both nets' wires removed.
