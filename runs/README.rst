@@ -573,6 +573,20 @@ rows of 2297a58 (``make_signoff.rst``).
      - 0 after the detailed route and after the repair's routing
      - 45.95% utilization routed; slew 325.2 ps at FF on one net (fails)
      - ``make_signoff.rst``
+   * - 48
+     - lzd_top
+     - the same ``make signoff`` (last line started by hand), balanced tree,
+       second repair with hold on every endpoint
+     - -63.05 at global route; -65.39 routed; -28.01 after the first ECO;
+       -14.91 after the second; sign-off -14.9 at SS (6 endpoints)
+     - not recorded
+     - +11.65 at global route (443 delay cells); -21.59 routed; +12.38 after
+       the second repair (257 delay cells) and ECO; sign-off passes
+     - 0
+     - 0 after each routing; the second repair's routing stopped twice on
+       DRT-1231
+     - clock-pin slew passes at sign-off
+     - ``make_signoff.rst``
 
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``. Pictures of the routed levels: ``engine_routed.png``

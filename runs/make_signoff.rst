@@ -689,3 +689,22 @@ Placed and routed on the engine's tree views while the engine routed:
   read hold +14.01 ps at FF. Its routing stopped twice on DRT-1231
   (``in_data[441]``'s SE pin, then ``u_merger.fifo_data[0][121]``'s D pin)
   and was started a third time with both nets' wires removed.
+- The third try routed the changed nets in 25 minutes. The second ECO went
+  from -27.57 ps of setup and +13.45 ps of hold to -14.91 and +12.38 ps (42
+  cells changed Vt).
+
+``signoff run signoff/lzd_top.toml -j 4 --record`` (started 17:29, read at
+17:41, before its DRC group had ended):
+
+- slack: FAIL, setup -14.9 ps at SS on 6 of 9,482 endpoints, the worst from
+  ``u_input_buffer.free_map[19]`` to clock gate ``_24785_``'s enable; hold
+  passes at every corner.
+- clocks: clock-pin slew passes, so sign-off failed the group on the pending
+  row kept for it (run 41's 75.9 ps), which has since left
+  ``signoff/pending``; every other clocks item passes.
+- electrical, LVS, equiv, power, crossings, corners and the rest read by
+  then: PASS.
+
+The top's setup misses are the paths that the padded tree had helped by a
+late capture: the root gates' and clock gates' enables and ``slot_page``
+(``doc/plan.rst``, Tree skew). They are the top's open item.

@@ -35,7 +35,9 @@ every endpoint, which took both levels' sign-off hold to a pass on runs 40
 and 41's routing (`runs/routed_hold_repair.rst`). `make signoff` of aa1a214
 built the engine with all three (run 47): its sign-off passes every group
 but electrical, which fails by 5.2 ps of slew at FF on one net; setup and
-hold pass (+8.29 and +9.79 ps). Both ECOs are prepared as patch sets with
+hold pass (+8.29 and +9.79 ps). The top of the same build (run 48) fails
+setup by 14.9 ps at SS on 6 endpoints, clock-gate and root-gate enables that
+the padded tree had helped; its hold and clock-pin slew now pass. Both ECOs are prepared as patch sets with
 their tests and sign-off configurations (`eco/`), and the functional ECO stage
 has been tried on run 37's engine (`runs/eco_flow_trial.rst`). Full figures
 are in `runs/results.rst` and `runs/make_signoff.rst`.
@@ -63,10 +65,10 @@ Runs are numbered as in `runs/README.rst`.
 | Engine outline | at most 36,200 um2 (locked goal), 3:2 at 46% | 36,179 um2, 155.088 x 233.28 um, 46.05% routed (41,868 cells) | 20ac61f, run 40, sign-off goals and `make check-util-engine` |
 | Engine IR drop | 1% | 0.39% | 20ac61f, run 40, as above |
 | Engine power, sign-off workload | not bound | 47.65 mW at TT | aa1a214, run 47, as above |
-| Top setup slack | no negative slack | +8.1 ps at SS, +128.1 at TT, +178.6 at FF | 20ac61f, run 41, `make signoff` (`signoff run signoff/lzd_top.toml -j 4 --record`) |
-| Top hold slack | no negative slack | fails, -8.8 ps at FF on 4 scan links and -3.8 ps at TT on 1; passes (+13.2 ps) with the routed hold repair on run 41's routing (run 46) | 20ac61f, run 41, as above; 33b9d62, run 46, `signoff run --only slack,clocks` |
+| Top setup slack | no negative slack | fails, -14.9 ps at SS on 6 endpoints (run 48, balanced tree); +8.1 ps on run 41 (padded tree) | aa1a214, run 48; 20ac61f, run 41, `make signoff` |
+| Top hold slack | no negative slack | passes (run 48); -8.8 ps at FF on run 41 | aa1a214, run 48, `make signoff` (`signoff run signoff/lzd_top.toml -j 4 --record`) |
 | Top slew | Liberty's limits | no pin over | 20ac61f, run 41, as above |
-| Top clock-pin slew | at most 60 ps at TT | fails, 75.9 ps at `u_merger.fifo_data[7][70]` (3 of 4,092 pins); 59.2 ps on run 38 | 20ac61f, run 41, as above |
+| Top clock-pin slew | at most 60 ps at TT | passes (run 48); 75.9 ps on run 41 | aa1a214, run 48, as above |
 | Top DRC, LVS, routing | clean | pass | 20ac61f, run 41, as above |
 | Top IR drop | 2% | 1.076% | 20ac61f, run 41, as above |
 | IR drop over both levels | 3% | 1.467% on VDD | runs 40 and 41, `make check-ir-share` (run after the top's sign-off, which `make signoff` ran beside it) |
@@ -103,9 +105,9 @@ off, which takes hours. Other targets are in `doc/build.rst`.
   -42.96 ps at global route, run 43) but misses the budget by 0.4 ps of skew
   at FF and 2.8 ps on an SRAM pin. Feeding the SRAM buffers two levels up
   (9a57bbd) was tried at the tree stage only.
-- The top's clock-pin slew still fails with a larger leaf driver (77.1 ps at
-  TT, run 46): the far register's wire sets it. Leaves are now split from
-  60 ps at the first routed repair; not yet run.
+- The top's setup fails by 14.9 ps at SS on the balanced tree (run 48), on
+  clock-gate and root-gate enables and `slot_page`, which the padded tree
+  had helped by a late capture.
 - The engine's routed repair raised port skew to 69.9 ps (run 45) when it
   sped up a clock buffer for slew; that step is now off at the engine.
 - The B stepping removes a stall that the integrated engine never takes, so
