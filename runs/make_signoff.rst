@@ -708,3 +708,24 @@ Placed and routed on the engine's tree views while the engine routed:
 The top's setup misses are the paths that the padded tree had helped by a
 late capture: the root gates' and clock gates' enables and ``slot_page``
 (``doc/plan.rst``, Tree skew). They are the top's open item.
+
+The top's sign-off ended at 18:41: DRC passes (4,209 s), and the verdict is
+
+.. code-block:: text
+
+   SIGNOFF FAIL lzd_top (not signed off): 25 passed; failed: slack, clocks; open: levels
+
+The project's checks on runs 47 and 48 (``make signoff-checks``, same build):
+
+- PASS: four-state (RTL and netlists, 0 unknown control samples in 1,744
+  cycles), scan (engine 4 chains of 939 to 940 flops; top 20 chains of 115 to
+  1,325), Vt share (1.0% and 5.1% SLVT), utilization (45.95% and 81.02%), IR
+  share (1.619% on VDD over both levels), view derate, ECO whitespace
+  (copier 44.97 um2 free, APB 45.01 um2, 18.9 um from its logic), idle power
+  of the engine (4.3% at SS, 0.4% at TT) and of the top at TT.
+- FAIL: idle power of the top at SS, 15.1% against 15% (12.8% on run 41);
+  flat timing at SS, setup -14.9 ps (the top's own miss; hold +24.1 ps, and
+  across the engines' boundaries setup +144.5 ps and hold +45.5 ps), while
+  FF passes (hold +9.8 ps, boundaries +30.9 ps); clock tree, engine 152.6 ps
+  of register skew at SS, top 63.6 ps at SS (its SRAM and engine offsets
+  pass).
