@@ -722,7 +722,7 @@ The project's checks on runs 47 and 48 (``make signoff-checks``, same build):
   1,325), Vt share (1.0% and 5.1% SLVT), utilization (45.95% and 81.02%), IR
   share (1.619% on VDD over both levels), view derate, ECO whitespace
   (copier 44.97 um2 free, APB 45.01 um2, 18.9 um from its logic), idle power
-  of the engine (4.3% at SS, 0.4% at TT) and of the top at TT.
+  of the engine (4.3% at SS, 0.4% at TT) and of the top at TT (11.1%).
 - FAIL: idle power of the top at SS, 15.1% against 15% (12.8% on run 41);
   flat timing at SS, setup -14.9 ps (the top's own miss; hold +24.1 ps, and
   across the engines' boundaries setup +144.5 ps and hold +45.5 ps), while
