@@ -13,7 +13,7 @@ SIGNOFF ?= signoff
 # function checks share the other two.
 ci: ci-flow signoff-mutants-top ci-function
 
-ci-function: model-test packing check-tests check-four-state signoff-function signoff-mutants
+ci-function: model-test packing check-tests check-invariants check-four-state signoff-function signoff-mutants
 
 # CI's flow stops at placement, so the top reads the placed engine's views. The top's early run
 # comes first because its views and synthesis are the longest chain after placement. The

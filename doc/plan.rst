@@ -371,7 +371,11 @@ The buffer holds 1,024 words of 16 bytes in four ``lzd_sram_256x128`` banks,
 with word w in bank w mod 4. Page p is words 16p to 16p + 15.
 
 - Free pages are kept in a 64-bit mask, and the lowest free page is taken
-  first.
+  first. Whether any page is free is a register of its own (``page_free``),
+  updated with the mask: an allocation leaves a page free if two were, and a
+  page freed in the same cycle is free. It replaces the mask's 64-bit OR on
+  the paths into the write side's clock-gate enables (``slot_page`` and the
+  page links), which a clock gate captures a branch earlier than a register.
 - Beats pass a two-entry FIFO at the port, so ``s_axis_tready`` comes from a
   register at full rate.
 - One beat is written a cycle, into the current page of the record that
@@ -519,7 +523,12 @@ where one root gate (``lzd_clock_gate``) for each engine drives that engine's
 clock pin. The engine's clock pin sits at the middle of its east edge, so the
 four gates drive equal wires. A root gate opens when the dispatcher picks its
 engine, three cycles before ``cmd_valid``, and closes once ``sts_idle`` has
-been high for two cycles with no command pending. It is also held open while
+been high for two cycles with no command pending. Its enable is a register of
+the dispatcher (``gate_open``) set and cleared with the engine's state, with no
+logic after it: the gate is clocked at the spine's end, about 860 ps before
+the top's registers at SS (the engine's own tree is that much later), so a
+path into its enable has about 190 ps. Decoded from the state register, the
+enable missed that by 68 ps after the tree's repair (run 49). It is also held open while
 the core reset is asserted and for 16 cycles after it is released, because
 every engine register resets synchronously and needs clock edges to do so.
 
@@ -1869,6 +1878,9 @@ The project's own scripts cover what the command does not measure:
 - idle power against full load, from the same netlist at SS and at the
   typical corner
 - the IR drop of each level against its share, and their sum against 3%
+- k-induction proofs (SymbiYosys, ``formal/invariants.sby``) that each
+  registered enable equals the logic that it replaced: ``gate_open`` and
+  ``engine_state != ENGINE_OFF``, ``page_free`` and the free mask's OR
 - a floorplan check in CI that holds the placed design and the flow settings
   to utilization, keep-outs, pin sides, macro orientation, scan chains and
   routing layers.

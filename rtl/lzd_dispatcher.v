@@ -150,6 +150,11 @@ module lzd_dispatcher (
   reg [2:0] engine_slot [0:3];            // pure data, written on assignment
   reg [3:0] engine_free;
   reg [3:0] engine_retire;
+  // The root gates' enables are registers: gate_open[i] equals engine_state[i] != ENGINE_OFF in
+  // every cycle after reset (formal/invariants.sby), so each gate's enable comes from one
+  // register and no logic. The gate is clocked near the root, about 860 ps before the
+  // registers at SS, which leaves that path about 190 ps.
+  reg [3:0] gate_open;
 
   always @* begin : engine_decode
     integer i;
@@ -162,7 +167,7 @@ module lzd_dispatcher (
   genvar g;
   generate
     for (g = 0; g < 4; g = g + 1) begin : engine_flags
-      assign gate_enable[g] = engine_state[g] != ENGINE_OFF;
+      assign gate_enable[g] = gate_open[g];
       assign engine_active[g] = (engine_state[g] == ENGINE_COMMAND) | (engine_state[g] == ENGINE_BUSY);
       assign engine_busy[g] = (engine_state[g] == ENGINE_OPEN) | engine_active[g];
     end
@@ -261,6 +266,7 @@ module lzd_dispatcher (
     for (i = 0; i < 4; i = i + 1) begin
       if (!rst_n) begin
         engine_state[i] <= ENGINE_RESET;
+        gate_open[i] <= 1'b1;
         engine_count[i] <= 2'd0;
         engine_seen_busy[i] <= 1'b0;
         cmd_valid[i] <= 1'b0;
@@ -280,6 +286,7 @@ module lzd_dispatcher (
               engine_count[i] <= 2'd0;
             end else if (engine_count[i] == 2'd1) begin
               engine_state[i] <= ENGINE_OFF;
+              gate_open[i] <= 1'b0;
             end else begin
               engine_count[i] <= engine_count[i] + 2'd1;
             end
@@ -287,6 +294,7 @@ module lzd_dispatcher (
           ENGINE_OFF: begin
             if (assign_now & (assign_engine == i[1:0])) begin
               engine_state[i] <= ENGINE_OPEN;
+              gate_open[i] <= 1'b1;
               engine_count[i] <= 2'd0;
             end
           end
@@ -314,6 +322,7 @@ module lzd_dispatcher (
           end
           default: begin
             engine_state[i] <= ENGINE_RESET;
+            gate_open[i] <= 1'b1;
           end
         endcase
       end

@@ -81,7 +81,34 @@ module lzd_input_buffer (
   reg  [2:0]   alloc_bit;
   wire [7:0]   group_bits = free_map[alloc_group * 8 +: 8];
   wire [5:0]   alloc_page = {alloc_group, alloc_bit};
-  wire         page_free = |group_free;
+
+  // page_free is a register equal to |free_map in every cycle after reset
+  // (formal/invariants.sby). It follows the pool's update, so the 64-bit OR of
+  // free_map is off the paths into the write side's clock-gate enables.
+  reg          page_free;
+  reg  [7:0]   group_two;
+  reg          two_free;             // at least two pages free
+
+  always @* begin : find_two
+    integer i;
+    integer j;
+    reg seen;
+    reg groups_seen;
+    reg groups_two;
+    groups_seen = 1'b0;
+    groups_two = 1'b0;
+    for (i = 0; i < 8; i = i + 1) begin
+      seen = 1'b0;
+      group_two[i] = 1'b0;
+      for (j = 0; j < 8; j = j + 1) begin
+        group_two[i] = group_two[i] | (seen & free_map[i * 8 + j]);
+        seen = seen | free_map[i * 8 + j];
+      end
+      groups_two = groups_two | (groups_seen & group_free[i]);
+      groups_seen = groups_seen | group_free[i];
+    end
+    two_free = (|group_two) | groups_two;
+  end
 
   always @* begin : find_group
     integer i;
@@ -232,11 +259,16 @@ module lzd_input_buffer (
   end
 
   // PAGE POOL UPDATE
+  // An allocation takes the lowest free page, so after it a page is still free
+  // if two were, or if a page is freed in the same cycle.
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       free_map <= {64{1'b1}};
-    else if (alloc_now | read_frees)
+      page_free <= 1'b1;
+    end else if (alloc_now | read_frees) begin
       free_map <= (free_map & ~({63'd0, alloc_now} << alloc_page)) | ({63'd0, read_frees} << read_page);
+      page_free <= read_frees | (alloc_now ? two_free : page_free);
+    end
   end
 
   // SLOT UPDATE

@@ -9,11 +9,16 @@ CHECK_ENGINE_ODB ?= $(CHECK_RESULTS)/lzd_engine/base/$(CHECK_STAGE).odb
 CHECK_TOP_ODB    ?= $(CHECK_RESULTS)/lzd_top/base/$(CHECK_STAGE).odb
 CHECK_SCRIPTS  = scripts
 
-.PHONY: check-tests check-four-state check-four-state-netlist check-scan-engine check-scan-top \
+.PHONY: check-tests check-invariants check-four-state check-four-state-netlist check-scan-engine check-scan-top \
   check-vt-engine check-vt-top check-util-engine check-util-top check-activity \
   check-idle-power-engine check-idle-power-top check-flat-timing check-flat-timing-slow check-flat-timing-fast \
   check-clock-tree-engine check-clock-tree-top check-ir-share check-view-derate \
   check-eco-whitespace-engine check-eco-whitespace-top
+
+# INVARIANTS OF THE REGISTERED ENABLES
+# k-induction proofs that each register equals the logic it replaced (formal/invariants.sby).
+check-invariants:
+	$(PYTHON) $(CHECK_SCRIPTS)/check_invariants.py --work $(CHECKS_BUILD)/invariants
 
 # FOUR-STATE START-UP
 check-four-state:
