@@ -42,6 +42,34 @@ proc free_x {block x y width step} {
   }
 }
 
+# The register behind a gate's enable (the dispatcher's gate_open), with the inverter or buffer
+# after its output, in order from the gate back. The gate is clocked at the spine's end, about
+# 860 ps before the registers at SS, so the path into its enable has about 190 ps and no room
+# for a long wire.
+proc enable_cells {gate} {
+  set cells {}
+  set net [[$gate findITerm ENA] getNet]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} {
+      error "root gate [$gate getName]: its enable has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    lappend cells $driver
+    if {[regexp {^(SDF|DFF)} $master]} {
+      return $cells
+    }
+    if {![regexp {^(INV|BUF)} $master]} {
+      error "root gate [$gate getName]: its enable comes from $master, not from a register"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "root gate [$gate getName]: no register within three cells of its enable"
+}
+
 foreach name {u_engine0 u_engine1 u_engine2 u_engine3} {
   set net [[[$block findInst $name] findITerm clk] getNet]
   foreach iterm [$net getITerms] {
@@ -56,6 +84,16 @@ foreach name {u_engine0 u_engine1 u_engine2 u_engine3} {
     $gate setOrient [$row getOrient]
     $gate setLocation $gate_x $row_y
     $gate setPlacementStatus FIRM
+    # The enable's register and inverter sit beside the gate in its row, fixed like it.
+    set cell_x [expr {$gate_x + [[$gate getMaster] getWidth]}]
+    foreach inst [enable_cells $gate] {
+      set cell_x [free_x $block $cell_x $row_y [[$inst getMaster] getWidth] [expr {round($site * $dbu)}]]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $cell_x $row_y
+      $inst setPlacementStatus FIRM
+      puts "gates: [$inst getName] ([[$inst getMaster] getName]) beside [$gate getName]"
+      set cell_x [expr {$cell_x + [[$inst getMaster] getWidth]}]
+    }
     set y [expr {$y + 0.27}]
   }
 }

@@ -2,9 +2,10 @@ set block [ord::get_db_block]
 
 # INITIAL PLACEMENT
 # With every pin fixed the flow skips its first placement, so the flops have no location yet.
+# Flops fixed at the floorplan (the root gates' enable registers at the top) do not count.
 set placed 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [$inst isPlaced]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [$inst isPlaced] && ![$inst isFixed]} {
     incr placed
   }
 }
@@ -118,8 +119,18 @@ dict for {domain flops} $domains {
 
     # A chain never ends on a synchronizer's first stage, whose output would then be
     # observed at a port.
-    while {[string match *stage1* [lindex $chain end]] && [llength $chain] > 1} {
-      set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]
+    if {[string match *stage1* [lindex $chain end]]} {
+      set last -1
+      for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
+        if {![string match *stage1* [lindex $chain $k]]} {
+          set last $k
+          break
+        }
+      }
+      if {$last < 0} {
+        error "scan chain $port holds only synchronizer first stages"
+      }
+      set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
     }
 
     set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
