@@ -31,7 +31,10 @@ run that covers each finding and its final figure. The runs are numbered as in
      - ``+test=core_reset`` passes. Four-state start-up on the routed
        netlists of runs 37 and 38 shows 0 unknown control samples in 1,744
        cycles, and on the RTL with the engine's registered reset (37fe2b1)
-       the same.
+       the same. With the root gates' enables registered (``gate_open``,
+       reset open; 5864506) four-state again reads 0 unknown samples, and
+       ``make check-invariants`` proves ``gate_open`` equal to the state
+       decode it replaced.
    * - R2
      - Updates to nodes sharing one word were built on stale copies, so a
        literal tree diverged by the second literal of a context.

@@ -36,7 +36,10 @@ the same build after a memory kill (``make_signoff.rst``). Runs 42 to 46
 started from copies of runs 40 and 41's databases, outside make
 (``balanced_trees.rst``, ``routed_hold_repair.rst``). Runs 47 and 48 were
 built by ``make signoff`` at aa1a214 from a clean checkout, with the pending
-rows of 2297a58 (``make_signoff.rst``).
+rows of 2297a58 (``make_signoff.rst``). Runs 49 and 50 were built by ``make
+signoff`` at 257ec73 from a clean checkout on a new machine; runs 51 and 52
+started from copies of run 49's placed engine and tree views, outside make
+(``registered_enables.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -587,14 +590,63 @@ rows of 2297a58 (``make_signoff.rst``).
        DRT-1231
      - clock-pin slew passes at sign-off
      - ``make_signoff.rst``
+   * - 49
+     - lzd_engine
+     - ``make signoff`` of 257ec73 from a clean checkout on a new machine;
+       full sign-off with 257ec73's pending rows, then again with those of
+       ae920f7 (the slew row and the top's levels row taken out)
+     - -203.45 at global route; -189.18 routed; +8.00 after the ECO;
+       sign-off +8.00
+     - not recorded
+     - +11.82 at global route (732 delay cells); +10.63 routed (6 delay
+       cells) and after the ECO; sign-off +10.63 (FF)
+     - 0
+     - 0 after the detailed route and after the repair's routing
+     - 45.90% utilization; slew 313.2 ps at FF (passes)
+     - ``make_signoff.rst``
+   * - 50
+     - lzd_top
+     - the same ``make signoff``
+     - -70.67 after the tree's repair (root gates' enables); -80.81 at
+       global route
+     - not recorded
+     - +12.03 at global route (476 delay cells)
+     - 0
+     - 0 after the detailed route and the first repair's full reroute
+     - not recorded
+     - ``make_signoff.rst``, ``registered_enables.rst``
+   * - 51
+     - lzd_top
+     - RTL of 5864506 (registered enables), synthesis to global route,
+       4 threads, on run 49's tree views
+     - +1.95 after the tree's repair; -28.93 at global route
+     - not recorded
+     - +12.00 at global route (546 delay cells)
+     - 0
+     - not run (detailed route stopped twice for memory)
+     - not recorded
+     - ``registered_enables.rst``
+   * - 52
+     - lzd_top
+     - as run 51, with the enable registers fixed beside the root gates
+       (d041c4d), floorplan to global route, 3 threads
+     - -32.57 after the tree's repair; -70.38 at global route
+     - not recorded
+     - +12.03 at global route (624 delay cells)
+     - 0
+     - not run
+     - not recorded
+     - ``registered_enables.rst``
 
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``. Pictures of the routed levels: ``engine_routed.png``
 (run 37) and ``top_routed.png`` (run 38).
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
-figures of the last recorded sign-off run of each level: run 40 for the
-engine and run 41 for the top, both written by ``make signoff`` of 20ac61f. The
+figures of the last recorded sign-off run of each level: run 49 for the
+engine (``make signoff`` of 257ec73, its sign-off run again with that
+commit's pending rows less the engine's slew row and the top's levels row,
+SIGNOFF PASS) and run 41 for the top (``make signoff`` of 20ac61f). The
 earlier runs of ``make signoff`` (33, 37 and 38) are not recorded there,
 since their targets did not pass ``--record``.
 

@@ -136,3 +136,59 @@ from ``in_valid[3]`` into ``slot_page[5][4]`` rather than from ``free_map``.
 A new placement moves such figures by tens of picoseconds, so the run does
 not show the change to be worse, but it shows no gain; the change was not
 committed.
+
+The engine's routed register skew (run 49)
+------------------------------------------
+
+The engine's clock-tree check reads the tree stage with clock wires estimated
+on M5 and the final database with the flow's extraction. On run 49 (``make
+signoff`` of 257ec73) the check's script, run on copies of the databases:
+
+.. list-table:: The engine's register skew, run 49
+   :header-rows: 1
+
+   * - Stage
+     - SS
+     - FF
+     - TT
+     - SRAM pins from the registers' mean, SS
+   * - Tree (``4_cts``, estimated)
+     - 69.3 ps
+     - 37.1 ps
+     - 48.0 ps
+     - -11.7 to +14.2 ps
+   * - Final (``6_final.spef``)
+     - 145.4 ps
+     - 94.2 ps
+     - 113.2 ps
+     - -42.0 to +2.2 ps
+
+The tree stage already misses the 55.5 ps budget at SS. The check takes the
+mean of each pin's early and late arrival; the late arrivals alone spread
+from 526.5 to 601.4 ps, the 1st to 99th percentile over 72 ps and the 5th to
+95th over 37 ps, so the miss is not a few outliers: the balance pads a branch only in
+whole 33 ps stages, and once it is three quarters of a stage early, so each
+branch keeps up to about 25 ps of error, and a leaf's own spread (up to half
+a stage before it is split) adds to it.
+
+Routing then adds most of the rest on a few nets. We compared, on the late arrivals, each tree
+cell's input wire delay at the tree stage with the same delay on the final
+extraction: over the 402 clock nets with more than 1 ps of estimated wire
+delay the routed delay is a median 1.17 times the estimate (90th percentile
+1.85), and the wires from the tree's last stages to the registers grew by at
+most 2.7 ps. A few nets grew by 20 to 35 ps each, and their drivers by
+another 10 to 28 ps from the added load. The latest register,
+``u_sequencer/remaining[4]`` (late arrival 680.2 ps, against 593.2 ps at the
+tree stage), hangs below such nets: chain buffer
+``lzd_balance_buf_9`` at x = 117.1 um feeds ``lzd_balance_buf_190`` and
+``lzd_balance_buf_117`` at x = 138.9 um, which feed leaf
+``clkbuf_leaf_157_clk`` back at x = 112.2 um. The balance put the chain's
+cells 2 um apart beside their driver, and the placement's legalization moved
+them about 20 um. On the final extraction ``lzd_balance_net_117`` has 20 fF
+and 2,542 ohm of resistance summed over its segments, where M5's rate in the
+estimate gives about 520 ohm for the 27 um between its cells; its wire delay
+reads 27.4 ps against 4.5 ps at the tree stage.
+
+Two changes follow, neither made yet: balance in finer steps than one BUFx4
+stage, and keep the chain's cells where the balance puts them, or balance on
+the global route's parasitics, where such nets show.

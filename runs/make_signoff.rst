@@ -729,3 +729,90 @@ The project's checks on runs 47 and 48 (``make signoff-checks``, same build):
   FF passes (hold +9.8 ps, boundaries +30.9 ps); clock tree, engine 152.6 ps
   of register skew at SS, top 63.6 ps at SS (its SRAM and engine offsets
   pass).
+
+make signoff of 257ec73 (runs 49 and 50)
+----------------------------------------
+
+257ec73 adds to aa1a214 the SRAM buffers fed two tree levels up past wire
+repeaters (``LZD_SRAM_CLIMB``), the engine's routed repair without its
+clock-slew step, the top's clock leaves split from 60 ps, and the routed
+repairs judging slew 30 ps under the limit (9a57bbd, 5c37b0b). ``make
+FLOW_CORES=8 signoff`` started at 20:16 in a clean clone under
+``/var/cache`` on a new machine, with the pending rows of 257ec73. Trial
+builds ran beside it (``registered_enables.rst``), so most stages took
+longer than on run 47: the engine's detailed route 1 h 24 min, the top's
+tree stage 59 min and its detailed route 1 h 13 min. Two of the trials'
+detailed routes were killed by the kernel for memory; the run's own
+processes were not touched.
+
+Engine, run 49
+~~~~~~~~~~~~~~
+
+- Tree stage 12 min 56 s: no wide leaf split; the balance padded 31 nets
+  with 114 stages in its first pass and 19 to 37 in each of four more. The
+  tree's repair ended at setup +0.98 ps and hold +20.0 ps.
+- Global route 18 min 39 s: setup -203.45 ps and hold +11.82 ps (732 delay
+  cells, 53 taken out again for setup).
+- Detailed route 1 h 24 min at a peak of 19.5 GB, 0 markers.
+- Routed repair: 6 cells resized, 6 delay cells for hold, 119 changed and 6
+  new nets, routed on the first try.
+- ECO: from -189.18 ps of setup and +10.63 ps of hold to +8.00 and
+  +10.63 ps, after 388 swaps for setup (349 cells changed Vt in all).
+
+``signoff run signoff/lzd_engine.toml -j 4 --record`` (started about 23:55,
+ended 00:49) passed 26 groups and failed electrical on the pending row kept
+for run 47's slew alone: every slew and capacitance item passes, the worst
+slew 313.2 ps at FF against 320 (``_18291_/A2``) and 296.4 ps at SS.
+
+.. code-block:: text
+
+   SIGNOFF FAIL lzd_engine (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+A commit on a side branch from 257ec73 (ae920f7) took out that row and the
+top's levels row, which would fail the same way once the engine passes, and
+changed nothing else. With it the clone ran the engine's sign-off again by
+hand in the same build, with the same command and ``--out``, from 00:50 to
+01:44, while the top's stages went on:
+
+.. code-block:: text
+
+   SIGNOFF PASS lzd_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup +8.00 ps at SS, hold +10.63 ps at FF (+22.9 ps at SS), port skew
+38.1 ps, IR drop 0.49%, power 47.64 mW at TT, 45.90% utilization, DRC and
+LVS clean, mutants 90% and 100%. The sign-off's clock skew figure reads
+145.4 ps, which it does not judge against a limit. ``runs/signoff.csv`` holds
+this run.
+
+Engine, own checks on run 49 (the make targets of 257ec73 run by hand on the
+build's final database and SPEF, since ``make signoff`` reaches them only
+after the top's sign-off):
+
+- PASS: scan (4 chains of 939 to 940 flops), Vt share (0.9% SLVT),
+  utilization (45.90%), ECO whitespace (copier 44.97 um2 free against
+  17.67 um2, 9.6 um from its logic), idle power (4.2% of full load at SS).
+- FAIL: clock tree, 145.4 ps of register skew at SS (94.2 ps at FF, 113.2 ps
+  at TT) and an SRAM clock pin 42.0 ps before the registers' mean; 69.3 ps
+  at the tree stage (``balanced_trees.rst``).
+
+Top, run 50
+~~~~~~~~~~~
+
+- Tree stage 59 min 5 s: 8 stages between the spine and the top's tree
+  (engine registers within 34.1 ps of the top's mean); the balance padded 60
+  nets with 202 stages in its first pass. The tree's repair stopped at its
+  400 iterations with setup -70.67 ps on ``u_engine1_gate.u_icg/ENA`` (the
+  root gates' enables, ``registered_enables.rst``) and hold -70.04 ps, left
+  for global route.
+- Global route 16 min 20 s: 476 delay cells; setup -80.81 ps and hold
+  +12.03 ps (run 48: -63.05 and +11.65).
+- Detailed route 1 h 13 min at a peak of 21.8 GB, 0 markers.
+- First routed repair: 11 cells resized, 6 clock leaves over 60 ps split,
+  1 delay cell; its full reroute took about 1 h 15 min, 0 markers.
+- First ECO, on the routed engine's views: from -88.64 ps of setup and
+  -7.53 ps of hold, 203 cells swapped to a faster Vt for setup and 135 to a
+  slower one for hold. The ECO ended at -27.55 ps of setup and +2.75 ps of hold on its
+  extraction (run 48: -28.01 and -5.22).
+
+The top's second repair, ECO, GDS and sign-off, and the project's checks of
+``make signoff``, were still running when this record was written.

@@ -256,3 +256,12 @@ by rule, without proof, and redrawn" by the sign-off command, which says of
 them that each changes only a RAM's idle pins, unused reads or order of
 words, or scan mode. Top 16 is therefore no longer drawn, and six survivors
 remain.
+
+The draw on the RTL of 5864506
+------------------------------
+
+``signoff run signoff/lzd_top.toml --only design,mutants -j 3`` on the RTL
+of 5864506 (registered enables, ``registered_enables.rst``) passed: all
+mutants 96.7% (29 of 30), control mutants 85% (17 of 20), 14 set aside by
+the command's rule and drawn again. The survivors are top 16, 99, 107 and
+110, each judged above; none is in the changed logic.
