@@ -126,9 +126,13 @@ beside u_engine0_gate.u_icg``).
   the top's tree (engine registers within 34.2 ps). Run 51 had ended at
   +1.95 ps on its own placement.
 - Timed again with placement parasitics, the root gates' enables read +10.2
-  and +10.4 ps: the register now drives its gate through an inverter and a
-  BUFx2, which the placement's repair put in because the register's output
-  also feeds the next flop's scan input on its chain, 18.9 fF away. The
+  and +10.4 ps: the register drives its gate through an inverter and a
+  BUFx2 (18.9 fF), because the same net also goes back about 90 um to the
+  dispatcher, into the AO221 that holds the register's value when it is not
+  loaded (``_23265_``, synthesis's feedback of a register with an enable).
+  The register's scan output feeds the next enable register's scan input,
+  beside it. A register loaded in every cycle from the state's next value
+  would leave its output to the gate alone; that is not tried yet. The
   worst endpoints are ``slot_page`` (-30.9 ps) and the enable of clock gate
   ``_24132_`` (-31.2 ps), from ``free_map`` through the lowest-free-page
   search: with the root gates met, that search is the top's longest logic.
