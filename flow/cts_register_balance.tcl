@@ -5,7 +5,7 @@
 source flow/cts_cells.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set delay_cell [[ord::get_db] findMaster [expr {[info exists ::env(LZD_BALANCE_DELAY_CELL)] ? $::env(LZD_BALANCE_DELAY_CELL) : "BUFx4_ASAP7_75t_R"}]]
 set balance_root_name [$::lzd_balance_root getName]
 
 # BALANCE
@@ -15,7 +15,9 @@ set balance_root_name [$::lzd_balance_root getName]
 # above it and a tap's delay grows with its load.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set stage_delay 33.0 ;# ps, one stage at SS
+set stage_delay [expr {[info exists ::env(LZD_BALANCE_STAGE_PS)] ? $::env(LZD_BALANCE_STAGE_PS) : 33.0}] ;# ps, one stage at SS
+# A branch is padded once it is (1 - round) of a stage early.
+set ::lzd_balance_round [expr {[info exists ::env(LZD_BALANCE_ROUND)] ? $::env(LZD_BALANCE_ROUND) : 0.25}]
 
 # Tree cells on a net, skipping the engines' chains and the dummy loads
 proc lzd_tree_output {pin} {
@@ -64,7 +66,7 @@ proc lzd_latest {net} {
 # A branch is padded once it is three quarters of a stage early, so that a later pass does not
 # chase its own overshoot. Sinks beside a clock gate on one net move together.
 proc lzd_stages {target latest stage} {
-  return [expr {max(0, int(floor(($target - $latest) / $stage + 0.25)))}]
+  return [expr {max(0, int(floor(($target - $latest) / $stage + $::lzd_balance_round)))}]
 }
 
 proc lzd_plan_padding {net extra target stage} {
