@@ -38,8 +38,9 @@ started from copies of runs 40 and 41's databases, outside make
 built by ``make signoff`` at aa1a214 from a clean checkout, with the pending
 rows of 2297a58 (``make_signoff.rst``). Runs 49 and 50 were built by ``make
 signoff`` at 257ec73 from a clean checkout on a new machine; runs 51 and 52
-started from copies of run 49's placed engine and tree views, outside make
-(``registered_enables.rst``).
+started from copies of run 49's placed engine and tree views, and runs 53
+and 54 from copies of its placed engine, outside make
+(``registered_enables.rst``, ``balanced_trees.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -637,6 +638,30 @@ started from copies of run 49's placed engine and tree views, outside make
      - not run
      - not recorded
      - ``registered_enables.rst``
+   * - 53
+     - lzd_engine
+     - tree stage of run 49's placement with ``LZD_BALANCE_ROUND=0.5``
+       (e4f6526's setting), 3 threads; global route stopped on GRT-0183
+     - +0.50 after the tree's repair; -307.23 on the global routes before
+       their repair
+     - not recorded
+     - +6.90 after the tree's repair (252 buffers); -142.35 on the global
+       routes
+     - not recorded
+     - not run
+     - register skew 43.7 ps at SS at the tree stage (check passes)
+     - ``balanced_trees.rst``
+   * - 54
+     - lzd_engine
+     - as run 53 with BUFx2 delay cells at 22 ps a stage; stopped in the
+       balance step
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - latest register 777.8 ps after five passes (run 49: 591.7)
+     - ``balanced_trees.rst``
 
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``. Pictures of the routed levels: ``engine_routed.png``

@@ -192,3 +192,35 @@ reads 27.4 ps against 4.5 ps at the tree stage.
 Two changes follow, neither made yet: balance in finer steps than one BUFx4
 stage, and keep the chain's cells where the balance puts them, or balance on
 the global route's parasitics, where such nets show.
+
+Runs 53 and 54: the engine's balance in finer steps (tree stage)
+----------------------------------------------------------------
+
+``flow/cts_register_balance.tcl`` takes three settings from the environment,
+each defaulting to what the flow has used so far: ``LZD_BALANCE_ROUND``
+(0.25; a branch is padded once it is 1 - round of a stage early),
+``LZD_BALANCE_DELAY_CELL`` (BUFx4) and ``LZD_BALANCE_STAGE_PS`` (33 ps).
+Runs 53 and 54 built the engine's tree stage again from copies of run 49's
+placed database, at 3 threads, outside make, and ``make
+check-clock-tree-engine`` read each tree stage.
+
+- Run 53, ``LZD_BALANCE_ROUND=0.5`` (padded once half a stage early): the
+  five passes padded 36 to 54 nets each and raised the latest register from
+  566.3 to 626.2 ps (run 49: 591.7 ps). Register skew 43.7 ps at SS, 29.3 ps
+  at FF and 32.5 ps at TT, SRAM pins -13.5 to +10.8 ps from the registers'
+  mean: the check passes at the tree stage, where run 49 read 69.3 ps. The
+  mean register insertion at SS is 569.1 ps against 535.7 ps. The tree's
+  repair ended at setup +0.50 ps, with 252 hold buffers and hold +6.90 ps
+  (run 49: 2,689 and +20.0 ps).
+- Run 54, BUFx2 delay cells at an assumed 22 ps a stage: each pass overshot
+  its target, and the latest register climbed from 566.3 to 777.8 ps in five
+  passes. It was stopped before the tree's repair.
+
+Run 53 then went on to global route at 4 threads. On the global routes,
+before their repair, it read setup -307.23 ps and hold -142.35 ps (run 49 at
+the same point: -319.76 and -137.72 ps). The global router then stopped with
+GRT-0183 (heap underflow during 3D maze routing, net
+``u_range_decoder/net14043``) after 11 min, in the incremental route of
+``flow/grt_post.tcl``'s repair; it was not started again. The flow's
+default stays at 0.25 until a routed build shows what half-stage padding
+does to the routed skew, setup and hold.

@@ -814,5 +814,13 @@ Top, run 50
   slower one for hold. The ECO ended at -27.55 ps of setup and +2.75 ps of hold on its
   extraction (run 48: -28.01 and -5.22).
 
-The top's second repair, ECO, GDS and sign-off, and the project's checks of
-``make signoff``, were still running when this record was written.
+- Second routed repair, on the first ECO's extraction: 5 cells resized, no
+  clock buffer over 60 ps, 130 delay cells for hold (target 14 ps), 141
+  changed and 132 new nets. Its routing stopped on DRT-1231
+  (``in_data[396]``'s D pin, as on run 48) and was started again by the
+  flow with that net's wires removed; at 02:45 that second try was still
+  routing.
+
+The top's second ECO, GDS and sign-off, and the project's checks of ``make
+signoff``, could not end before the session did; run 50 has no sign-off
+verdict.

@@ -33,8 +33,8 @@ given SIGNOFF PASS at both levels with every own check passing.
   since the gates are clocked at the spine's end and the registers about
   860 ps later. Run 50 (the same build) read -70.67 ps after the tree's
   repair and -80.81 ps at global route there; after its first routed ECO
-  it read -27.55 ps, and its second repair was running when this was
-  written. The dispatcher now
+  it read -27.55 ps; its second repair was still routing when the session
+  ended, so run 50 has no sign-off verdict. The dispatcher now
   registers those enables and the input buffer its free-page flag (5864506,
   with k-induction proofs in `make check-invariants`); a trial build of the
   top with that RTL read +1.95 ps after the tree's repair and -28.93 ps at
@@ -107,8 +107,10 @@ off, which takes hours. Other targets are in `doc/build.rst`.
 - The engine's register skew, 145.4 ps routed on run 49 against 69.3 ps at
   its tree stage: the balance steps in whole 33 ps stages, and a few routed
   clock nets, balance chains moved about 20 um by legalization among them,
-  read 20 to 35 ps more than estimated (`runs/balanced_trees.rst`). The
-  top's register skew read 63.6 ps on run 48.
+  read 20 to 35 ps more than estimated (`runs/balanced_trees.rst`).
+  Padding at half a stage (`LZD_BALANCE_ROUND=0.5`) took the tree stage to
+  43.7 ps (run 53), not yet routed. The top's register skew read 63.6 ps on
+  run 48.
 - The top's idle power at SS is 15.1% of full load against 15% (run 48).
 - Flat timing fails at SS with the top's own setup miss (runs 47 and 48).
 - `scripts/check_invariants.py` proves the two registered enables only; the
