@@ -598,13 +598,27 @@ The balance step pads on the timer's arrivals instead:
   fed it, because a BUFx4 into the 25 fF pin from a leaf's input net came out
   later than the leaf beside it.
 - From the root down, every branch whose latest sink is at least three
-  quarters of a stage early is padded. Each padded net gets one chain beside
-  its driver, as long as its earliest branch needs, and each branch is tapped
-  off the chain after its own number of stages. The taps have the driver's
-  size. Sinks that share a net with a clock gate move behind a tap together.
+  quarters of a stage early is padded (half a stage in the engine, where
+  that took the tree stage's register skew from 69.3 to 43.7 ps at SS on run
+  49's placement, run 53). Each padded net gets one chain beside its driver,
+  as long as its earliest branch needs, and each branch is tapped off the
+  chain after its own number of stages. The taps have the driver's size.
+  Sinks that share a net with a clock gate move behind a tap together.
+- A chain runs in 2 um steps to whichever side of its driver keeps it off
+  the SRAMs and engines (4 um of margin). On run 49 six chain cells stepped
+  onto an SRAM beside their driver, the legalizer moved them about 22 um to
+  its far side, and their clock nets, held to M4 and M5, went round the SRAM:
+  ``lzd_balance_net_117`` had about 100 um of wire for 27 um between its
+  cells, and its registers were clocked 20 to 60 ps late.
 - The first pass pads to the latest register. Four more passes bring what is
-  still early up to the 95th percentile of the arrivals, since each pass
-  loads the nets above it and a tap's delay grows with its load.
+  still early up to the 95th percentile of the arrivals as the second pass
+  measures it, since each pass loads the nets above it and a tap's delay
+  grows with its load. The target is held from the second pass on: measured
+  again in every pass, it rose with each pass's overshoot (on run 49's
+  placement, from 571.2 to 614.3 ps over five passes in the engine, every
+  pass still padding 39 to 54 nets). Held, the engine's fifth pass padded
+  nothing, and the tree stage read 36.3 ps of register skew at SS against
+  56.5 ps, at a mean insertion 40 ps lower (run 57).
 
 The SDC is read again once the tree is built, so the port budgets count from
 the mean register arrival, and setup and hold are repaired on propagated

@@ -11,8 +11,8 @@ set balance_root_name [$::lzd_balance_root getName]
 # BALANCE
 # Without the tree builder's padding (CTS_ARGS in lzd_top.cts_pre.tcl and lzd_engine.cts_pre.tcl) each clock gate's branch is as deep
 # as its fanout makes it. Early branches are padded at their inputs from the root down: the first
-# pass to the latest register, four more to the 95th percentile, since each pass loads the nets
-# above it and a tap's delay grows with its load.
+# pass to the latest register, four more (LZD_BALANCE_PASSES in all) to the 95th percentile of the
+# second pass, since each pass loads the nets above it and a tap's delay grows with its load.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set stage_delay [expr {[info exists ::env(LZD_BALANCE_STAGE_PS)] ? $::env(LZD_BALANCE_STAGE_PS) : 33.0}] ;# ps, one stage at SS
@@ -63,8 +63,9 @@ proc lzd_latest {net} {
 }
 
 # Padding plan
-# A branch is padded once it is three quarters of a stage early, so that a later pass does not
-# chase its own overshoot. Sinks beside a clock gate on one net move together.
+# A branch is padded once it is (1 - round) of a stage early (three quarters by default, half in
+# the engine), so that a later pass does not chase its own overshoot. Sinks beside a clock gate on
+# one net move together.
 proc lzd_stages {target latest stage} {
   return [expr {max(0, int(floor(($target - $latest) / $stage + $::lzd_balance_round)))}]
 }
@@ -173,9 +174,43 @@ estimate_parasitics -placement
 # Tapped chains
 # One chain per padded net, beside its driver. A tap takes the driver's size (BUFx8 below a clock
 # gate), since it drives the same spread of loads.
+# A chain runs away from any macro or hardened block beside its driver. On run 49 six chain
+# cells put 2 um steps to the right of a driver at an SRAM's edge lay on the SRAM, and the
+# legalizer moved them about 22 um, to its far side; their nets, limited to M4 and M5, then went
+# round the SRAM (about 100 um of wire for 27 um between the cells) and their registers were
+# clocked 20 to 60 ps late.
+set ::lzd_blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend ::lzd_blocks [$inst getBBox] }
+}
+proc lzd_on_block {x y} {
+  set margin [expr {4 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach box $::lzd_blocks {
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin &&
+        $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+# Step of a chain from its driver: 2 um to the right, or to the left, whichever keeps its longest
+# chain off the blocks, else none (the legalizer then spreads the cells round the driver).
+proc lzd_chain_step {x y longest} {
+  set step [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach direction {1 -1} {
+    set clear 1
+    for {set k 1} {$k <= $longest} {incr k} {
+      if {[lzd_on_block [expr {$x + $direction * $k * $step}] $y]} { set clear 0; break }
+    }
+    if {$clear} { return [expr {$direction * $step}] }
+  }
+  return 0
+}
+
 set leaf_cell [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set count 0
-for {set pass 1} {$pass <= 5} {incr pass} {
+set passes [expr {[info exists ::env(LZD_BALANCE_PASSES)] ? $::env(LZD_BALANCE_PASSES) : 5}]
+for {set pass 1} {$pass <= $passes} {incr pass} {
   set ::lzd_latest_below [dict create]
   set ::lzd_children [dict create]
   set ::lzd_sinks [dict create]
@@ -184,6 +219,16 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   set latest [lzd_latest $root]
   set ordered [lsort -real $::lzd_arrivals]
   set target [expr {$pass == 1 ? $latest : [lindex $ordered [expr {int(0.95 * [llength $ordered])}]]}]
+  # The passes after the second keep the second's target (LZD_BALANCE_HOLD_TARGET, default 1).
+  # Recomputed in every pass, the 95th percentile rose with each pass's overshoot: on run 49's
+  # placement the engine's target climbed from 571.2 to 614.3 ps over five passes, every pass
+  # still padded 39 to 54 nets, and the tree stage read 56.5 ps of register skew at SS. Held, the
+  # fifth pass padded nothing, and the skew read 36.3 ps at a mean insertion 40 ps lower
+  # (runs/balanced_trees.rst, run 57).
+  if {![info exists ::env(LZD_BALANCE_HOLD_TARGET)] || $::env(LZD_BALANCE_HOLD_TARGET)} {
+    if {$pass == 2} { set held_target $target }
+    if {$pass > 2} { set target $held_target }
+  }
   set sum 0.0
   foreach arrival $ordered { set sum [expr {$sum + $arrival}] }
   set ::lzd_sram_target [expr {$sum / [llength $ordered]}]
@@ -207,10 +252,11 @@ for {set pass 1} {$pass <= 5} {incr pass} {
       if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set stage_cell [[$iterm getInst] getMaster] }
     }
     if {$x eq ""} { lassign [[[lindex [dict get $taps $longest] 0] getInst] getLocation] x y }
+    set step [lzd_chain_step $x $y $longest]
     for {set k 1} {$k <= $longest} {incr k} {
       set next [lzd_clock_net lzd_balance_net_$count]
       lzd_buffer lzd_balance_buf_$count [expr {[dict exists $taps $k] ? $stage_cell : $delay_cell}] $source $next \
-        [expr {$x + $k * 2 * $dbu}] $y
+        [expr {$x + $k * $step}] $y
       set source $next
       incr count
       incr added
@@ -230,3 +276,21 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# Chain cells that the legalizer took more than 10 um from their driver, for the log.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match lzd_balance_buf_* [$inst getName]]} continue
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] dx dy
+    lassign [$inst getLocation] cx cy
+    set distance [expr {double(abs($cx - $dx) + abs($cy - $dy)) / $dbu}]
+    if {$distance > 10} {
+      puts [format "cts_balance: %s stands %.1f um from its driver %s" [$inst getName] $distance \
+        [[$iterm getInst] getName]]
+      incr moved
+    }
+  }
+}
+puts "cts_balance: $count chain cells, $moved more than 10 um from their driver"
