@@ -371,24 +371,42 @@ The buffer holds 1,024 words of 16 bytes in four ``lzd_sram_256x128`` banks,
 with word w in bank w mod 4. Page p is words 16p to 16p + 15.
 
 - Free pages are kept in a 64-bit mask, and the lowest free page is taken
-  first. Whether any page is free is a register of its own (``page_free``),
-  updated with the mask: an allocation leaves a page free if two were, and a
-  page freed in the same cycle is free. It replaces the mask's 64-bit OR on
-  the paths into the write side's clock-gate enables (``slot_page`` and the
-  page links), which a clock gate captures a branch earlier than a register.
+  first, one cycle ahead: a spare page register (``spare_page``, with
+  ``spare_valid``) holds a page that is neither free nor in use. A beat that
+  starts a page takes the spare, and the mask's lowest free page refills the
+  spare in the same cycle, so the lowest-free-page search feeds only the mask
+  and the spare, and never ``slot_page``, the page links or the SRAM address.
+  A page freed into an empty pool reaches the writer one cycle later than a
+  direct search would give it.
+- Whether any page is in the mask is a register of its own (``page_free``),
+  updated with the mask: taking the spare leaves a page free if two were, and
+  a page freed in the same cycle is free. It replaces the mask's 64-bit OR on
+  the paths into the write side's clock-gate enables.
+- The oldest entry's flags (``fill_active``, ``fill_slot``,
+  ``fill_discard``) are registers loaded with the entry order's next state,
+  so the write side's enables start at registers and not at the entry
+  order's read mux.
 - Beats pass a two-entry FIFO at the port, so ``s_axis_tready`` comes from a
-  register at full rate.
+  register at full rate. The FIFO entry at the write pointer is empty while
+  ``s_axis_tready`` is high, so it takes the port's data in every such cycle;
+  ``s_axis_tvalid``, which arrives late, only counts the beat and stays off
+  the data registers' clock-gate enables.
 - One beat is written a cycle, into the current page of the record that
   receives beats. A beat that starts a page takes a free page and links it to
   the record. Beats of a discard entry are taken and dropped without a page.
 - ``s_axis_tready`` is high when the FIFO has room and a record or a discard
   entry still waits for a beat that the FIFO does not already hold, and the
   core is out of reset and past its 16-cycle hold. A beat leaves the FIFO
-  when its page has room or a page is free.
-- One word is read a cycle at most, for the dispatcher. A write takes its bank
-  first, and a record whose next word sits in the bank being written is not
-  offered for reading in that cycle. Consecutive writes move to the next bank,
-  so the read goes through a cycle later.
+  when its page has room or a spare page is ready.
+- One word is read a cycle at most, for the dispatcher. The dispatcher's
+  choice is registered, and the buffer reads in the next cycle
+  (``read_valid`` and ``read_slot`` come from registers), so the choice, which
+  reads every record's stored-word count, and the buffer's read-side updates
+  (``slot_page`` and the page links, the word counts, the free mask) sit in
+  different cycles. A read takes its bank first, and a beat whose word falls
+  in that bank waits a cycle. An engine stays pending from its choice until
+  its word is loaded. On the bench's timed pass this adds 5 cycles to the
+  summed latency of the errors set's 19 records (206,594 against 206,589).
 - A page returns to the free mask in the cycle after its last word, or the
   record's last word, is read.
 - Each record keeps the position of its TLAST beat and the number of ones in
@@ -420,7 +438,9 @@ lzd_dispatcher
   and its tag is stored for the merger.
 - Each engine's ``in_*`` port is driven from a one-word register. The read
   arbiter serves the engines round robin, and reads a word for an engine
-  whose register is empty and whose record has a word stored.
+  whose register is empty, that has no read under way, and whose record has
+  a word stored. Its choice goes to the buffer from registers in the next
+  cycle, and the word is loaded a cycle after that.
 - An engine is ignored after reset until the 16-cycle hold has ended and its
   ``sts_idle`` is high. ``STATUS.BUSY`` is set from the cycle an engine is
   picked until its ``sts_idle`` returns, so it stays set after the closing
@@ -524,8 +544,8 @@ clock pin. The engine's clock pin sits at the middle of its east edge, so the
 four gates drive equal wires. A root gate opens when the dispatcher picks its
 engine, three cycles before ``cmd_valid``, and closes once ``sts_idle`` has
 been high for two cycles with no command pending. Its enable is a register of
-the dispatcher (``gate_open``) set and cleared with the engine's state, with no
-logic after it: the gate is clocked at the spine's end, about 860 ps before
+the dispatcher (``gate_open``), loaded in every cycle from the engine's next
+state, with no logic after it and no hold feedback on its output net: the gate is clocked at the spine's end, about 860 ps before
 the top's registers at SS (the engine's own tree is that much later), so a
 path into its enable has about 190 ps. Decoded from the state register, the
 enable missed that by 68 ps after the tree's repair (run 49). It is also held open while
@@ -1894,7 +1914,9 @@ The project's own scripts cover what the command does not measure:
 - the IR drop of each level against its share, and their sum against 3%
 - k-induction proofs (SymbiYosys, ``formal/invariants.sby``) that each
   registered enable equals the logic that it replaced: ``gate_open`` and
-  ``engine_state != ENGINE_OFF``, ``page_free`` and the free mask's OR
+  ``engine_state != ENGINE_OFF``, ``page_free`` and the free mask's OR, and
+  the input buffer's oldest-entry flags and the entry order at its read
+  pointer
 - a floorplan check in CI that holds the placed design and the flow settings
   to utilization, keep-outs, pin sides, macro orientation, scan chains and
   routing layers.

@@ -256,6 +256,21 @@ module lzd_dispatcher (
     end
   end
 
+  // ROOT GATE ENABLES
+  // Each enable is loaded in every cycle from the engine's next state, so that its register
+  // has no hold feedback and its output net goes to the gate alone. The gate closes only as
+  // an idle engine is switched off, and stays closed while it is off and not assigned.
+  always @(posedge clk) begin : gate_enables
+    integer i;
+    reg chosen;
+    for (i = 0; i < 4; i = i + 1) begin
+      chosen = assign_now & (assign_engine == i[1:0]);
+      gate_open[i] <= !rst_n
+                      | !(((engine_state[i] == ENGINE_IDLE) & !chosen & sts_idle[i] & (engine_count[i] == 2'd1))
+                          | ((engine_state[i] == ENGINE_OFF) & !chosen));
+    end
+  end
+
   // ENGINE SEQUENCE
   // RESET: gate open until the hold ends and the engine reports idle.
   // IDLE: gate open, closes after two cycles of sts_idle with nothing pending.
@@ -266,7 +281,6 @@ module lzd_dispatcher (
     for (i = 0; i < 4; i = i + 1) begin
       if (!rst_n) begin
         engine_state[i] <= ENGINE_RESET;
-        gate_open[i] <= 1'b1;
         engine_count[i] <= 2'd0;
         engine_seen_busy[i] <= 1'b0;
         cmd_valid[i] <= 1'b0;
@@ -286,7 +300,6 @@ module lzd_dispatcher (
               engine_count[i] <= 2'd0;
             end else if (engine_count[i] == 2'd1) begin
               engine_state[i] <= ENGINE_OFF;
-              gate_open[i] <= 1'b0;
             end else begin
               engine_count[i] <= engine_count[i] + 2'd1;
             end
@@ -294,7 +307,6 @@ module lzd_dispatcher (
           ENGINE_OFF: begin
             if (assign_now & (assign_engine == i[1:0])) begin
               engine_state[i] <= ENGINE_OPEN;
-              gate_open[i] <= 1'b1;
               engine_count[i] <= 2'd0;
             end
           end
@@ -322,7 +334,6 @@ module lzd_dispatcher (
           end
           default: begin
             engine_state[i] <= ENGINE_RESET;
-            gate_open[i] <= 1'b1;
           end
         endcase
       end
@@ -356,13 +367,21 @@ module lzd_dispatcher (
 
   // WORD READS
   // One buffer read a cycle, round-robin over the engines whose input
-  // register is empty and whose record has a word stored.
+  // register is empty and whose record has a word stored. The choice is
+  // registered: the buffer reads in the cycle after it (read_valid and
+  // read_slot come from registers), and the word returns a cycle later, so the
+  // choice and the buffer's read-side updates sit in different cycles. An
+  // engine stays pending from its choice until its word is loaded.
   reg  [3:0] read_pending;
   reg  [3:0] read_eligible;
   reg  [1:0] read_last_engine;
   reg  [1:0] read_engine;
+  reg        read_request;
+  reg  [2:0] read_request_slot;
+  reg  [1:0] read_request_engine;
   reg  [1:0] read_engine_q;
   reg        read_launched;
+  wire       read_choose = |read_eligible;
   wire [3:0] read_upper = read_eligible & ~((4'd2 << read_last_engine) - 4'd1);
 
   always @* begin : read_decode
@@ -385,27 +404,34 @@ module lzd_dispatcher (
     end
   end
 
-  assign read_valid = |read_eligible;
-  assign read_slot = engine_slot[read_engine];
+  assign read_valid = read_request;
+  assign read_slot = read_request_slot;
 
   always @(posedge clk) begin : read_return
     integer i;
     if (!rst_n) begin
       read_pending <= 4'd0;
       read_last_engine <= 2'd0;
+      read_request <= 1'b0;
+      read_request_slot <= 3'd0;
+      read_request_engine <= 2'd0;
       read_launched <= 1'b0;
       read_engine_q <= 2'd0;
       in_valid <= 4'd0;
       in_last <= 4'd0;
       in_bytes <= 20'd0;
     end else begin
-      read_launched <= read_valid;
-      if (read_valid) begin
+      read_request <= read_choose;
+      if (read_choose) begin
         read_last_engine <= read_engine;
-        read_engine_q <= read_engine;
+        read_request_engine <= read_engine;
+        read_request_slot <= engine_slot[read_engine];
       end
+      read_launched <= read_request;
+      if (read_request)
+        read_engine_q <= read_request_engine;
       for (i = 0; i < 4; i = i + 1) begin
-        if (read_valid & (read_engine == i[1:0]))
+        if (read_choose & (read_engine == i[1:0]))
           read_pending[i] <= 1'b1;
         else if (read_launched & (read_engine_q == i[1:0]))
           read_pending[i] <= 1'b0;

@@ -70,10 +70,15 @@ module lzd_input_buffer (
   wire [127:0] head_data = beat_data[beat_read_pointer];
   wire [15:0]  head_keep = beat_keep[beat_read_pointer];
   wire         head_last = beat_is_last[beat_read_pointer];
-  wire         fill_active = entry_write_pointer != entry_read_pointer;
-  wire [2:0]   fill_slot = entry_order_slot[entry_read_pointer[2:0]];
-  wire         fill_discard = entry_order_discard[entry_read_pointer[2:0]];
   wire [3:0]   entry_open = entry_write_pointer - entry_read_pointer;
+
+  // The oldest entry's flags are registers: in every cycle after reset, fill_active equals
+  // entry_open != 0, and while it is set, fill_slot and fill_discard equal the entry order at
+  // entry_read_pointer (formal/invariants.sby). The write side's enables then start at
+  // registers and not at the entry order's read mux.
+  reg          fill_active;
+  reg  [2:0]   fill_slot;
+  reg          fill_discard;
 
   // LOWEST FREE PAGE
   reg  [7:0]   group_free;
@@ -86,6 +91,16 @@ module lzd_input_buffer (
   // (formal/invariants.sby). It follows the pool's update, so the 64-bit OR of
   // free_map is off the paths into the write side's clock-gate enables.
   reg          page_free;
+
+  // SPARE PAGE
+  // The page for the next allocation is taken from the pool one cycle ahead: spare_page
+  // holds a page that is neither free nor in use while spare_valid is set. An allocation
+  // uses the spare, and the pool's lowest free page refills it in the same cycle, so the
+  // lowest-free-page search feeds only the pool and the spare, never the slots, the links
+  // or the SRAM address. A page freed into an empty pool reaches the writer one cycle later
+  // than a direct search would give it.
+  reg  [5:0]   spare_page;
+  reg          spare_valid;
   reg  [7:0]   group_two;
   reg          two_free;             // at least two pages free
 
@@ -139,16 +154,19 @@ module lzd_input_buffer (
   end
 
   // WRITE SIDE
-  // A beat leaves the FIFO when the oldest entry is a discard entry, or its
-  // page has room, or a free page can be taken.
+  // A beat leaves the FIFO when the oldest entry is a discard entry, or when
+  // its page has room or a spare page is ready, and the read of this cycle
+  // does not take the bank that the beat would be written to.
   wire need_page = fill_word == 4'd0;
-  wire beat_pop = beat_present & fill_active & (fill_discard | !need_page | page_free);
+  wire bank_clash;
+  wire beat_pop = beat_present & fill_active & (fill_discard | (!bank_clash & (!need_page | spare_valid)));
   wire write_now = beat_pop & !fill_discard;
   wire alloc_now = write_now & need_page;
   wire entry_pop = beat_pop & head_last;
   wire beat_push = s_axis_tvalid & s_axis_tready;
+  wire take_page = page_free & (!spare_valid | alloc_now);
 
-  wire [5:0] write_page = need_page ? alloc_page : fill_page;
+  wire [5:0] write_page = need_page ? spare_page : fill_page;
   wire [7:0] write_address = {write_page, fill_word[3:2]};
   wire [1:0] write_bank = fill_word[1:0];
 
@@ -164,12 +182,14 @@ module lzd_input_buffer (
   wire [7:0]  read_address = {read_page, read_word[3:2]};
   wire [1:0]  read_bank = read_word[1:0];
 
-  // A read never meets a write on one bank: slots whose next word sits in the
-  // bank being written this cycle are not offered.
+  // A read never meets a write on one bank: the read is chosen a cycle ahead,
+  // so the write waits a cycle when the read takes its bank.
+  assign bank_clash = read_valid & (read_bank == write_bank);
+
   always @* begin : readable
     integer i;
     for (i = 0; i < 8; i = i + 1)
-      slot_readable[i] = (slot_stored[i] != 11'd0) & !(write_now & (slot_word[i][1:0] == write_bank));
+      slot_readable[i] = slot_stored[i] != 11'd0;
   end
 
   // BEAT FIFO UPDATE
@@ -177,8 +197,11 @@ module lzd_input_buffer (
   wire [1:0] beat_last_next = beat_last_count + {1'b0, beat_push & s_axis_tlast} - {1'b0, entry_pop};
   wire [3:0] entry_open_next = entry_open + {3'd0, entry_push} - {3'd0, entry_pop};
 
+  // The entry at the write pointer is empty whenever s_axis_tready is set, so it takes the
+  // port's data in every such cycle, and a beat counts once TVALID is seen. TVALID stays off
+  // the data registers' clock-gate enables: it arrives late in the cycle.
   always @(posedge clk) begin
-    if (beat_push) begin
+    if (s_axis_tready) begin
       beat_data[beat_write_pointer] <= s_axis_tdata;
       beat_keep[beat_write_pointer] <= s_axis_tkeep;
     end
@@ -229,6 +252,30 @@ module lzd_input_buffer (
     end
   end
 
+  // Oldest entry after this cycle: the entry at the next read position, or the entry being
+  // pushed there.
+  wire [2:0] order_index = entry_read_pointer[2:0] + {2'd0, entry_pop};
+  wire       order_pushed = entry_push & (entry_write_pointer[2:0] == order_index);
+  wire [2:0] second_slot = entry_order_slot[entry_read_pointer[2:0] + 3'd1];
+  wire       second_discard = entry_order_discard[entry_read_pointer[2:0] + 3'd1];
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      fill_active <= 1'b0;
+    else
+      fill_active <= entry_open_next != 4'd0;
+  end
+
+  always @(posedge clk) begin
+    if (order_pushed) begin
+      fill_slot <= entry_slot;
+      fill_discard <= entry_discard;
+    end else if (entry_pop) begin
+      fill_slot <= second_slot;
+      fill_discard <= second_discard;
+    end
+  end
+
   always @(posedge clk) begin
     if (entry_pop) begin
       entry_done_slot <= fill_slot;
@@ -249,26 +296,38 @@ module lzd_input_buffer (
 
   always @(posedge clk) begin
     if (alloc_now)
-      fill_page <= alloc_page;
+      fill_page <= spare_page;
   end
 
   // Link the new page behind the previous page of the same entry.
   always @(posedge clk) begin
     if (alloc_now & !fill_first)
-      next_page[fill_page] <= alloc_page;
+      next_page[fill_page] <= spare_page;
   end
 
   // PAGE POOL UPDATE
-  // An allocation takes the lowest free page, so after it a page is still free
+  // The spare takes the lowest free page, so after it a page is still free
   // if two were, or if a page is freed in the same cycle.
   always @(posedge clk) begin
     if (!rst_n) begin
       free_map <= {64{1'b1}};
       page_free <= 1'b1;
-    end else if (alloc_now | read_frees) begin
-      free_map <= (free_map & ~({63'd0, alloc_now} << alloc_page)) | ({63'd0, read_frees} << read_page);
-      page_free <= read_frees | (alloc_now ? two_free : page_free);
+    end else if (take_page | read_frees) begin
+      free_map <= (free_map & ~({63'd0, take_page} << alloc_page)) | ({63'd0, read_frees} << read_page);
+      page_free <= read_frees | (take_page ? two_free : page_free);
     end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      spare_valid <= 1'b0;
+    else
+      spare_valid <= take_page | (spare_valid & !alloc_now);
+  end
+
+  always @(posedge clk) begin
+    if (take_page)
+      spare_page <= alloc_page;
   end
 
   // SLOT UPDATE
@@ -297,7 +356,7 @@ module lzd_input_buffer (
         if (read_valid & (read_slot == i[2:0]) & read_page_end & read_has_next) begin
           slot_page[i] <= read_next_page;
         end else if (alloc_now & (fill_slot == i[2:0]) & (!slot_page_valid[i] | (read_valid & (read_slot == i[2:0]) & read_page_end))) begin
-          slot_page[i] <= alloc_page;
+          slot_page[i] <= spare_page;
           slot_page_valid[i] <= 1'b1;
         end else if (read_valid & (read_slot == i[2:0]) & read_page_end) begin
           slot_page_valid[i] <= 1'b0;

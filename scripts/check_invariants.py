@@ -15,7 +15,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 TASKS = {
     "dispatcher": "gate_open is engine_state != ENGINE_OFF (the root gates' enables)",
-    "input_buffer": "page_free is |free_map (the write side's free-page flag)",
+    "input_buffer": "page_free is |free_map (the pool's free-page flag), and fill_active, fill_slot and fill_discard are the entry order's oldest entry",
 }
 
 

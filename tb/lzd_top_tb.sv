@@ -12,7 +12,7 @@ localparam int MAX_FAILURES  = 30;
 localparam int STALL_CYCLES  = 20000;   // clk cycles with no transfer on any port
 localparam real STATUS_LAG_NS = 90.0;   // 8 pclk cycles of crossing delay plus one of sampling
 localparam real PCLK_NS       = 10.0;
-localparam longint ERRORS_LATENCY = 206589;   // timed pass of the errors set, in clk cycles
+localparam longint ERRORS_LATENCY = 206594;   // timed pass of the errors set, in clk cycles (206589 before the registered read choice)
 
 // REGISTER MAP
 localparam logic [11:0] ID_ADDR          = 12'h000;

@@ -23,10 +23,11 @@ def test_rtl_passes(script, tmp_path):
 
 
 def test_broken_registers_fail(script, tmp_path):
-    # The gate stays open when the engine is switched off, and an allocation never empties the pool.
+    # The gate opens again as soon as the engine is switched off, and taking the spare never
+    # empties the pool.
     design = copy_rtl(tmp_path)
-    edit(design / "lzd_dispatcher.v", "              gate_open[i] <= 1'b0;\n", "")
-    edit(design / "lzd_input_buffer.v", "(alloc_now ? two_free : page_free)", "(alloc_now ? 1'b1 : page_free)")
+    edit(design / "lzd_dispatcher.v", "| ((engine_state[i] == ENGINE_OFF) & !chosen)", "")
+    edit(design / "lzd_input_buffer.v", "(take_page ? two_free : page_free)", "(take_page ? 1'b1 : page_free)")
     code, output = script("check_invariants.py", "--work", tmp_path / "work", "--rtl", design)
     assert code == 1, output
     assert "dispatcher: PASS" not in output
@@ -40,3 +41,13 @@ def test_missing_file_fails(script, tmp_path):
     code, output = script("check_invariants.py", "--work", tmp_path / "work", "--rtl", design)
     assert code == 1, output
     assert "lzd_input_buffer.v is in neither" in output
+
+
+def test_stale_oldest_entry_fails(script, tmp_path):
+    # The oldest entry's slot misses an entry pushed to the position that it moves to.
+    design = copy_rtl(tmp_path)
+    edit(design / "lzd_input_buffer.v", "    if (order_pushed) begin\n", "    if (order_pushed & !entry_pop) begin\n")
+    code, output = script("check_invariants.py", "--work", tmp_path / "work", "--rtl", design)
+    assert code == 1, output
+    assert "dispatcher: PASS" in output
+    assert "input_buffer: PASS" not in output
