@@ -617,10 +617,11 @@ The balance step pads on the timer's arrivals instead:
 - Each SRAM buffer is moved one level up, to the input net of the buffer that
   fed it, because a BUFx4 into the 25 fF pin from a leaf's input net came out
   later than the leaf beside it.
-- From the root down, every branch whose latest sink is at least three
-  quarters of a stage early is padded (half a stage in the engine, where
-  that took the tree stage's register skew from 69.3 to 43.7 ps at SS on run
-  49's placement, run 53). Each padded net gets one chain beside its driver,
+- From the root down, every branch whose latest sink is at least half a
+  stage early is padded (three quarters before: in the engine that took the
+  tree stage's register skew from 69.3 to 43.7 ps at SS on run 49's
+  placement, run 53, and at the top from 68.6 to 36.5 ps on run 58's, run
+  59). Each padded net gets one chain beside its driver,
   as long as its earliest branch needs, and each branch is tapped off the
   chain after its own number of stages. The taps have the driver's size.
   Sinks that share a net with a clock gate move behind a tap together.
@@ -727,6 +728,17 @@ fails the top's clock-tree check on the engines' registers alone, by 0.3 ps
 at SS and 0.9 ps at FF. No number of stages between the spine and the tree
 brings them within the band at both corners, because the engine's view slows
 less from FF to SS than the top's tree and the engines' pins lie 9 ps apart.
+
+The balance step now takes part of a stage: after the number of whole BUFx4
+stages that brings the engines nearest the top's mean, the chain is legalized
+and one more stage is tried with the chain's stages made faster one at a
+time, each first in LVT and then in SLVT, which takes back more at SS than at
+FF. On run 58's placement (run 59) nine stages with three in SLVT left the
+engines' registers -15.5 to +17.6 ps from the top's mean at SS and FF,
+against -19.2 to +23.3 ps with eight whole stages. The chain steps away from
+the engines and SRAMs: placed at fixed 2 um steps, one trial's stages were
+legalized away from the tree's root and clocked the top's registers 11.3 ps
+later than the step had judged.
 
 The balanced tree costs setup on the top's worst path, from the input
 buffer's ``free_map`` registers to its ``slot_page`` registers through about

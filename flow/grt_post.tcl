@@ -30,7 +30,20 @@ lzd_grt_report "before repair_design"
 # The flow's own limits, without margin. A 20% slew margin cost the engine 53 ps of setup at
 # global route (run 23's first try, -192.7 to -246.0 ps), and would not have reached the routed
 # misses of run 21 (up to 648 ps against 320), whose nets read under the limit here.
-repair_design_helper
+# With LZD_GRT_REPAIR_PARASITICS=placement (the engine's setting, flow/flow.mk) repair_design
+# reads placement parasitics. On global-route parasitics it routes each new buffer at once,
+# before the buffer is legalized, and on the engine's trees padded at half a stage the router
+# stopped there twice with GRT-0183 (heap underflow in 3D maze routing; runs 53 and 56, after
+# 121 and 129 buffers). Misses that only the global routes show are then left to the routed
+# repair (flow/route_fix.sh), which reads the extracted routing.
+proc lzd_repair_design {} {
+  if {[info exists ::env(LZD_GRT_REPAIR_PARASITICS)] && $::env(LZD_GRT_REPAIR_PARASITICS) eq "placement"} {
+    puts "grt_post: repair_design on placement parasitics"
+    estimate_parasitics -placement
+  }
+  repair_design_helper
+}
+lzd_repair_design
 lzd_grt_reroute congestion_post_repair_design.rpt
 lzd_grt_report "after repair_design"
 
@@ -97,8 +110,9 @@ lzd_grt_report "after repair_design and hold"
 # SLEW AGAIN
 # The reroutes move some repaired nets onto longer paths: on the engine u_window/_3956_/A1 read
 # 790 ps here after one repair (run 23's second try), and 648 ps at sign-off on run 21. A second
-# repair on the final global routes takes those.
-repair_design_helper
+# repair on the final global routes takes those (on placement parasitics where
+# LZD_GRT_REPAIR_PARASITICS says so).
+lzd_repair_design
 lzd_grt_reroute congestion_post_repair_again.rpt
 lzd_grt_report "after the second repair_design"
 report_check_types -max_slew -max_capacitance -violators

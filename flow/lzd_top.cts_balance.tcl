@@ -135,6 +135,11 @@ proc lzd_engine_arrivals {corner inside} {
 
 # REGISTER BALANCE
 # The top's own registers, SRAMs and clock gates below the spine (flow/cts_register_balance.tcl).
+# A branch is padded once it is half a stage early: on the placement of the trial of 86913f7 that
+# took the tree stage's register skew at SS from 68.6 ps (a quarter) to 36.5 ps.
+if {![info exists ::env(LZD_BALANCE_ROUND)]} {
+  set ::env(LZD_BALANCE_ROUND) 0.5
+}
 set ::lzd_balance_root $gates_net
 source flow/cts_register_balance.tcl
 
@@ -162,12 +167,16 @@ set tree_loads [list $tree_input]
 set stages 0
 set chain_end $gates_net
 lassign [[[lindex $tree_loads 0] getInst] getLocation] tx ty
+# The chain runs in 2 um steps to whichever side keeps its first twelve stages off the engines and
+# SRAMs (lzd_chain_step, flow/cts_register_balance.tcl), since a stage on a block is legalized to
+# its far side.
+set tree_step [lzd_chain_step $tx $ty 12]
 lassign [lzd_engine_offset $engine_inside] worst line
 puts "cts_balance: 0 stages$line"
 while {$stages < 40} {
   set next [lzd_clock_net lzd_tree_delay_$stages]
   set stage [lzd_buffer lzd_tree_delaybuf_$stages $delay_cell $chain_end $next \
-    [expr {$tx - ($stages + 1) * 2 * $dbu}] $ty]
+    [expr {$tx + ($stages + 1) * $tree_step}] $ty]
   foreach iterm $tree_loads {
     $iterm disconnect
     $iterm connect $next
@@ -189,7 +198,77 @@ while {$stages < 40} {
   set chain_end $next
   incr stages
 }
-puts [format "cts_balance: %d stages between the spine and the top's tree, engine registers within %.1f ps" \
-  $stages $worst]
+# Legalized now, so that the fine step below judges the chain where it stays: on the trial of
+# 86913f7 the final legalization moved the top's registers 11.3 ps later at SS than the step had
+# judged them.
+global_connect
+detailed_placement
+estimate_parasitics -placement
+lassign [lzd_engine_offset $engine_inside] worst line
+puts [format "cts_balance: %d stages between the spine and the top's tree, engine registers within %.1f ps%s" \
+  $stages $worst $line]
+
+# FINE STEP
+# A BUFx4 stage moves the engines' registers by about 34 ps against the top's at SS and 17 ps at
+# FF, so whole stages can leave one corner about 35 ps off the top's mean (run 50: +36.9 ps at FF
+# with seven stages, -34.1 ps at SS with eight; the budget is 27.8 ps). One more stage is tried
+# with the chain's stages made faster one at a time, each first in LVT and then in SLVT, which
+# takes back part of a stage, more at SS than at FF; the chain is kept as it was unless that
+# brings the engines nearer.
+set lzd_fast_masters [list [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]]
+set next [lzd_clock_net lzd_tree_delay_$stages]
+set extra [lzd_buffer lzd_tree_delaybuf_$stages $delay_cell $chain_end $next \
+  [expr {$tx + ($stages + 1) * $tree_step}] $ty]
+foreach iterm $tree_loads {
+  $iterm disconnect
+  $iterm connect $next
+}
+set chain_cells {}
+for {set k 0} {$k <= $stages} {incr k} {
+  lappend chain_cells [$block findInst lzd_tree_delaybuf_$k]
+}
+estimate_parasitics -placement
+lassign [lzd_engine_offset $engine_inside] fine_worst line
+puts "cts_balance: [expr {$stages + 1}] stages, none faster$line"
+set best_worst $fine_worst
+set best_swaps {}
+set swaps {}
+foreach cell $chain_cells {
+  foreach master $lzd_fast_masters {
+    $cell swapMaster $master
+    lappend swaps [list $cell $master]
+    estimate_parasitics -placement
+    lassign [lzd_engine_offset $engine_inside] after line
+    puts "cts_balance: [expr {$stages + 1}] stages, [$cell getName] in [$master getName]$line"
+    if {$after < $best_worst} {
+      set best_worst $after
+      set best_swaps $swaps
+    }
+  }
+  if {$after > $best_worst + 5.0} break
+}
+foreach cell $chain_cells { $cell swapMaster $delay_cell }
+if {$best_worst < $worst} {
+  set kept {}
+  foreach swap $best_swaps {
+    lassign $swap cell master
+    $cell swapMaster $master
+    dict set kept [$cell getName] [$master getName]
+  }
+  set chain_end $next
+  incr stages
+  set worst $best_worst
+  puts [format "cts_balance: fine step kept, %d stages (%s), engine registers within %.1f ps" $stages \
+    [join [lmap {name master} $kept { list $name $master }] ", "] $worst]
+} else {
+  foreach iterm $tree_loads {
+    $iterm disconnect
+    $iterm connect $chain_end
+  }
+  odb::dbInst_destroy $extra
+  odb::dbNet_destroy $next
+  puts [format "cts_balance: fine step not kept (best %.1f ps)" $best_worst]
+}
+estimate_parasitics -placement
 global_connect
 detailed_placement
