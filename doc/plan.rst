@@ -1922,7 +1922,8 @@ The project's own scripts cover what the command does not measure:
 - utilization of each level against the floorplan
 - the SLVT share of each level
 - idle power against full load, from the same netlist at SS and at the
-  typical corner
+  typical corner; a part whose power at a corner is not a figure between 0
+  and 1,000 mW fails it, as broken activity or parasitics
 - the IR drop of each level against its share, and their sum against 3%
 - k-induction proofs (SymbiYosys, ``formal/invariants.sby``) that each
   registered enable equals the logic that it replaced: ``gate_open`` and

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import math
 import os
 import re
 import shutil
@@ -178,6 +179,9 @@ def main():
     parser.add_argument("--idle", required=True, type=Path, help="SAIF of the idle run")
     parser.add_argument("--idle-scope", required=True, help="scope of the level in the idle SAIF")
     parser.add_argument("--limit", type=float, default=15.0, help="largest idle share of full load, in percent")
+    parser.add_argument("--max-mw", type=float, default=1000.0,
+                        help="largest believable power of one part at one corner, in mW; a larger figure means "
+                             "broken activity or parasitics, and fails the check")
     parser.add_argument("--judge", default="slow", choices=sorted(CORNER_LIBS), help="corner that is judged")
     parser.add_argument("--corners", default="slow,typical", help="corners to report, the judged one among them")
     parser.add_argument("--work", required=True, type=Path)
@@ -248,6 +252,12 @@ def main():
                     parasitics = figures["parasitics"]
                     ports = figures["ports"]
 
+    # A part whose power is not a finite figure under --max-mw has broken annotation: a top built
+    # from one RTL, read with activity of another, gave an engine 1.2e5 mW at SS and the ratio
+    # 0.0%, which would otherwise pass.
+    for (corner, kind, part), value in sorted(parts.items()):
+        if not math.isfinite(value) or value < 0 or value * 1e3 > args.max_mw:
+            fail(f"{kind} power of {part} at {corner} is {value * 1e3:.4g} mW, outside 0 to {args.max_mw:g} mW")
     for corner in corners:
         full = totals[corner, "full"]
         idle = totals[corner, "idle"]
