@@ -34,7 +34,8 @@ run that covers each finding and its final figure. The runs are numbered as in
        the same. With the root gates' enables registered (``gate_open``,
        reset open; 5864506) four-state again reads 0 unknown samples, and
        ``make check-invariants`` proves ``gate_open`` equal to the state
-       decode it replaced.
+       decode it replaced; both again on 86913f7, where ``gate_open`` loads
+       every cycle from the engine's next state.
    * - R2
      - Updates to nodes sharing one word were built on stale copies, so a
        literal tree diverged by the second literal of a context.

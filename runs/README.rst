@@ -662,6 +662,70 @@ and 54 from copies of its placed engine, outside make
      - not run
      - latest register 777.8 ps after five passes (run 49: 591.7)
      - ``balanced_trees.rst``
+   * - 55
+     - lzd_top
+     - spare free page and registered oldest-entry flags, synthesis to the
+       tree stage, 6 threads; stopped there
+     - +0.01 after placement's repair (from -142); -179.2 before the tree's
+       repair
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``registered_enables.rst``
+   * - 56
+     - lzd_engine
+     - flow of 1e2512e from run 49's placement (tree stage, global route,
+       detailed route and on), 6 threads, outside ``make signoff``
+     - -0.56 after the tree's repair; -236.48 at global route
+     - -56,658.57 at global route
+     - +17.81 after the tree's repair; +8.80 at global route (982 delay
+       cells, 199 taken out again)
+     - 0
+     - 0 after the detailed route; the routed repair's routing was running
+       at this record
+     - register skew 38.7 ps at SS at the tree stage (check passes)
+     - ``balanced_trees.rst``
+   * - 57
+     - lzd_engine
+     - tree stage of run 49's placement without the tree's repair, 2
+       threads, three variants of the balance
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - register skew 56.5, stopped, and 36.3 ps at SS
+     - ``balanced_trees.rst``
+   * - 58
+     - lzd_top
+     - RTL of 86913f7 and flow of 1e2512e, synthesis to detailed route, 6
+       threads, on the engine's tree views of 35bb1a9
+     - no setup miss at placement (+104.0 with ideal clocks); +3.66 after
+       the tree's repair; -12.35 at global route
+     - -12.35 at global route
+     - -84.30 after the tree's repair; +11.69 at global route (545 delay
+       cells)
+     - 0
+     - 0 after the detailed route; +6.67 setup and +2.06 hold on its
+       extraction before the routed repair, whose full reroute was running
+       at this record
+     - register skew 36.5 ps at SS at the tree stage; idle power 12.5% at
+       SS on the tree stage's estimate
+     - ``registered_enables.rst``, ``balanced_trees.rst``
+   * - 59
+     - lzd_top
+     - tree stage of run 58's placement without the tree's repair, 2
+       threads, three variants of the balance
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - register skew 68.6, 36.5 and 36.5 ps at SS; engines' offset -28.6,
+       -32.4 and -15.5 ps at SS
+     - ``balanced_trees.rst``
 
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``. Pictures of the routed levels: ``engine_routed.png``

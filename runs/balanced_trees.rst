@@ -224,3 +224,99 @@ GRT-0183 (heap underflow during 3D maze routing, net
 ``flow/grt_post.tcl``'s repair; it was not started again. The flow's
 default stays at 0.25 until a routed build shows what half-stage padding
 does to the routed skew, setup and hold.
+
+Run 57: the balance target held from the second pass (engine, tree stage)
+-------------------------------------------------------------------------
+
+Run 53's passes kept padding: each pass measured the 95th percentile of
+the arrivals again, and each pass's overshoot (a branch is padded in whole
+stages, up to half a stage past the target) raised the next target. Run 57
+built the engine's tree stage again from run 49's placement outside make
+(ORFS's tree step, then ``flow/cts_post.tcl`` up to the balance, without
+the tree's repair), 2 threads, and ``scripts/check_clock_tree.py`` read
+each result with the same settings as ``make check-clock-tree-engine``.
+All three variants pad at half a stage, and place the chains off the SRAMs
+(35bb1a9): none of their chain cells was legalized more than 10 um from its
+driver.
+
+.. list-table:: The engine's tree stage on run 49's placement, run 57
+   :header-rows: 1
+
+   * - Variant
+     - Targets of passes 2 to 5
+     - Chain cells
+     - Register skew, SS / FF / TT
+     - Mean register insertion, SS
+   * - A: 5 passes, target measured in each
+     - 571.2, 583.3, 601.8, 614.3 ps
+     - 314
+     - 56.5 / 35.5 / 40.1 ps (fails)
+     - 576.9 ps
+   * - B: 10 passes, target measured in each
+     - rising to 662.3 ps in pass 8
+     - not finished
+     - stopped after pass 8
+     - not measured
+   * - C: 5 passes, target held from pass 2
+     - 571.2 ps in each; pass 5 padded nothing
+     - 250
+     - 36.3 / 29.1 / 30.5 ps (passes)
+     - 536.9 ps
+
+Variant C is the flow's setting from 35bb1a9 (``LZD_BALANCE_HOLD_TARGET``
+defaults to 1).
+
+Run 59: the top's tree stage on run 58's placement
+--------------------------------------------------
+
+The same procedure on the top, on run 58's placement and its engine views
+(the engine's tree stage of 35bb1a9), 2 threads, read with the settings of
+``make check-clock-tree-top``:
+
+- A, padded once three quarters of a stage early, target held: 275 chain
+  cells; register skew 68.6 ps at SS (fails), 37.0 ps at FF; engines'
+  registers -28.6 to +14.1 ps from the top's registers' mean (fails at SS).
+- B, padded once half a stage early: 291 chain cells; register skew
+  36.5 ps at SS, 30.1 ps at FF; the engines' registers -32.4 ps at SS
+  (fails). The step that sets the engines' offset had judged -20.8 ps: the
+  chain between the spine and the top's tree, placed in fixed 2 um steps
+  and legalized only after the step, clocked the top's registers 11.3 ps
+  later than the step had judged.
+- C, as B with the chain placed off the blocks and legalized before the
+  new part-stage step (1e2512e): nine stages with three in SLVT; register
+  skew 36.5 ps at SS, 30.1 ps at FF, 31.2 ps at TT; SRAM pins -2.8 to
+  +17.4 ps and the engines' registers -15.5 to +17.6 ps from the mean. The
+  check passes at the tree stage, and the step's own figures (-15.3 to
+  +17.7 ps) match the check's.
+
+Run 56: the engine on the flow of 1e2512e, from run 49's placement
+------------------------------------------------------------------
+
+A trial outside ``make signoff``: a copy of run 53's build (run 49's placed
+engine), with the flow of 1e2512e from the tree stage on, 6 threads.
+
+- Tree stage: the balance padded 36, 44, 55 and 21 nets in its first four
+  passes and none in the fifth (target held at 571.2 ps), 250 chain cells,
+  none legalized more than 10 um from its driver. The tree's repair ended
+  at setup -0.56 ps and hold +17.81 ps. ``make check-clock-tree-engine``
+  at the tree stage: register skew 38.7 ps at SS, 28.1 ps at FF, 29.1 ps
+  at TT; SRAM pins -12.6 to +4.6 ps from the registers' mean. PASS.
+- Global route, first try (flow of 35bb1a9): ``repair_design`` on the
+  global routes' parasitics stopped after 129 buffers with GRT-0183 (heap
+  underflow in 3D maze routing, net ``u_range_decoder/net13441``), as run
+  53's had. OpenROAD's issue tracker holds the same error from incremental
+  routing (issues 3494 and 10273), and a later change there recovers from
+  it instead of stopping (pull request 11404); the installed OpenROAD
+  (26Q2) stops. The resizer routes each new buffer at once, before it is
+  legalized.
+- Global route, second try (1e2512e, ``repair_design`` on placement
+  parasitics): completed. Setup -236.48 ps and hold +8.80 ps on the global
+  routes (run 49: -203.45 and +11.82 ps), 982 delay cells for hold, 199 of
+  them taken out again for setup (run 49: 732 and 53). One slew miss that
+  only the global routes show stays for the routed repair
+  (``u_window/_3958_/A1``, 836.5 ps on the global routes).
+- Detailed route: 1 h 59 min beside run 58's, 0 violations after its
+  sixth iteration (peak 18.5 GB).
+- Routed repair: setup -218.40 ps and hold -2.33 ps on the extraction
+  before it (run 49: -189.18 ps); 86 cells resized, 108 delay cells for
+  hold, 543 nets changed and 119 new, routed again.

@@ -265,3 +265,12 @@ of 5864506 (registered enables, ``registered_enables.rst``) passed: all
 mutants 96.7% (29 of 30), control mutants 85% (17 of 20), 14 set aside by
 the command's rule and drawn again. The survivors are top 16, 99, 107 and
 110, each judged above; none is in the changed logic.
+
+The draw on the RTL of 86913f7
+------------------------------
+
+``make signoff-mutants-top`` (``signoff run signoff/lzd_top.toml --only
+mutants -j 4``) on 86913f7 (spare free page, registered read choice) passed
+both groups: all mutants 96.7% (29 of 30), control mutants 85% (17 of 20).
+The survivors are again top 16, 99, 107 and 110, all in the engines' RTL,
+which the change does not touch; none is in the changed logic.

@@ -151,3 +151,57 @@ tens of picoseconds. Run 52 was not taken further. A search that does not
 sit on those paths (for example a free page taken one cycle ahead into a
 register of its own) is the next change to try; run 44 tried a flatter
 search and gained nothing (``balanced_trees.rst``).
+
+Runs 55 and 58: a spare free page and a registered read choice
+---------------------------------------------------------------
+
+Both are trials outside make, at 6 threads, in copies of run 52's build
+(its engine placement, the same as run 49's), from the top's synthesis.
+
+Run 55 took the lowest-free-page search off ``slot_page``, the page links
+and the SRAM address: a spare page register (``spare_page``) is refilled
+from the pool one cycle ahead, and the oldest entry's flags
+(``fill_active``, ``fill_slot``, ``fill_discard``) became registers. The
+beat FIFO's data registers load on ``s_axis_tready`` alone, which took
+the late ``s_axis_tvalid`` off run 52's worst clock gate (``_24132_``), and
+``gate_open`` loads every cycle from the engine's next state. Placement's
+repair still started from -142 ps and ended at +0.01 ps, on
+``slot_page``; the path now ran from ``slot_stored`` through the stored-word
+check, the dispatcher's read arbiter and ``read_slot`` into the page-link
+mux and ``slot_page`` (26 cells, 1,050 ps with ideal clocks), and after
+the tree's balance the tree's repair started from -179.2 ps (run 52:
+-165.3 ps). Run 55 was stopped at the tree stage.
+
+Run 58 (86913f7) registers the dispatcher's read choice as well, so the
+buffer reads in the cycle after it: the arbiter's chain ends at the choice
+registers, and the read side's updates start from registers. A beat whose
+word falls in the bank being read waits a cycle. With ideal clocks the
+placement needed no setup repair (``repair_timing`` found no violation);
+its worst flop-to-flop slack is +104.0 ps (``buffer_tready``), where run 55
+read +0.70 ps after its repair. The bench passes 14 of 14 on 86913f7 with
+the timed pass 5 cycles longer (206,594 against 206,589 summed over the
+errors set's 19 records), four-state reads 0 unknown control samples,
+``make check-invariants`` passes, and the top's mutants read 96.7% and 85%
+(the same four survivors as before, all in the engines).
+
+Run 58 also rebuilt the engine's tree stage from run 49's placement with
+the flow of 35bb1a9, for the views that the top reads.
+
+Run 58 went on from the tree stage with the flow of 1e2512e (the top's
+registers padded at half a stage, the engines' offset set in part
+stages; ``balanced_trees.rst``, run 59), 6 threads:
+
+- Tree stage: nine stages between the spine and the top's tree, three of
+  them in SLVT, with the engines' registers within 17.7 ps of the top's
+  mean at SS and FF. The tree's repair started from -76.48 ps (run 55:
+  -179.2 ps) and ended at setup +3.66 ps, TNS 0, and hold -84.30 ps, left
+  to global route.
+- Global route: setup -12.35 ps on one endpoint (TNS -12.35 ps) and hold
+  +11.69 ps, with 545 delay cells (run 52: -70.38 ps and +12.03 ps). The
+  endpoint is ``buffer_tready``, from the ``s_axis_tvalid`` port (500 ps of
+  input delay) through the beat count; the register is clocked 136 ps
+  before the port's reference on placement parasitics.
+- Detailed route: 1 h 29 min beside run 56's, 0 violations (peak 22.0 GB).
+- On the routed repair's extraction, before the repair: worst setup
+  +6.67 ps and worst hold +2.06 ps over the slow and fast corners (run 50
+  read -80.81 ps at global route and -27.55 ps after its first ECO).
