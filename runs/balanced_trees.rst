@@ -320,3 +320,54 @@ engine), with the flow of 1e2512e from the tree stage on, 6 threads.
 - Routed repair: setup -218.40 ps and hold -2.33 ps on the extraction
   before it (run 49: -189.18 ps); 86 cells resized, 108 delay cells for
   hold, 543 nets changed and 119 new, routed again.
+
+Run 56's routed register skew, and run 60: a Vt trim on the routed tree
+-----------------------------------------------------------------------
+
+``scripts/check_clock_tree.py`` on run 56's detailed route
+(``5_route_drt.odb``) with the routed repair's extraction
+(``5_2_route_fix.spef``), before that repair: register skew 105.8 ps at
+SS, 89.5 ps at FF, 98.1 ps at TT (38.7, 28.1 and 29.1 ps at the tree
+stage); SRAM pins -42.3 to -3.0 ps from the registers' mean at SS. Run 49
+read 145.4 ps at SS on its final database. The latest register,
+``u_window/out_data[77]`` (615.8 ps at SS, 584.8 ps at the tree stage),
+hangs below chain net ``lzd_balance_net_172``: its driver stands at
+(92.1, 102.5) um and its three leaves at (147.1, 62.2), (112.1, 56.6) and
+(103.8, 86.8) um, and its wire delay reads 56.8 ps routed against 18.0 ps
+estimated, with 25.6 ps more in the leaf it drives from the added load.
+The growth is again on a few long nets in the window channel (the largest
+ten stages grew by 11 to 39 ps of wire each; the median stage by 0.0 ps).
+The earliest register, ``u_window/cw_pend_word[1]``, is 10.5 ps earlier
+than at the tree stage.
+
+Run 60 tried a trim on that routed database, without new cells or wires
+(``flow/clock_skew_trim.tcl``, not a stage of the flow): at SS, the
+latest register's highest buffer whose registers would all stay at least
+12 ps after the earliest register goes one Vt faster, and this repeats.
+After 49 swaps it stopped, since no buffer above the then latest register
+(``cw_end_data[48]``) could go faster without passing the earliest.
+``check_clock_tree.py`` on the trimmed database and the same extraction:
+
+.. list-table:: Run 56's routed engine, before and after the trim (run 60)
+   :header-rows: 1
+
+   * - Corner
+     - Register skew, routed
+     - After 49 Vt swaps
+   * - SS
+     - 105.8 ps
+     - 64.2 ps
+   * - FF
+     - 89.5 ps
+     - 75.6 ps
+   * - TT
+     - 98.1 ps
+     - 72.4 ps
+
+The trim takes the late side in (latest register 615.8 to 574.1 ps at SS)
+but cannot move the early side, since the tree's buffers are already in
+the slowest Vt (RVT); the SRAM pins stay 36.8 ps early at SS. A routed
+skew repair therefore needs delay on the early branches too (cells, and
+the changed nets routed again, as the routed repair does for hold), or a
+tree built in a middle Vt so that a trim can go both ways. Neither is in
+the flow yet.
