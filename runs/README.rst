@@ -701,7 +701,8 @@ and 54 from copies of its placed engine, outside make
    * - 58
      - lzd_top
      - RTL of 86913f7 and flow of 1e2512e, synthesis to detailed route, 6
-       threads, on the engine's tree views of 35bb1a9
+       threads, on the views of an engine tree stage with 35bb1a9's
+       balance padded at three quarters of a stage
      - no setup miss at placement (+104.0 with ideal clocks); +3.66 after
        the tree's repair; -12.35 at global route
      - -12.35 at global route

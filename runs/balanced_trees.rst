@@ -270,7 +270,7 @@ Run 59: the top's tree stage on run 58's placement
 --------------------------------------------------
 
 The same procedure on the top, on run 58's placement and its engine views
-(the engine's tree stage of 35bb1a9), 2 threads, read with the settings of
+(run 58's engine tree stage, below), 2 threads, read with the settings of
 ``make check-clock-tree-top``:
 
 - A, padded once three quarters of a stage early, target held: 275 chain

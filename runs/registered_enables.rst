@@ -184,8 +184,11 @@ errors set's 19 records), four-state reads 0 unknown control samples,
 ``make check-invariants`` passes, and the top's mutants read 96.7% and 85%
 (the same four survivors as before, all in the engines).
 
-Run 58 also rebuilt the engine's tree stage from run 49's placement with
-the flow of 35bb1a9, for the views that the top reads.
+Run 58 also rebuilt the engine's tree stage from run 49's placement for
+the views that the top reads, with 35bb1a9's ``cts_register_balance.tcl``
+(chains off the SRAMs, target held) but with the engine's padding still at
+three quarters of a stage: its copy of ``lzd_engine.cts_balance.tcl``
+predates 35bb1a9. The balance added 226 chain cells (run 56: 250).
 
 Run 58 went on from the tree stage with the flow of 1e2512e (the top's
 registers padded at half a stage, the engines' offset set in part
