@@ -683,8 +683,9 @@ and 54 from copies of its placed engine, outside make
      - +17.81 after the tree's repair; +8.80 at global route (982 delay
        cells, 199 taken out again)
      - 0
-     - 0 after the detailed route; the routed repair's routing was running
-       at this record
+     - 0 after the detailed route and the routed repair's routing; ECO to
+       +8.26 setup and +9.86 hold in its session; final register skew
+       94.6 ps at SS (check fails)
      - register skew 38.7 ps at SS at the tree stage (check passes)
      - ``balanced_trees.rst``
    * - 57

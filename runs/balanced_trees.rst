@@ -371,3 +371,16 @@ skew repair therefore needs delay on the early branches too (cells, and
 the changed nets routed again, as the routed repair does for hold), or a
 tree built in a middle Vt so that a trim can go both ways. Neither is in
 the flow yet.
+
+Run 56 to its final database
+----------------------------
+
+The routed repair's routing took about an hour beside run 58's (0
+violations), and the ECO (``flow/eco.tcl``) went from -118.13 ps of setup
+and +9.86 ps of hold to +8.26 ps of setup in its session, with 191 Vt
+swaps, one leaf made faster for port skew, and every routed net keeping its
+wires. ``make check-clock-tree-engine CHECK_TREE_STAGE=6_final`` on the
+final database and its SPEF: register skew 94.6 ps at SS, 84.4 ps at FF,
+90.6 ps at TT (run 49: 145.4, 94.2 and 113.2 ps); SRAM pins -50.2 to
+-1.3 ps from the registers' mean at SS. The check fails. Sign-off was not
+run on this trial.

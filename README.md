@@ -44,7 +44,9 @@ given SIGNOFF PASS at both levels with every own check passing.
   the engines' offset at the top in part stages (35bb1a9, 1e2512e). At the
   tree stage the trials read 38.7 ps of register skew in the engine (run
   56, against 69.3 ps on run 49) and 36.5 ps at the top (run 59), both
-  passing the 55.5 ps budget; neither is routed through sign-off yet.
+  passing the 55.5 ps budget. Routed, the engine's trial read 94.6 ps on its
+  final database (run 56; run 49: 145.4 ps), which still fails, and a Vt trim
+  of the late branches took the routed tree from 105.8 to 64.2 ps (run 60).
 - Both ECOs are prepared as patch sets with their tests and sign-off
   configurations (`eco/`), and the functional ECO stage has been tried on
   run 37's engine (`runs/eco_flow_trial.rst`).
@@ -85,7 +87,7 @@ Runs are numbered as in `runs/README.rst`.
 | IR drop over both levels | 3% | 1.619% on VDD | runs 47 and 48, `make check-ir-share` (in `make signoff`) |
 | Top area | not bound | 81.00%, 3,371 um2 of cells (23,882 cells) | run 41, `make CHECK_STAGE=6_final check-util-top check-vt-top` (in `make signoff`) |
 | Flat timing, both levels | no negative slack | fails at SS, setup -14.9 ps (the top's own miss); hold passes (+24.1 ps at SS, +9.8 ps at FF), engine boundaries pass | runs 47 and 48, `make check-flat-timing` (in `make signoff`) |
-| Clock trees | (own check) register skew at most 55.5 ps, SRAM and engine offsets at most 27.8 ps (plan, Clock budget) | fails: engine 145.4 ps at SS and an SRAM pin -42.0 ps (run 49; 69.3 ps at its tree stage); top 63.6 ps at SS (run 48); trials of 1e2512e at the tree stage pass: engine 38.7 ps (run 56), top 36.5 ps (run 59) | 257ec73, run 49, and aa1a214, run 48, `make check-clock-tree-engine check-clock-tree-top` (in `make signoff`) |
+| Clock trees | (own check) register skew at most 55.5 ps, SRAM and engine offsets at most 27.8 ps (plan, Clock budget) | fails: engine 145.4 ps at SS and an SRAM pin -42.0 ps (run 49; 69.3 ps at its tree stage); top 63.6 ps at SS (run 48); trials of 1e2512e at the tree stage pass: engine 38.7 ps (run 56), top 36.5 ps (run 59); the engine's trial fails on its final database, 94.6 ps (run 56) | 257ec73, run 49, and aa1a214, run 48, `make check-clock-tree-engine check-clock-tree-top` (in `make signoff`) |
 | ECO sites | room for 150 cells within 20 um of the logic | copier 44.97 um2 free (17.67 needed, 9.6 um away), sequencer passes (run 49); APB 45.01 um2, 18.9 um away (run 48) | runs 49 and 48, `make check-eco-whitespace-engine check-eco-whitespace-top` |
 | Top outline and channels | at most 193,900 um2 (locked goal), channels at most 12 um | 190,879 um2, 398.736 x 478.71 um, channels 11.88 um | 20ac61f, run 41 floorplan |
 | SLVT share | at most 25% per level | 0.9% (engine, run 49), 5.1% (top, run 48) | `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
