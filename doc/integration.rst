@@ -34,8 +34,10 @@ Clocks and resets
      - Asserted asynchronously, released synchronously inside the block.
 
 Each reset acts on its own domain. After ``rst_n`` rises, the block takes no
-descriptor or beat for 16 ``clk`` cycles while its engines finish their own
-reset. After ``presetn`` rises, ``pready`` stays low for 2 ``pclk`` cycles.
+descriptor or beat while its engines finish their own reset, and the first
+descriptor can be taken on the 21st ``clk`` edge after the rise, as the
+interface's Resets section counts it. After ``presetn`` rises, ``pready``
+stays low for 2 ``pclk`` cycles.
 
 When ``rst_n`` falls, ``s_axis_tready``, ``s_desc_ready`` and
 ``m_axis_tvalid`` fall at the pins within 0.3 ns, without a clock edge. For

@@ -145,9 +145,10 @@ beats is not accepted.
 
 Compressed bytes are held in a 16 KB buffer of 64 pages of 256 bytes.
 ``s_axis_tready`` is low only while no page is free or no queue entry waits
-for beats, give or take a pipeline latency of three cycles. A record's first
-beat can be taken from the third cycle after its descriptor. A record's pages return to the free list as its engine reads them,
-and when a record ends for any reason its remaining beats are dropped up to
+for beats, give or take a pipeline latency of three cycles. When no earlier
+entry waits for beats, a record's first beat can be taken on the second
+``clk`` edge after the edge that takes its descriptor. A record's pages
+return to the free list as its engine reads them, and when a record ends for any reason its remaining beats are dropped up to
 TLAST and its remaining pages returned.
 
 Decompressed output
@@ -263,9 +264,10 @@ Throughput
 
 An engine resolves one binary decision every two cycles, so a literal (one
 match decision and eight literal decisions) takes 18 cycles. A match copies
-up to ``COPY_BYTES`` bytes a cycle. A literal that follows a match waits until
-the copier returns the match's last byte and the byte at the match distance,
-because its context depends on them. These figures hold while the output is
+up to ``COPY_BYTES`` bytes a cycle. Every symbol that follows a match waits
+until the copier returns the match's last byte and the byte at the match
+distance, because its first decision may begin a literal whose context
+depends on them. These figures hold while the output is
 not back-pressured and the input keeps up.
 
 APB registers
@@ -386,9 +388,10 @@ Core reset (``rst_n`` low)
 
    After ``rst_n`` rises, the three handshake outputs stay low while the
    engines finish their own reset (a hold of 16 cycles behind the
-   synchronizer and the port registers), and rise on the 21st ``clk`` edge
-   after ``rst_n`` rises. From then on the block takes descriptors and beats
-   again.
+   synchronizer and the port registers). ``s_desc_ready`` rises on the 20th
+   ``clk`` edge after ``rst_n`` rises (the first edge after the rise counts
+   as the first), so the first descriptor can be taken on the 21st. From
+   then on the block takes descriptors and beats again.
 
    The APB registers are not reset by the core reset. ``STATUS.CORE_RESET``
    reads 1 from within 4 ``pclk`` cycles after ``rst_n`` falls until the
@@ -410,8 +413,8 @@ APB reset (``presetn`` low)
    The core domain goes on decoding the records it holds and takes new ones.
    ``CTRL.PAUSE`` clears on the first ``pclk`` edge with ``presetn`` low, and
    the core sees it clear within 4 ``clk`` cycles of that edge. Closing beats
-   taken while ``presetn`` is low, or within 4 ``pclk`` cycles after it rises,
-   are not counted.
+   taken while ``presetn`` is low are not counted, and those taken within 4
+   ``pclk`` cycles after it rises may not be counted.
 
 Test ports
 ----------

@@ -201,9 +201,10 @@ into a queue of four entries at the copier's input.
      - The byte at the command's distance behind the byte after it
        (source offset L mod d).
 
-The returns come in command order. A literal whose state is 7 or more, or
-which follows a COPY, waits for the return of the last COPY before the read of
-its first probability is started. A new record starts with ``blk_start`` (one
+The returns come in command order. Every symbol that follows a COPY waits for
+that COPY's return before the read of its first probability is started,
+because its first decision may begin a literal whose context depends on the
+returned bytes. A new record starts with ``blk_start`` (one
 cycle) to the copier and the window, which sets the write position to zero.
 END flushes the last partial word with ``out_last`` and its status, or marks
 the last full word when no bytes are pending, or sends an empty closing beat
@@ -354,10 +355,10 @@ Every band runs at 16 bytes a cycle once the first word is written. The
 one-cycle stall of the base revision can only fall on that first word, and
 the B stepping removes it (see `Changes after freeze`_).
 
-A literal that follows a COPY starts its first read in the cycle after the
+Every symbol that follows a COPY starts its first read in the cycle after the
 copier's return for that COPY (``rt_valid``). The copier returns the two bytes
 once it has read the source words that hold them. When the distance is longer
-than the match these are the last source words of the copy, so the literal
+than the match these are the last source words of the copy, so the symbol
 waits for about the whole copy plus the copier's pipeline of about four cycles
 (estimate). The workload run measures the cycles per literal.
 

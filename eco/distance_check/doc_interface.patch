@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -211,8 +211,7 @@
+@@ -212,8 +212,7 @@
       - An end marker came before ``unc_len`` bytes were decoded.
     * - 4
       - DISTANCE_ERROR
@@ -10,7 +10,7 @@
     * - 5 to 15
       - reserved
       - Never returned.
-@@ -239,8 +238,9 @@
+@@ -240,8 +239,9 @@
     decision starts. Every literal and match completed by then is output, so
     a symbol whose last decision is that one counts as complete, and the
     symbol in progress is dropped. The record closes with status 2, unless
@@ -22,7 +22,7 @@
     closes with status 2 and no byte.
  
  End marker before the length
-@@ -249,11 +249,21 @@
+@@ -250,11 +250,22 @@
     it, with status 3, and the remaining compressed bytes are dropped up to
     TLAST.
  
@@ -36,7 +36,8 @@
 +   first, so the closing beat is the beat that holds the last byte decoded,
 +   and it carries zero bytes only when the match was the record's first
 +   symbol. Since every rep distance comes from a match that passed the check,
-+   a rep fails it only as the first symbol of a record.
++   a rep fails it only as the first symbol of a record. An end marker is not
++   checked: it closes the record with status 3.
 +
  Errors not checked
 -   The first compressed byte is not checked to be zero, and match distances
@@ -48,7 +49,7 @@
  
  The reference model in ``model/`` is the reference for every byte and status
  code above.
-@@ -298,8 +308,10 @@
+@@ -300,8 +311,10 @@
       - High with ``pready`` for an address outside the map.
     * - ``irq``
       - out
@@ -61,7 +62,7 @@
  
  .. list-table:: Register map
     :header-rows: 1
-@@ -334,15 +346,16 @@
+@@ -336,15 +349,16 @@
       - RW1C
       - 0
       - Sticky bits, set when a closing beat leaves with that status:
@@ -83,7 +84,7 @@
     * - 0x014
       - ``BLOCK_COUNT``
       - RO
-@@ -362,8 +375,7 @@
+@@ -364,8 +378,7 @@
  domains, so ``ERR_STATUS``, ``BLOCK_COUNT`` and ``ERROR_COUNT`` follow a closing
  beat after a delay of at most 10 ``pclk`` cycles once it is taken on ``m_axis``.
  ``STATUS`` follows the engines within the same delay. No event is lost while
@@ -93,7 +94,7 @@
  reaches the core within 4 ``clk`` cycles after the write completes.
  
  A write takes effect on the ``pclk`` edge that ends the first cycle of its
-@@ -372,6 +384,15 @@
+@@ -374,6 +387,15 @@
  to ``ERR_STATUS`` or ``IRQ_MASK`` in the cycle in which the transfer
  completes.
  
@@ -109,9 +110,9 @@
  Resets
  ------
  
-@@ -390,7 +411,9 @@
-    after ``rst_n`` rises. From then on the block takes descriptors and beats
-    again.
+@@ -393,7 +415,9 @@
+    as the first), so the first descriptor can be taken on the 21st. From
+    then on the block takes descriptors and beats again.
  
 -   The APB registers are not reset by the core reset. ``STATUS.CORE_RESET``
 +   The APB registers are not reset by the core reset, so ``ERR_STATUS``
@@ -120,7 +121,7 @@
     reads 1 from within 4 ``pclk`` cycles after ``rst_n`` falls until the
     hold after reset ends, and ``BUSY`` reads 0 then. APB accesses during a
     core reset complete normally. Events of records dropped by the reset are
-@@ -403,7 +426,9 @@
+@@ -406,7 +430,9 @@
     While ``presetn`` is low, ``pready``, ``pslverr``, ``prdata`` and ``irq``
     are low, and they fall as soon as ``presetn`` falls, so no APB transfer
     completes on the edge after it falls. Every register returns to its reset
