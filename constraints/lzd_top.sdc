@@ -174,12 +174,12 @@ set_input_delay {*}$apb 0 [get_ports presetn]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# The synchronizers' outputs also clear the handshake outputs through ANDs as soon as a reset
-# falls, so no transfer completes on the next edge. Timing does not follow a flop's clear
-# arc, so the segment from the synchronizer flops to those pins, which the asynchronous drop
-# shares, is bounded here. Each bound counts the port's output delay and leaves 300 ps on
-# chip for the core outputs and 2000 ps for the APB outputs, the figures that the interface
-# states. The output delays differ by mode, so the bounds do too.
+# A falling reset clears the handshake outputs through its synchronizer's clear arc and an
+# AND, without a clock edge. The clear arcs are timed here, which the timer leaves out by
+# default, so that the whole path from each reset pin to those outputs is bounded: 300 ps on
+# chip for the core outputs and 2,000 ps for the APB outputs, counted with the port's output
+# delay. The output delays differ by mode, so the bounds do too.
+set ::sta_preset_clear_arcs_enabled 1
 if {$mode eq "func"} {
   set stream_bound 800
   set result_bound 750
@@ -187,6 +187,12 @@ if {$mode eq "func"} {
   set stream_bound 4300
   set result_bound 4300
 }
+set_max_delay $stream_bound -from [get_ports rst_n] -to [get_ports {s_axis_tready s_desc_ready}]
+set_max_delay $result_bound -from [get_ports rst_n] -to [get_ports m_axis_tvalid]
+set_max_delay 6000 -from [get_ports presetn] -to [get_ports {pready pslverr prdata[*] irq}]
+
+# The same outputs rise again on the synchronizer's release, a clocked edge. That segment keeps
+# the on-chip figures above from the second flop's clock pin, like the drop.
 set reset_syncs [get_cells * -filter "ref_name =~ DFFASRHQN*"]
 set_max_delay $stream_bound -ignore_clock_latency -from $reset_syncs -to [get_ports {s_axis_tready s_desc_ready}]
 set_max_delay $result_bound -ignore_clock_latency -from $reset_syncs -to [get_ports m_axis_tvalid]

@@ -49,8 +49,8 @@ from a register on ``clk`` meets this if it reaches the pin within about
 the source on that edge, and the block then drops it with everything else that
 it holds. ``pready``, ``pslverr``, ``prdata`` and ``irq`` fall within 2.0 ns
 of ``presetn``, so ``presetn`` must fall at least 6.0 ns before a ``pclk``
-edge for that edge to see them low. The 0.3 ns and 2.0 ns are the planned
-bounds in the constraints.
+edge for that edge to see them low. The constraints bound each path from the
+reset pin to these outputs at 0.3 ns and 2.0 ns.
 
 Port timing
 -----------

@@ -814,7 +814,11 @@ asserted. ``pready`` stays low for two ``pclk`` cycles after ``presetn``
 rises, because the synchronizer releases on its second edge.
 
 Every path from ``rst_n`` and ``presetn`` is bounded with ``set_max_delay``
-(the reasons are written in the constraints):
+(the reasons are written in the constraints). The synchronizers' clear arcs
+are timed, so the bounds to the outputs run from the reset pin to the output
+pin, through the clear arc and the AND. Each counts the port's output delay
+and the clock uncertainty, which leaves 270 ps on chip for the core outputs
+at 900 MHz.
 
 .. list-table::
    :header-rows: 1
