@@ -405,10 +405,10 @@ Core reset (``rst_n`` low)
 APB reset (``presetn`` low)
    While ``presetn`` is low, ``pready``, ``pslverr``, ``prdata`` and ``irq``
    are low, and they fall as soon as ``presetn`` falls, so no APB transfer
-   completes on the edge after it falls. Every register returns to its reset
-   value. ``pready`` stays low for 2 ``pclk`` cycles after ``presetn`` rises,
-   so an access that starts in the first cycle after the reset ends waits
-   and then completes correctly.
+   completes on the edge after it falls. Every register but ``STATUS``, which
+   goes on showing the core, returns to its reset value. ``pready`` stays low
+   for 2 ``pclk`` cycles after ``presetn`` rises, so an access that starts in
+   the first cycle after the reset ends waits and then completes correctly.
 
    The core domain goes on decoding the records it holds and takes new ones.
    ``CTRL.PAUSE`` clears on the first ``pclk`` edge with ``presetn`` low, and

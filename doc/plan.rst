@@ -349,7 +349,9 @@ starts on a word boundary takes 18 cycles.
      - None
    * - 48 and above
      - The held window word and one new window read
-     - One per output word
+     - One per output word. A copy's last word can take two, from two banks
+       in one cycle, when its returned match byte lies in the next source
+       word
 
 Every band runs at 16 bytes a cycle once the first word is written. The
 one-cycle stall of the base revision can only fall on that first word, and
@@ -792,12 +794,13 @@ Resets
    * - ``presetn``
      - ``lzd_reset_sync`` on ``pclk``
      - APB block
-     - APB registers, APB side of the crossings
+     - APB registers, APB side of the crossings except the core-ready
+       synchronizer and ``STATUS.BUSY``, which follow the core
 
 Each synchronizer asserts asynchronously and releases on the second edge of
 its clock. Its two flops are the only asynchronous flops in the design. Every
-other register resets synchronously, because the ASAP7 scan flop has no reset
-pin. The core synchronizer's output reaches each top unit and each engine
+other register that has a reset resets synchronously, because the ASAP7 scan
+flop has no reset pin. The core synchronizer's output reaches each top unit and each engine
 through one register per unit, so they all leave reset on the same edge. Each
 engine registers ``rst_n`` once more at its port (``rst_q``) and resets its
 units on that register, so the engines leave reset one edge after the top's

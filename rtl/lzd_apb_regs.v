@@ -157,9 +157,11 @@ module lzd_apb_regs (
     .q    (ack)
   );
 
+  // No reset here, because the APB reset leaves the core running. Cleared with
+  // the APB side, it would show CORE_RESET for two edges past pready's hold.
   lzd_sync u_core_ready_sync (
     .clk  (pclk),
-    .rst_n(presetn),
+    .rst_n(1'b1),
     .d    (core_ready),
     .q    (core_ready_apb)
   );
@@ -216,22 +218,26 @@ module lzd_apb_regs (
     end
   end
 
-  // BUSY reads zero while the core is in reset.
+  // BUSY copies the engines, which run on through an APB reset, so only the
+  // core reset clears it.
   always @(posedge pclk) begin
-    if (!presetn | !core_ready_apb)
+    if (!core_ready_apb)
       status_busy <= 4'd0;
     else if (capture)
       status_busy <= xfer_busy;
   end
 
   // READ DATA
+  // BUSY is masked by the same core_ready_apb sample that gives CORE_RESET,
+  // because status_busy clears only on the edge after it falls.
+  wire [3:0] busy_read = core_ready_apb ? status_busy : 4'd0;
   reg [31:0] read_value;
 
   always @* begin
     case (address)
       10'd0:   read_value = BLOCK_ID;
       10'd1:   read_value = {31'd0, ctrl_pause};
-      10'd2:   read_value = {23'd0, !core_ready_apb, 4'd0, status_busy};
+      10'd2:   read_value = {23'd0, !core_ready_apb, 4'd0, busy_read};
       10'd3:   read_value = {29'd0, err_status};
       10'd4:   read_value = {29'd0, irq_mask};
       10'd5:   read_value = block_count;

@@ -20,6 +20,8 @@ module lzd_copier #(
 
   output wire         cw_read_valid,
   output wire [9:0]   cw_read_word,
+  output wire         cw_read_pair,    // cw_read_next is read too
+  output wire [9:0]   cw_read_next,
   input  wire [511:0] cw_read_data,    // bank b in bits 128*b+127:128*b
   output reg          cw_write_valid,
   output reg  [9:0]   cw_write_word,
@@ -189,7 +191,8 @@ module lzd_copier #(
   wire [5:0]  span_end = {2'b00, src_lane} + {1'b0, span};
   wire [5:0]  chunk_end = {2'b00, src_lane} + {1'b0, chunk};
   wire        match_outside = ~(distance_small & (distance <= chunk));
-  wire        need_high = (span_end > 6'd16) | (chunk_last & match_outside & (chunk_end >= 6'd16));
+  wire        span_high = (span_end > 6'd16);
+  wire        need_high = span_high | (chunk_last & match_outside & (chunk_end >= 6'd16));
 
   // where each source word is when the item runs
   wire [9:0] low_behind = pos_word - src_word;
@@ -204,8 +207,13 @@ module lzd_copier #(
   wire       high_held = ~high_cur & ~high_last & ~high_prev & held_valid & (held_index == src_word_next);
   wire       high_read = need_high & ~high_cur & ~high_last & ~high_prev & ~high_held;
 
-  // both words from the banks: fetch the low one into held_word first
-  wire       bubble = low_read & high_read;
+  // Both words from the banks: fetch the low one into held_word first. After a
+  // copy's first chunk, a high word that only supplies the returned match byte
+  // is read in the same cycle from its own bank instead. Only the previous
+  // chunk's read can have put a word in the conflict register, and that read
+  // was the word below the pair, so the pair never meets that bank.
+  wire       bubble = low_read & high_read & (span_high | ~copy_started);
+  wire       read_pair = head_copy & copy_started & low_read & high_read & ~span_high;
   wire       read_need = head_copy & (low_read | high_read);
   wire [9:0] read_word = low_read ? src_word : src_word_next;
 
@@ -230,6 +238,8 @@ module lzd_copier #(
   assign pop = launch_literal | launch_end | (launch_chunk & chunk_last);
   assign cw_read_valid = launch & read_need;
   assign cw_read_word = read_word;
+  assign cw_read_pair = read_pair;
+  assign cw_read_next = src_word_next;
 
   // byte lanes of the chunk
   wire [15:0] chunk_mask;

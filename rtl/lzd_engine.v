@@ -133,6 +133,8 @@ module lzd_engine #(
   // COPIER TO WINDOW
   wire         cw_read_valid;
   wire [9:0]   cw_read_word;
+  wire         cw_read_pair;
+  wire [9:0]   cw_read_next;
   wire [511:0] cw_read_data;
   wire         cw_write_valid;
   wire [9:0]   cw_write_word;
@@ -259,6 +261,8 @@ module lzd_engine #(
     .rt_match_byte (rt_match_byte),
     .cw_read_valid (cw_read_valid),
     .cw_read_word  (cw_read_word),
+    .cw_read_pair  (cw_read_pair),
+    .cw_read_next  (cw_read_next),
     .cw_read_data  (cw_read_data),
     .cw_write_valid(cw_write_valid),
     .cw_write_word (cw_write_word),
@@ -279,6 +283,8 @@ module lzd_engine #(
     .blk_start     (blk_start),
     .cw_read_valid (cw_read_valid),
     .cw_read_word  (cw_read_word),
+    .cw_read_pair  (cw_read_pair),
+    .cw_read_next  (cw_read_next),
     .cw_read_data  (cw_read_data),
     .cw_write_valid(cw_write_valid),
     .cw_write_word (cw_write_word),

@@ -6,6 +6,8 @@ module lzd_window (
 
   input  wire         cw_read_valid,
   input  wire [9:0]   cw_read_word,
+  input  wire         cw_read_pair,    // cw_read_next is read too
+  input  wire [9:0]   cw_read_next,    // word after cw_read_word
   output wire [511:0] cw_read_data,    // bank b in bits 128*b+127:128*b
   input  wire         cw_write_valid,
   input  wire [9:0]   cw_write_word,
@@ -36,15 +38,18 @@ module lzd_window (
 
   // The copier never reads the bank of the conflict register, so that word is
   // always written in the cycle after it arrives.
-  wire write_conflict = cw_write_valid & cw_read_valid & (cw_write_word[1:0] == cw_read_word[1:0]);
+  wire write_conflict = cw_write_valid & cw_read_valid & ((cw_write_word[1:0] == cw_read_word[1:0])
+                      | (cw_read_pair & (cw_write_word[1:0] == cw_read_next[1:0])));
 
   genvar gb;
   generate
     for (gb = 0; gb < 4; gb = gb + 1) begin : g_bank
-      wire         read_here = cw_read_valid & (cw_read_word[1:0] == gb);
+      wire         next_here = cw_read_pair & (cw_read_next[1:0] == gb);
+      wire         read_here = cw_read_valid & ((cw_read_word[1:0] == gb) | next_here);
       wire         pend_here = cw_pend_valid & (cw_pend_word[1:0] == gb);
       wire         write_here = cw_write_valid & ~write_conflict & (cw_write_word[1:0] == gb);
-      wire [7:0]   address = pend_here ? cw_pend_word[9:2] : write_here ? cw_write_word[9:2] : cw_read_word[9:2];
+      wire [7:0]   read_row = (gb == 0 && next_here) ? cw_read_next[9:2] : cw_read_word[9:2];   // a row on only in bank 0
+      wire [7:0]   address = pend_here ? cw_pend_word[9:2] : write_here ? cw_write_word[9:2] : read_row;
       wire [127:0] wdata = pend_here ? pend_data : cw_write_data;
 
       lzd_sram_256x128 u_bank (

@@ -30,7 +30,7 @@ No flop is added, so the clock tree and scan chains are unchanged. Each of the
 128 D inputs of ``held_word`` gains a third source.
 
 A select without the load fails. ``faults/no_capture.patch`` leaves out the
-load of ``prev_word``, and the copier's unit bench then fails with 524 byte
+load of ``prev_word``, and the copier's unit bench then fails with 813 byte
 errors (``make eco-fault-b_stepping``).
 
 Patches
@@ -105,7 +105,7 @@ per cycle from a record's first to its last beat.
      - 16 (distances 33 to 48)
      - 0
    * - Unit bench, whole run, stalls on the pending word
-     - 27
+     - 47
      - 0
    * - Unit bench at ``COPY_BYTES`` 8, stalls
      - 0

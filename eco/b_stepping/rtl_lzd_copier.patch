@@ -1,6 +1,6 @@
 --- a/rtl/lzd_copier.v
 +++ b/rtl/lzd_copier.v
-@@ -204,10 +204,16 @@
+@@ -207,15 +207,21 @@
    wire       high_held = ~high_cur & ~high_last & ~high_prev & held_valid & (held_index == src_word_next);
    wire       high_read = need_high & ~high_cur & ~high_last & ~high_prev & ~high_held;
  
@@ -10,17 +10,23 @@
 +  wire       low_pending = head_copy & low_read & cw_pend_valid & (src_word == cw_pend_word);
 +  wire       low_bank = low_read & ~low_pending;
 +
-   // both words from the banks: fetch the low one into held_word first
--  wire       bubble = low_read & high_read;
+   // Both words from the banks: fetch the low one into held_word first. After a
+   // copy's first chunk, a high word that only supplies the returned match byte
+   // is read in the same cycle from its own bank instead. Only the previous
+   // chunk's read can have put a word in the conflict register, and that read
+   // was the word below the pair, so the pair never meets that bank.
+-  wire       bubble = low_read & high_read & (span_high | ~copy_started);
+-  wire       read_pair = head_copy & copy_started & low_read & high_read & ~span_high;
 -  wire       read_need = head_copy & (low_read | high_read);
 -  wire [9:0] read_word = low_read ? src_word : src_word_next;
-+  wire       bubble = low_bank & high_read;
++  wire       bubble = low_bank & high_read & (span_high | ~copy_started);
++  wire       read_pair = head_copy & copy_started & low_bank & high_read & ~span_high;
 +  wire       read_need = head_copy & (low_bank | high_read);
 +  wire [9:0] read_word = low_bank ? src_word : src_word_next;
  
    // A word in the conflict register is written this cycle whatever is read,
    // so a read of that word or of its bank waits a cycle.
-@@ -261,21 +267,21 @@
+@@ -271,21 +277,21 @@
    assign low_src[SRC_CUR] = low_cur;
    assign low_src[SRC_LAST] = low_last;
    assign low_src[SRC_PREV] = low_prev;
@@ -45,7 +51,7 @@
    wire [9:0] held_load_index = held_from_high ? src_word_next : src_word;
  
    always @(posedge clk) begin
-@@ -304,7 +310,7 @@
+@@ -314,7 +320,7 @@
          copy_started <= ~chunk_last;
        else if (launch_bubble)
          copy_started <= 1'b1;
@@ -54,7 +60,7 @@
          held_valid <= 1'b1;
      end
    end
-@@ -324,6 +330,8 @@
+@@ -334,6 +340,8 @@
    always @(posedge clk) begin
      if (held_load)
        held_index <= held_load_index;
@@ -63,7 +69,7 @@
    end
  
    always @(posedge clk) begin
-@@ -450,8 +458,12 @@
+@@ -460,8 +468,12 @@
      end
    end
  

@@ -124,11 +124,11 @@
 @@ -406,7 +430,9 @@
     While ``presetn`` is low, ``pready``, ``pslverr``, ``prdata`` and ``irq``
     are low, and they fall as soon as ``presetn`` falls, so no APB transfer
-    completes on the edge after it falls. Every register returns to its reset
--   value. ``pready`` stays low for 2 ``pclk`` cycles after ``presetn`` rises,
-+   value, so every ``ERR_STATUS`` bit and ``IRQ_MASK`` bit 8 read 0 once it
-+   ends, and errors flagged before it are no longer shown.
-+   ``pready`` stays low for 2 ``pclk`` cycles after ``presetn`` rises,
-    so an access that starts in the first cycle after the reset ends waits
-    and then completes correctly.
+    completes on the edge after it falls. Every register but ``STATUS``, which
+-   goes on showing the core, returns to its reset value. ``pready`` stays low
++   goes on showing the core, returns to its reset value, so every
++   ``ERR_STATUS`` bit and ``IRQ_MASK`` bit 8 read 0 once it ends, and errors
++   flagged before it are no longer shown. ``pready`` stays low
+    for 2 ``pclk`` cycles after ``presetn`` rises, so an access that starts in
+    the first cycle after the reset ends waits and then completes correctly.
  

@@ -1,5 +1,5 @@
 diff --git a/rtl/lzd_apb_regs.v b/rtl/lzd_apb_regs.v
-index e18ce46..c35ca41 100644
+index 8752ca6..177213f 100644
 --- a/rtl/lzd_apb_regs.v
 +++ b/rtl/lzd_apb_regs.v
 @@ -74,7 +74,7 @@ module lzd_apb_regs (
@@ -11,7 +11,7 @@ index e18ce46..c35ca41 100644
    assign event_distance[0] = event_valid & (event_code == 4'd4) & (event_source == 3'd0);
    assign event_distance[1] = event_valid & (event_code == 4'd4) & (event_source == 3'd1);
    assign event_distance[2] = event_valid & (event_code == 4'd4) & (event_source == 3'd2);
-@@ -175,7 +175,9 @@ module lzd_apb_regs (
+@@ -177,7 +177,9 @@ module lzd_apb_regs (
    localparam [31:0] BLOCK_ID = 32'h4C5A4401;
  
    reg [2:0]  err_status;
@@ -21,7 +21,7 @@ index e18ce46..c35ca41 100644
    reg [31:0] block_count;
    reg [31:0] error_count;
    reg [3:0]  status_busy;
-@@ -189,20 +191,28 @@ module lzd_apb_regs (
+@@ -191,20 +193,28 @@ module lzd_apb_regs (
    wire [2:0] err_next = (err_status & ~err_clear) | err_set;
    wire [2:0] mask_next = (write_access & (address == 10'd4)) ? pwdata[2:0] : irq_mask;
  
@@ -53,10 +53,10 @@ index e18ce46..c35ca41 100644
      end
    end
  
-@@ -232,8 +242,8 @@ module lzd_apb_regs (
+@@ -238,8 +248,8 @@ module lzd_apb_regs (
        10'd0:   read_value = BLOCK_ID;
        10'd1:   read_value = {31'd0, ctrl_pause};
-       10'd2:   read_value = {23'd0, !core_ready_apb, 4'd0, status_busy};
+       10'd2:   read_value = {23'd0, !core_ready_apb, 4'd0, busy_read};
 -      10'd3:   read_value = {29'd0, err_status};
 -      10'd4:   read_value = {29'd0, irq_mask};
 +      10'd3:   read_value = {20'd0, err_distance, 5'd0, err_status};

@@ -1,5 +1,5 @@
 diff --git a/rtl/lzd_copier.v b/rtl/lzd_copier.v
-index 10e25ea..a4392a5 100644
+index 06393cc..ce54adf 100644
 --- a/rtl/lzd_copier.v
 +++ b/rtl/lzd_copier.v
 @@ -13,6 +13,7 @@ module lzd_copier #(
@@ -10,7 +10,7 @@ index 10e25ea..a4392a5 100644
  
    output reg          rt_valid,
    output reg  [7:0]   rt_prev_byte,
-@@ -83,6 +84,8 @@ module lzd_copier #(
+@@ -85,6 +86,8 @@ module lzd_copier #(
    reg [2:0]  queue_count;
    reg [13:0] tail_pos;                         // write position after the queued commands
  

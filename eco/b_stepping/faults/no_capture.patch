@@ -3,7 +3,7 @@ word in the conflict register from held_word copies stale bytes
 
 --- a/rtl/lzd_copier.v
 +++ b/rtl/lzd_copier.v
-@@ -461,9 +461,7 @@
+@@ -471,9 +471,7 @@
    // low_pending overrides the load of the item in execute, because no later
    // item reads that word.
    always @(posedge clk) begin

@@ -45,6 +45,8 @@ module tb_copier;
 
   wire          cw_read_valid;
   wire  [9:0]   cw_read_word;
+  wire          cw_read_pair;
+  wire  [9:0]   cw_read_next;
   wire  [511:0] cw_read_data;
   wire          cw_write_valid;
   wire  [9:0]   cw_write_word;

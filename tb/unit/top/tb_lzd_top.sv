@@ -470,9 +470,13 @@ module tb_lzd_top;
       send(phase_first[phase] + first_offset + i);
   endtask
 
+  // The page taken ahead for the next allocation is held as the spare, out of the free map.
   task automatic check_pages(input string where);
-    if (dut.u_input_buffer.free_map !== {64{1'b1}})
-      fail($sformatf("%s: free map %h", where, dut.u_input_buffer.free_map));
+    logic [63:0] spare_bit;
+    spare_bit = dut.u_input_buffer.spare_valid ? 64'd1 << dut.u_input_buffer.spare_page : 64'd0;
+    if ((dut.u_input_buffer.free_map | spare_bit) !== {64{1'b1}} || (dut.u_input_buffer.free_map & spare_bit) !== 64'd0)
+      fail($sformatf("%s: free map %h, spare page %0d (valid %b)", where, dut.u_input_buffer.free_map,
+        dut.u_input_buffer.spare_page, dut.u_input_buffer.spare_valid));
     if (dut.u_dispatcher.slot_live !== 8'd0)
       fail($sformatf("%s: slots still live %b", where, dut.u_dispatcher.slot_live));
   endtask
