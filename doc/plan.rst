@@ -1835,7 +1835,11 @@ Testbench runs
      - Distances 1 to 64 with long matches, a match at distance 90 followed
        by one at 20, and short-distance matches followed by literals
        ("abcabcabcX"). Reports bytes per cycle for each distance band. Runs on
-       the base and on the ECO revision.
+       the base and on the ECO revision. Then the ``copy_edges`` records, one
+       match each at distances 1 to 1,024, most ending on a word edge: every
+       word that the match writes alone after its first leaves ``m_axis`` one
+       cycle after the word before, except the last word it fills, which waits
+       for the next byte.
    * - ``+test=contexts``
      - Every allowed lc, lp and pb, long runs in one literal context, and
        matches and reps at each pb.
@@ -1857,11 +1861,18 @@ Testbench runs
        busy. No transfer completes after it falls, the handshake outputs stay
        low for 16 cycles after it rises, ``STATUS.CORE_RESET`` reads 1, a
        descriptor offered in the first cycle after the hold is taken, and a
-       record then decodes correctly on each engine.
+       record then decodes correctly on each engine. Then resets of 6, 60 and
+       600 cycles with four engines held busy, ``STATUS`` read back to back
+       across each: ``BUSY`` reads 0 in every read with ``CORE_RESET``, which
+       is set from 4 ``pclk`` cycles after the fall until the hold ends and
+       clears after it.
    * - ``+test=apb_reset``
      - ``presetn`` in mid-traffic. The core keeps decoding, ``pready`` is low
        during the reset and for 2 ``pclk`` cycles after, an access in the first
-       cycle after the reset completes correctly, ``CTRL.PAUSE`` reads 0.
+       cycle after the reset completes correctly, ``CTRL.PAUSE`` reads 0. Then,
+       with the core idle, resets of 1 to 5 ``pclk`` cycles at four phases of
+       ``pclk`` against ``clk``, each followed by an access in its first cycle,
+       ``STATUS`` most often.
    * - ``+test=apb``
      - Every register and field, RO, RW and RW1C access, ``pslverr`` outside
        the map, the wait state, ``PAUSE`` timing, counters, ``irq`` and its

@@ -17,6 +17,11 @@ width hexadecimal, for $readmemh. A case set NAME has these files:
     NAME.bands.hex   copy_sweep only: distance band (1 for 1-15, 2 for 16-47,
                      3 for 48 and more) of the distance that copies the most
                      bytes of each record (8 digits)
+    NAME.spans.hex   copy_edges only: {distance[15:0], length[15:0],
+                     first[15:0], last[15:0]} of each record's one match, where
+                     first to last are the record's output beats that the match
+                     writes alone after its first, less the last one it fills
+                     (16 digits)
 
 Copies count every COPY command, short reps included. A literal after a copy
 is a literal whose previous command was a COPY, so it waits for the copier.
@@ -32,6 +37,9 @@ Case sets:
     copy_sweep   long matches at each distance 1 to 64, a match at distance
                  90 followed by one at distance 20, abcabcabcX and short
                  copies followed by literals
+    copy_edges   one match a record between random literals: 15 that end on
+                 a word edge, at distances 48 to 1024 and lengths 72 to 273,
+                 and 8 that end inside a word
     contexts     every pb with every lc + lp up to 3, one-context runs,
                  abcabcabcX, reps, short reps, length 273, far distances
     errors       rejected descriptors between good ones, truncated input,
@@ -131,6 +139,58 @@ def short_copies(seed):
         period = streams.random_bytes(rng.randint(1, 8), rng.getrandbits(16))
         out += period * rng.randint(2, 5) + bytes([rng.getrandbits(8)])
     return bytes(out)
+
+
+# One match between random literals that give liblzma no other choice: no
+# literal repeats the byte before it or the byte at the match's distance, and
+# no pair of bytes comes twice outside the match.
+def planted_copy(lead, length, distance, seed, tail=40):
+    rng = random.Random(seed)
+    out = bytearray()
+    pairs = set()
+
+    def literal():
+        while True:
+            byte = rng.getrandbits(8)
+            if out and (byte == out[-1] or (out[-1], byte) in pairs):
+                continue
+            if len(out) >= distance and byte == out[-distance]:
+                continue
+            break
+        if out:
+            pairs.add((out[-1], byte))
+        out.append(byte)
+
+    for _ in range(lead):
+        literal()
+    for _ in range(length):
+        pairs.add((out[-1], out[-distance]))
+        out.append(out[-distance])
+    for _ in range(tail):
+        literal()
+    return bytes(out)
+
+
+# Literals before the match, its length, and its distances. The first five
+# rows end on a word edge.
+EDGE_COPIES = [
+    (513, 79, (48, 64, 100, 128, 192, 256, 320, 512)),
+    (520, 72, (64, 128)),
+    (512, 80, (64, 256)),
+    (519, 265, (64, 192)),
+    (1039, 273, (1024,)),
+    (513, 78, (1, 16, 64, 128, 192, 256)),
+    (513, 85, (64, 128)),
+]
+
+
+def copy_edges():
+    cases = CaseSet('copy_edges', 0x2100)
+    for lead, length, distances in EDGE_COPIES:
+        for distance in distances:
+            raw = planted_copy(lead, length, distance, 1400 + lead + length + distance)
+            cases.add_plain(raw, 0, 0, 0, 'match %d at %d after %d' % (length, distance, lead), nice_len=273)
+    return cases
 
 
 def contexts():
@@ -270,7 +330,7 @@ def copy_queue():
     return cases
 
 
-BUILDERS = [workload, copy_sweep, contexts, errors, many_blocks, reset, apb, copy_queue]
+BUILDERS = [workload, copy_sweep, copy_edges, contexts, errors, many_blocks, reset, apb, copy_queue]
 
 
 # CHECKS OF INTENT
@@ -281,6 +341,17 @@ def dominant_distance(record):
         if command[0] == 'COPY':
             copied[command[2]] = copied.get(command[2], 0) + command[1]
     return max(copied, key=copied.get) if copied else 0
+
+
+def copy_span(record):
+    """Distance, length and the output beats of the record's one match to judge."""
+    position = 0
+    for command in record.result.commands:
+        if command[0] == 'COPY':
+            end = position + command[1]
+            return command[2], command[1], position // 16 + 1, (end - 1) // 16 - 1
+        position += 1
+    return 0, 0, 1, 0
 
 
 def band(distance):
@@ -338,6 +409,15 @@ def check(cases, records):
         distances = [command[2] for command in last if command[0] == 'COPY' and command[1] > 100]
         require(90 in distances and 20 in distances and distances.index(90) < len(distances) - distances[::-1].index(20) - 1,
                 'copy_sweep: long copies at %s' % sorted(set(distances)))
+    if name == 'copy_edges':
+        for record, note in zip(records, cases.notes):
+            length, distance, lead = (int(word) for word in note.split()[1::2])
+            planned = [('COPY', length, distance)]
+            copies = [command for command in record.result.commands if command[0] != 'LITERAL']
+            require(copies == planned and record.result.commands.index(planned[0]) == lead,
+                    'copy_edges: %s coded as %s' % (note, copies))
+            first, last = copy_span(record)[2:]
+            require(first <= last, 'copy_edges: %s leaves no beat to judge' % note)
     if name == 'errors':
         marker = records[cases.notes.index('end marker early')]
         require(len(marker.output) == 4000, 'errors: early end marker after %d bytes' % len(marker.output))
@@ -403,6 +483,10 @@ def emit(cases, directory):
     write(prefix + '.facts.hex', 32, [facts_value(record.facts()) for record in records])
     if cases.name == 'copy_sweep':
         write(prefix + '.bands.hex', 8, [band(dominant_distance(record)) for record in records])
+    if cases.name == 'copy_edges':
+        spans = [copy_span(record) for record in records]
+        write(prefix + '.spans.hex', 16, [distance << 48 | length << 32 | first << 16 | last
+                                          for distance, length, first, last in spans])
 
     decisions = sum(record.result.decisions for record in records if record.result)
     cycles = sum(estimate_cycles(record) for record in records)

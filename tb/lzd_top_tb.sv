@@ -9,6 +9,7 @@ localparam int MAX_IN_BEATS  = 65536;
 localparam int MAX_OUT_BEATS = 65536;
 localparam int MAX_CLOSINGS  = 4096;
 localparam int MAX_FAILURES  = 30;
+localparam int MAX_WATCHED   = 256;     // STATUS reads kept across one core reset
 localparam int STALL_CYCLES  = 20000;   // clk cycles with no transfer on any port
 localparam real STATUS_LAG_NS = 90.0;   // 8 pclk cycles of crossing delay plus one of sampling
 localparam real PCLK_NS       = 10.0;
@@ -36,6 +37,7 @@ localparam int READY_MOSTLY  = 1;
 localparam int READY_RANDOM  = 2;
 localparam int READY_STRETCH = 3;
 localparam int READY_BURSTS  = 4;   // stalls, then a few cycles of ready toggling
+localparam int READY_HELD    = 5;   // held low
 
 // CLOCKS AND RESETS
 real  period_ns = 1.111;
@@ -122,6 +124,7 @@ logic [167:0] out_mem   [MAX_OUT_BEATS];   // {tid, 3'b0, tlast, tuser, tkeep, t
 logic [127:0] facts_mem [MAX_RECORDS];
 logic [31:0]  band_mem  [MAX_RECORDS];
 logic [31:0]  count_mem [4];
+logic [63:0]  span_mem  [MAX_RECORDS];   // {distance, length, first beat, last beat} of a record's match
 
 int record_count = 0;
 int in_count = 0;
@@ -138,6 +141,7 @@ int record_copies    [MAX_RECORDS];
 int record_of_tag    [65536];
 int feed_order       [MAX_RECORDS];       // records in the order they are offered
 int pad_beats = 0;                        // trailing beats added after each stream
+longint beat_cycle [MAX_OUT_BEATS];       // cycle in which each expected beat was taken
 
 // RECORD PROGRESS
 int      record_state       [MAX_RECORDS];
@@ -202,6 +206,16 @@ real apb_start_ns = 0.0;
 real apb_end_ns = 0.0;
 bit  apb_check_wait = 1'b1;
 
+// STATUS READS ACROSS A CORE RESET
+bit          status_watch = 1'b0;
+int          watched_count = 0;
+logic [31:0] watched_value [MAX_WATCHED];
+real         watched_start [MAX_WATCHED];
+real         watched_end   [MAX_WATCHED];
+
+// One low phase of pclk is stretched by this much, then it returns to zero.
+real pclk_slip_ns = 0.0;
+
 // REPORTING
 function automatic void fail(input string message);
   $display("%12.3f ns  FAIL  %s", $realtime, message);
@@ -247,7 +261,8 @@ end
 initial begin : apb_clock
   #(2.345);
   forever begin
-    #(PCLK_NS / 2.0);
+    #(PCLK_NS / 2.0 + pclk_slip_ns);
+    pclk_slip_ns = 0.0;
     sample_apb();
     pclk = 1'b1;
     #(PCLK_NS / 2.0);
@@ -354,6 +369,7 @@ function automatic void check_output_beat();
     record_broken[record] = 1'b1;
   end
 
+  beat_cycle[index] = cycle;
   if (record_seen[record] == 0) begin
     record_first_cycle[record] = cycle;
     record_first_time[record] = $realtime;
@@ -424,6 +440,7 @@ initial begin : ready_driver
     case (ready_mode)
       READY_ALWAYS:  m_axis_tready = 1'b1;
       READY_MOSTLY:  m_axis_tready = $urandom_range(0, 31) != 0;
+      READY_HELD:    m_axis_tready = 1'b0;
       READY_RANDOM:  m_axis_tready = $urandom_range(0, 99) < 55;
       READY_BURSTS: begin
         if (stretch == 0) begin
@@ -557,6 +574,16 @@ task automatic load_set(input string name, input bit with_bands);
     finish_run();
   note($sformatf("case set %s: %0d records, %0d input beats, %0d output beats, %0d bytes",
                  name, record_count, in_count, out_count, total));
+endtask
+
+task automatic load_spans(input string name);
+  string path;
+  path = {case_dir, "/", name, ".spans.hex"};
+  if (!file_exists(path)) begin
+    fail($sformatf("case set %s has no spans in %s", name, case_dir));
+    finish_run();
+  end
+  $readmemh(path, span_mem, 0, record_count - 1);
 endtask
 
 // DESCRIPTOR AND BEAT FEEDERS
@@ -702,6 +729,39 @@ task automatic apb_access(input bit write, input logic [11:0] address, input log
   psel = 1'b0;
   penable = 1'b0;
   pwrite = 1'b0;
+endtask
+
+// psel stays high from one read to the next, so a new setup phase follows
+// each completed transfer and STATUS is sampled every third pclk cycle.
+task automatic watch_status_reads();
+  int cycles;
+  watched_count = 0;
+  @(negedge pclk);
+  paddr = STATUS_ADDR;
+  pwrite = 1'b0;
+  pwdata = 32'h0;
+  psel = 1'b1;
+  penable = 1'b0;
+  while (status_watch && watched_count < MAX_WATCHED) begin
+    @(posedge pclk);
+    watched_start[watched_count] = $realtime;
+    @(negedge pclk);
+    penable = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge pclk);
+      cycles++;
+    end while (!pready_seen && cycles < 16);
+    watched_end[watched_count] = $realtime;
+    watched_value[watched_count] = prdata_seen;
+    if (!pready_seen || pslverr_seen || cycles != 2)
+      fail($sformatf("STATUS read %0d: pready %b pslverr %b after %0d access cycles, expected 1 and 0 after 2",
+                     watched_count, pready_seen, pslverr_seen, cycles));
+    watched_count++;
+    @(negedge pclk);
+    penable = 1'b0;
+  end
+  psel = 1'b0;
 endtask
 
 task automatic read_register(input logic [11:0] address, output logic [31:0] value);
@@ -1025,6 +1085,48 @@ task automatic test_copy_sweep();
   print_copy_rate("copy_bpc_band2", 2, 1'b0);
   print_copy_rate("copy_bpc_band3", 3, 1'b0);
   check_registers_idle();
+  check_copy_words();
+endtask
+
+// Each copy_edges record holds one match between literals, most of them
+// ending on a word edge. Every word that the match writes alone after its
+// first must leave one cycle after the word before. The last word that it
+// fills is not judged, because the window holds it until the next byte.
+task automatic check_copy_words();
+  int     distance;
+  int     length;
+  int     first;
+  int     last;
+  int     index;
+  longint gap;
+  int     judged;
+
+  load_set("copy_edges", 1'b0);
+  load_spans("copy_edges");
+  ready_mode = READY_ALWAYS;
+  run_serial(0, record_count - 1);
+
+  judged = 0;
+  for (int r = 0; r < record_count; r++) begin
+    distance = int'(span_mem[r][63:48]);
+    length = int'(span_mem[r][47:32]);
+    first = int'(span_mem[r][31:16]);
+    last = int'(span_mem[r][15:0]);
+    if (first < 1 || first > last || last >= record_out_beats[r]) begin
+      fail($sformatf("copy_edges record %0d: beats %0d to %0d out of its %0d", r, first, last, record_out_beats[r]));
+      continue;
+    end
+    for (int b = first; b <= last; b++) begin
+      index = record_out_first[r] + b;
+      gap = beat_cycle[index] - beat_cycle[index - 1];
+      judged++;
+      if (gap != 1)
+        fail($sformatf("record %0d tag %04h, match of %0d at distance %0d: beat %0d left %0d cycles after beat %0d, a copy must write 16 bytes a cycle after its first word",
+                       r, record_tag[r], length, distance, b, gap, b - 1));
+    end
+  end
+  note($sformatf("copy_edges: %0d matches, %0d beats judged at one a cycle", record_count, judged));
+  check_registers_idle();
 endtask
 
 task automatic test_contexts();
@@ -1085,7 +1187,106 @@ task automatic wait_engines_busy(input int want);
     fail($sformatf("STATUS.BUSY never showed %0d engines busy (last %08h)", want, value));
 endtask
 
+// Four records stall on m_axis_tready held low, so every engine stays busy
+// until rst_n falls. STATUS is read back to back from before the fall until
+// well after the hold that follows the rise. The reads sample every third
+// pclk edge, so the fall is moved by shift pclk cycles against them.
+task automatic core_reset_status(input int low_cycles, input int shift);
+  real         fall_ns;
+  real         hold_end_ns;
+  real         start_ns;
+  real         end_ns;
+  logic [31:0] value;
+  int          reads_before;
+  int          reads_inside;
+  int          reads_after;
+  int          reads_shown;
+
+  rearm_records(0, 3);
+  ready_mode = READY_HELD;
+  fork
+    feed_records(0, 3);
+    begin
+      wait_engines_busy(4);
+      status_watch = 1'b1;
+      fork
+        watch_status_reads();
+        begin
+          wait_pclk(8 + shift);
+          after_clk_edge();
+          feed_stop = 1'b1;
+          rst_n = 1'b0;
+          fall_ns = $realtime;
+          core_fall_time[core_fall_count++] = fall_ns;
+          descriptors_taken = 0;
+          input_records_done = 0;
+          for (int r = 0; r < 4; r++)
+            if (record_state[r] == SENT)
+              record_state[r] = DROPPED;
+          wait_clk(low_cycles - 1);
+          after_clk_edge();
+          rst_n = 1'b1;
+          core_release_cycle = cycle;
+          last_progress = cycle;
+          wait_clk(21);
+          hold_end_ns = $realtime;
+          #(STATUS_LAG_NS + 6.0 * PCLK_NS);
+          status_watch = 1'b0;
+        end
+      join
+    end
+  join
+  feed_stop = 1'b0;
+  ready_mode = READY_ALWAYS;
+
+  // judge each read by where it lies
+  reads_before = 0;
+  reads_inside = 0;
+  reads_after = 0;
+  reads_shown = 0;
+  for (int i = 0; i < watched_count; i++) begin
+    value = watched_value[i];
+    start_ns = watched_start[i];
+    end_ns = watched_end[i];
+    if (value[31:9] != '0 || value[7:4] != '0)
+      fail($sformatf("STATUS reads %08h, reserved bits set", value));
+    if (value[8]) begin
+      reads_shown++;
+      if (value[3:0] != 4'h0)
+        fail($sformatf("STATUS reads %08h %0.1f ns after rst_n fell (low %0d cycles), BUSY must read 0 while CORE_RESET is set",
+                       value, start_ns - fall_ns, low_cycles));
+    end
+    if (end_ns < fall_ns) begin
+      reads_before++;
+      if (value != 32'h0000_000F)
+        fail($sformatf("STATUS reads %08h before rst_n fell, expected 0000000F with four engines stalled", value));
+    end
+    if (start_ns >= fall_ns + 4.0 * PCLK_NS && end_ns <= hold_end_ns) begin
+      reads_inside++;
+      if (!value[8])
+        fail($sformatf("STATUS reads %08h %0.1f ns after rst_n fell (low %0d cycles), CORE_RESET must read 1 from 4 pclk cycles after the fall until the hold ends",
+                       value, start_ns - fall_ns, low_cycles));
+    end
+    if (start_ns > hold_end_ns + STATUS_LAG_NS) begin
+      reads_after++;
+      if (value != 32'h0)
+        fail($sformatf("STATUS reads %08h %0.1f ns after the hold ended (low %0d cycles), expected 00000000 once CORE_RESET clears",
+                       value, start_ns - hold_end_ns, low_cycles));
+    end
+  end
+  note($sformatf("rst_n low %0d cycles, shift %0d: %0d STATUS reads, %0d with CORE_RESET, %0d inside the reset",
+                 low_cycles, shift, watched_count, reads_shown, reads_inside));
+  if (reads_before == 0 || reads_after == 0)
+    fail($sformatf("rst_n low %0d cycles: %0d STATUS reads before the fall and %0d after the hold, expected some of each",
+                   low_cycles, reads_before, reads_after));
+  // A read takes three pclk cycles and the next starts at once, so a reset of
+  // nine cycles or more holds a whole read that starts 4 cycles after the fall.
+  if (reads_inside == 0 && hold_end_ns - fall_ns >= 9.0 * PCLK_NS)
+    fail($sformatf("rst_n low %0d cycles: no STATUS read lay wholly inside the reset", low_cycles));
+endtask
+
 task automatic test_core_reset();
+  int          low_cycles [3] = '{6, 60, 600};
   int          first_after;
   int          busy_peak;
   int          hold_edges;
@@ -1165,6 +1366,90 @@ task automatic test_core_reset();
   if (busy_peak < 4)
     fail($sformatf("STATUS.BUSY showed at most %0d engines busy after the core reset", busy_peak));
   check_registers_idle();
+
+  // STATUS across short and long resets with four engines busy
+  foreach (low_cycles[i])
+    for (int shift = 0; shift < 3; shift++)
+      core_reset_status(low_cycles[i], shift);
+  check_registers_idle();
+endtask
+
+function automatic string register_name(input logic [11:0] address);
+  case (address)
+    ID_ADDR:          return "ID";
+    CTRL_ADDR:        return "CTRL";
+    STATUS_ADDR:      return "STATUS";
+    ERR_STATUS_ADDR:  return "ERR_STATUS";
+    IRQ_MASK_ADDR:    return "IRQ_MASK";
+    BLOCK_COUNT_ADDR: return "BLOCK_COUNT";
+    ERROR_COUNT_ADDR: return "ERROR_COUNT";
+    default:          return $sformatf("offset %03h", address);
+  endcase
+endfunction
+
+// presetn low for low_cycles pclk edges, then one access whose setup phase
+// lies in the first pclk cycle after it rises.
+task automatic short_apb_reset(input int low_cycles, input bit write, input logic [11:0] address,
+                               input logic [31:0] data, output logic [31:0] read_data, output bit error);
+  after_pclk_edge();
+  presetn = 1'b0;
+  apb_fall_time = $realtime;
+  mask_shadow = '0;
+  ctrl_shadow = 1'b0;
+  wait_pclk(low_cycles - 1);
+
+  after_pclk_edge();
+  presetn = 1'b1;
+  apb_rise_time = $realtime;
+  apb_release_pcycle = pcycle;
+  foreach (clear_time[b])
+    clear_time[b] = apb_fall_time;
+  apb_check_wait = 1'b0;
+  apb_access(write, address, data, read_data, error);
+  apb_check_wait = 1'b1;
+endtask
+
+// With the core idle, each register is read in the first cycle after resets
+// of 1 to 5 pclk cycles. Before each reset pclk slips by a quarter of the clk
+// period, so the lengths meet four phases of the two clocks, and CTRL and
+// IRQ_MASK are set away from their reset values.
+task automatic first_access_after_apb_resets();
+  logic [11:0] others [6] = '{ID_ADDR, CTRL_ADDR, ERR_STATUS_ADDR, IRQ_MASK_ADDR, BLOCK_COUNT_ADDR, ERROR_COUNT_ADDR};
+  logic [11:0] address;
+  logic [31:0] expected;
+  logic [31:0] value;
+  bit          error;
+  int          low_cycles;
+
+  wait_pclk(200);
+  for (int trial = 0; trial < 27; trial++) begin
+    low_cycles = 1 + trial % 5;
+    address = trial < 20 ? STATUS_ADDR : trial < 26 ? others[trial - 20] : IRQ_MASK_ADDR;
+    expected = address == ID_ADDR ? ID_VALUE : 32'h0;
+    write_register(CTRL_ADDR, 32'h1);
+    write_register(IRQ_MASK_ADDR, 32'h7);
+    pclk_slip_ns = period_ns / 4.0;
+    wait_pclk(2);
+
+    // a write of IRQ_MASK in the last trial, checked by a read
+    if (trial == 26) begin
+      short_apb_reset(low_cycles, 1'b1, IRQ_MASK_ADDR, 32'h5, value, error);
+      mask_shadow = 3'h5;
+      mask_settle_pcycle = pcycle + 1;
+      if (error)
+        fail($sformatf("pslverr on a write of IRQ_MASK in the first cycle after presetn was low %0d pclk cycles", low_cycles));
+      expect_register(IRQ_MASK_ADDR, 32'h5, "IRQ_MASK written in the first cycle after an APB reset");
+      continue;
+    end
+
+    short_apb_reset(low_cycles, 1'b0, address, 32'h0, value, error);
+    if (error || value != expected)
+      fail($sformatf("%s reads %08h pslverr %b in the first cycle after presetn was low %0d pclk cycles (clk phase %0d of 4), expected %08h and 0; an access that starts then must complete correctly",
+                     register_name(address), value, error, low_cycles, (trial + 1) % 4, expected));
+  end
+  note("27 accesses in the first cycle after an APB reset of 1 to 5 pclk cycles");
+  write_register(CTRL_ADDR, 32'h0);
+  write_register(IRQ_MASK_ADDR, 32'h0);
 endtask
 
 task automatic test_apb_reset();
@@ -1236,6 +1521,9 @@ task automatic test_apb_reset();
       expect_register(IRQ_MASK_ADDR, 32'h0000_0003, "IRQ_MASK written after the APB reset");
     end
   join
+  check_registers_idle();
+
+  first_access_after_apb_resets();
   check_registers_idle();
 endtask
 

@@ -11,10 +11,10 @@
 +                     1-15, 2 for 16-47, 3 for 48 and more) of the distance that
 +                     copies the most bytes of each record, or of its near
 +                     copies in copy_conflict (8 digits)
- 
- Copies count every COPY command, short reps included. A literal after a copy
- is a literal whose previous command was a COPY, so it waits for the copier.
-@@ -45,9 +46,14 @@
+     NAME.spans.hex   copy_edges only: {distance[15:0], length[15:0],
+                      first[15:0], last[15:0]} of each record's one match, where
+                      first to last are the record's output beats that the match
+@@ -53,9 +54,14 @@
                   16 or 65 to 79, and a literal in byte 15, for a testbench
                   that holds m_axis back so that matches wait in the copier's
                   command queue
@@ -29,7 +29,7 @@
  """
  
  import argparse
-@@ -57,6 +63,7 @@
+@@ -65,6 +71,7 @@
  
  sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
  
@@ -37,7 +37,7 @@
  import lzd_model  # noqa: E402
  import streams  # noqa: E402
  from lzd_model import INPUT_ERROR, LENGTH_ERROR, OK, REJECTED  # noqa: E402
-@@ -77,6 +84,7 @@
+@@ -85,6 +92,7 @@
          self.descriptors = []
          self.beats = []
          self.notes = []
@@ -45,7 +45,7 @@
  
      def add(self, data, unc_len, lc, lp, pb, cmp_len=None, reserved=0, empty_last=False, note=''):
          """Queue one record of compressed bytes. Returns its tag."""
-@@ -91,6 +99,10 @@
+@@ -99,6 +107,10 @@
      def add_plain(self, raw, lc, lp, pb, note='', **options):
          return self.add(streams.compress(raw, lc, lp, pb, **options), len(raw), lc, lp, pb, note=note)
  
@@ -56,11 +56,11 @@
  
  # CASE SETS
  
-@@ -270,7 +282,44 @@
+@@ -330,7 +342,44 @@
      return cases
  
  
--BUILDERS = [workload, copy_sweep, contexts, errors, many_blocks, reset, apb, copy_queue]
+-BUILDERS = [workload, copy_sweep, copy_edges, contexts, errors, many_blocks, reset, apb, copy_queue]
 +# Random literals, then pairs of a far copy and a near one that meet on a word
 +# boundary. A far distance of 97 to 111 puts each of the far copy's window
 +# reads in the bank of the word that the window writes in that cycle, so every
@@ -98,11 +98,11 @@
 +    return cases
 +
 +
-+BUILDERS = [workload, copy_sweep, contexts, errors, many_blocks, reset, apb, copy_queue, copy_conflict]
++BUILDERS = [workload, copy_sweep, copy_edges, contexts, errors, many_blocks, reset, apb, copy_queue, copy_conflict]
  
  
  # CHECKS OF INTENT
-@@ -351,6 +400,19 @@
+@@ -431,6 +480,19 @@
                      aligned += 1
                  position += command[1] if command[0] == 'COPY' else 1
              require(aligned >= 50, 'copy_queue: %d matches end in byte 14 of a word in a record' % aligned)
@@ -122,12 +122,12 @@
      if name == 'apb':
          require({record.status for record in records} == {OK, REJECTED, INPUT_ERROR, LENGTH_ERROR},
                  'apb: statuses %s' % sorted({record.status for record in records}))
-@@ -403,6 +465,8 @@
+@@ -483,6 +545,8 @@
      write(prefix + '.facts.hex', 32, [facts_value(record.facts()) for record in records])
      if cases.name == 'copy_sweep':
          write(prefix + '.bands.hex', 8, [band(dominant_distance(record)) for record in records])
 +    if cases.bands:
 +        write(prefix + '.bands.hex', 8, cases.bands)
- 
-     decisions = sum(record.result.decisions for record in records if record.result)
-     cycles = sum(estimate_cycles(record) for record in records)
+     if cases.name == 'copy_edges':
+         spans = [copy_span(record) for record in records]
+         write(prefix + '.spans.hex', 16, [distance << 48 | length << 32 | first << 16 | last

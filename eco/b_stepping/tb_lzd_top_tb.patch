@@ -1,6 +1,6 @@
 --- a/tb/lzd_top_tb.sv
 +++ b/tb/lzd_top_tb.sv
-@@ -1027,6 +1027,24 @@
+@@ -1129,6 +1129,24 @@
    check_registers_idle();
  endtask
  
@@ -25,7 +25,7 @@
  task automatic test_contexts();
    ready_mode = READY_RANDOM;
    gap_percent = 30;
-@@ -1369,13 +1387,13 @@
+@@ -1657,13 +1675,13 @@
    note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
    case (test_name)
      "workload", "copy_sweep", "contexts", "errors", "many_blocks", "backpressure", "core_reset", "apb_reset", "apb",
@@ -41,7 +41,7 @@
    start_up();
    case (test_name)
      "workload":     test_workload();
-@@ -1387,6 +1405,7 @@
+@@ -1675,6 +1693,7 @@
      "core_reset":   test_core_reset();
      "apb_reset":    test_apb_reset();
      "copy_queue":   test_copy_queue();

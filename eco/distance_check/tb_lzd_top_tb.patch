@@ -1,8 +1,8 @@
 diff --git a/tb/lzd_top_tb.sv b/tb/lzd_top_tb.sv
-index 7ec7933..452247a 100644
+index eb6ae37..b8d6075 100644
 --- a/tb/lzd_top_tb.sv
 +++ b/tb/lzd_top_tb.sv
-@@ -160,7 +160,7 @@ real core_fall_time [16];
+@@ -164,7 +164,7 @@ real core_fall_time [16];
  int  core_fall_count = 0;
  real apb_fall_time = -1.0e9;
  real apb_rise_time = -1.0e9;
@@ -11,7 +11,7 @@ index 7ec7933..452247a 100644
  
  // BENCH STATE
  int      failures = 0;
-@@ -180,7 +180,7 @@ int      descriptors_taken = 0;
+@@ -184,7 +184,7 @@ int      descriptors_taken = 0;
  int      input_records_done = 0;
  longint  output_beats_seen = 0;
  longint  input_stall_cycles = 0;
@@ -20,16 +20,16 @@ index 7ec7933..452247a 100644
  bit      ctrl_shadow = 1'b0;
  longint  mask_settle_pcycle = 0;
  
-@@ -202,6 +202,8 @@ real apb_start_ns = 0.0;
- real apb_end_ns = 0.0;
- bit  apb_check_wait = 1'b1;
+@@ -216,6 +216,8 @@ real         watched_end   [MAX_WATCHED];
+ // One low phase of pclk is stretched by this much, then it returns to zero.
+ real pclk_slip_ns = 0.0;
  
 +`include "lzd_top_tb_distance.svh"
 +
  // REPORTING
  function automatic void fail(input string message);
    $display("%12.3f ns  FAIL  %s", $realtime, message);
-@@ -370,6 +372,7 @@ function automatic void check_output_beat();
+@@ -386,6 +388,7 @@ function automatic void check_output_beat();
      if (close_log_count < MAX_CLOSINGS) begin
        close_log_time[close_log_count] = $realtime;
        close_log_status[close_log_count] = int'(m_axis_tuser);
@@ -37,7 +37,7 @@ index 7ec7933..452247a 100644
        close_log_count++;
      end
    end
-@@ -378,6 +381,7 @@ endfunction
+@@ -394,6 +397,7 @@ endfunction
  // APB SIDE MONITOR
  function automatic void sample_apb();
    pcycle++;
@@ -45,7 +45,7 @@ index 7ec7933..452247a 100644
    pready_seen = pready;
    pslverr_seen = pslverr;
    prdata_seen = prdata;
-@@ -390,7 +394,7 @@ function automatic void sample_apb();
+@@ -406,7 +410,7 @@ function automatic void sample_apb();
                     pready, pslverr, prdata, irq));
    if (presetn && pcycle - apb_release_pcycle <= 2 && pready)
      fail($sformatf("pready high %0d pclk cycles after the APB reset was released", pcycle - apb_release_pcycle));
@@ -54,7 +54,7 @@ index 7ec7933..452247a 100644
      fail("irq high while IRQ_MASK is zero");
  endfunction
  
-@@ -722,11 +726,11 @@ task automatic write_register(input logic [11:0] address, input logic [31:0] val
+@@ -782,11 +786,11 @@ task automatic write_register(input logic [11:0] address, input logic [31:0] val
    case (address)
      CTRL_ADDR: ctrl_shadow = value[0];
      IRQ_MASK_ADDR: begin
@@ -68,7 +68,7 @@ index 7ec7933..452247a 100644
          if (value[b])
            clear_time[b] = apb_end_ns;
      default: ;
-@@ -780,25 +784,27 @@ endtask
+@@ -840,25 +844,27 @@ endtask
  
  task automatic check_err_status(input bit check_irq);
    logic [31:0] value;
@@ -112,7 +112,7 @@ index 7ec7933..452247a 100644
  endtask
  
  // A record counts as held by an engine from its first beat to its closing beat.
-@@ -841,7 +847,7 @@ task automatic check_registers_idle();
+@@ -901,7 +907,7 @@ task automatic check_registers_idle();
    wait_pclk(10);
    expect_register(ID_ADDR, ID_VALUE, "ID");
    expect_register(CTRL_ADDR, {31'h0, ctrl_shadow}, "CTRL");
@@ -121,7 +121,7 @@ index 7ec7933..452247a 100644
    check_status_busy(1'b1);
    check_err_status(1'b1);
    check_count_register(BLOCK_COUNT_ADDR, 1'b0, "BLOCK_COUNT");
-@@ -875,7 +881,7 @@ task automatic start_up();
+@@ -935,7 +941,7 @@ task automatic start_up();
        presetn = 1'b1;
        apb_rise_time = $realtime;
        apb_release_pcycle = pcycle;
@@ -130,7 +130,7 @@ index 7ec7933..452247a 100644
          clear_time[b] = apb_fall_time;
      end
    join
-@@ -1229,7 +1235,7 @@ task automatic test_apb_reset();
+@@ -1514,7 +1520,7 @@ task automatic test_apb_reset();
        psel = 1'b0;
        penable = 1'b0;
        pwrite = 1'b0;
@@ -139,7 +139,7 @@ index 7ec7933..452247a 100644
        ctrl_shadow = 1'b0;
        wait_pclk(3);
  
-@@ -1238,7 +1244,7 @@ task automatic test_apb_reset();
+@@ -1523,7 +1529,7 @@ task automatic test_apb_reset();
        presetn = 1'b1;
        apb_rise_time = $realtime;
        apb_release_pcycle = pcycle;
@@ -148,7 +148,7 @@ index 7ec7933..452247a 100644
          clear_time[b] = apb_fall_time;
        apb_check_wait = 1'b0;
        apb_access(1'b0, IRQ_MASK_ADDR, 32'h0, value, error);
-@@ -1294,7 +1300,7 @@ task automatic test_apb();
+@@ -1582,7 +1588,7 @@ task automatic test_apb();
    foreach (read_only[i])
      write_register(read_only[i], 32'hFFFF_FFFF);
    write_register(CTRL_ADDR, 32'hFFFF_FFFE);
@@ -157,7 +157,7 @@ index 7ec7933..452247a 100644
    write_register(ERR_STATUS_ADDR, 32'hFFFF_FFFF);
    expect_register(ID_ADDR, ID_VALUE, "ID after writes");
    expect_register(CTRL_ADDR, 32'h0, "CTRL after a write of reserved bits");
-@@ -1306,7 +1312,7 @@ task automatic test_apb();
+@@ -1594,7 +1600,7 @@ task automatic test_apb();
    write_register(CTRL_ADDR, 32'hFFFF_FFFF);
    expect_register(CTRL_ADDR, 32'h1, "CTRL after a write of all ones");
    write_register(IRQ_MASK_ADDR, 32'hFFFF_FFFF);
@@ -166,7 +166,7 @@ index 7ec7933..452247a 100644
    write_register(IRQ_MASK_ADDR, 32'h0);
  
    // CTRL.PAUSE holds every record back
-@@ -1386,6 +1392,7 @@ initial begin : main
+@@ -1674,6 +1680,7 @@ initial begin : main
      record_of_tag[i] = -1;
    note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
    case (test_name)
@@ -174,7 +174,7 @@ index 7ec7933..452247a 100644
      "workload", "copy_sweep", "contexts", "errors", "many_blocks", "backpressure", "core_reset", "apb_reset", "apb",
      "copy_queue", "copy_conflict": ;
      default: begin
-@@ -1396,6 +1403,7 @@ initial begin : main
+@@ -1684,6 +1691,7 @@ initial begin : main
    load_set(set_of_test(test_name), test_name == "copy_sweep" || test_name == "copy_conflict");
    start_up();
    case (test_name)

@@ -9,7 +9,7 @@ import lzd_model
 
 CASES = gen_cases.CASES
 NAMES = [builder.__name__ for builder in gen_cases.BUILDERS]
-WIDTHS = {'desc': 16, 'in': 37, 'out': 42, 'count': 8, 'facts': 32, 'bands': 8}
+WIDTHS = {'desc': 16, 'in': 37, 'out': 42, 'count': 8, 'facts': 32, 'bands': 8, 'spans': 16}
 
 
 def read(name, kind):
@@ -76,3 +76,14 @@ def test_bands():
     assert len(bands) == len(read('copy_sweep', 'desc'))
     assert bands[:64] == [1] * 15 + [2] * 32 + [3] * 17
     assert set(bands) == {1, 2, 3}
+
+
+def test_spans():
+    spans = read('copy_edges', 'spans')
+    facts = read('copy_edges', 'facts')
+    assert len(spans) == len(facts)
+    for span, fact in zip(spans, facts):
+        first, last = span >> 16 & 0xFFFF, span & 0xFFFF
+        assert fact >> 48 & 0xFFFF == 1
+        assert 1 <= first <= last < -(-(fact >> 80 & 0xFFFF) // 16)
+    assert {64, 128, 192, 256} <= {span >> 48 for span in spans}
