@@ -69,7 +69,7 @@ $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/grt_post.tcl flo
 # timing ECO (flow/eco.tcl) writes the database that the finishing stage reads; it makes Vt swaps
 # only, toward the repair targets below.
 ROUTE_FIX = flow/route_fix.sh flow/route_fix.tcl flow/route_fix_route.tcl flow/slew_fix.tcl \
-  flow/hold_fix.tcl flow/eco_extract.tcl
+  flow/hold_fix.tcl flow/eco_extract.tcl flow/clock_skew_fix.tcl
 
 # REPAIR TARGETS
 # Guard bands over the sign-off limits, so that a rebuild whose detailed route moves keeps them
@@ -105,8 +105,14 @@ TOP_ECO_MARGINS    = LZD_ECO_HOLD_MARGIN=12 LZD_ECO_SETUP_GUARD=5 LZD_ECO_CLOCK_
 # clkbuf_4_13__f_clk_regs clocked port registers early and sign-off read 69.9 ps of port skew
 # against 55.6 (u_window/g_fifo[2].last_above), which the ECO's port step, making late leaves
 # faster only, cannot mend; run 40's engine read 58.9 ps of clock-pin slew against 60 without it.
-ENGINE_ROUTE_REPAIR = LZD_ROUTE_HOLD=10 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15
-TOP_ROUTE_REPAIR    = LZD_ROUTE_HOLD=14 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 LZD_ROUTE_CLOCK_SLEW=60
+# Where only the changed nets are routed again, the repair also trims the register tree to 44 ps
+# of skew and SRAM pins to 20 ps from the registers' mean at SS and FF (budget 55.5 and 27.8 ps),
+# by Vt and, on early branches at RVT, by a smaller buffer, keeping clock pins under 60 ps at SS
+# or at the slew they had (flow/clock_skew_fix.tcl).
+ROUTE_SKEW          = LZD_ROUTE_SKEW=44 LZD_ROUTE_SRAM_OFFSET=20 LZD_ROUTE_SKEW_SLEW=60
+ENGINE_ROUTE_REPAIR = LZD_ROUTE_HOLD=10 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 $(ROUTE_SKEW)
+TOP_ROUTE_REPAIR    = LZD_ROUTE_HOLD=14 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 LZD_ROUTE_CLOCK_SLEW=60 \
+  $(ROUTE_SKEW)
 $(ENGINE_RESULTS)/5_route_drt.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ENGINE_RESULTS)/5_route.odb $@

@@ -22,13 +22,14 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 
 # A net's signature: its pins with each cell's master, place and orientation. A net whose
-# signature changes has lost its routing's meaning.
+# signature changes has lost its routing's meaning. The master is taken without its Vt, since
+# the kit draws each Vt of a cell with the same outline and pins.
 proc lzd_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+      [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] [$inst getLocation] [$inst getOrient]]
   }
   return [lsort $pins]
 }
@@ -228,6 +229,22 @@ if {[env_var_exists_and_non_empty LZD_CLOCK_SPLIT]} {
     incr splits [lzd_split_leaf $net $splits]
   }
   global_connect
+}
+
+# REGISTER SKEW
+# With LZD_ROUTE_SKEW (ps) set, the tree is trimmed on the extraction until the registers' skew
+# and each SRAM pin's distance from their mean (LZD_ROUTE_SRAM_OFFSET) are within the targets at
+# SS and FF (flow/clock_skew_fix.tcl). The tree stage balances on estimated wires, and
+# a few long tree nets read much slower once routed: on run 56 the engine's skew rose from
+# 38.7 ps at the tree stage to 105.8 ps at SS on its extraction (lzd_balance_net_172 read
+# 56.8 ps of wire against 18.0 estimated). Clock pins keep LZD_ROUTE_SKEW_SLEW (ps, SS) or the
+# slew they had.
+if {[env_var_exists_and_non_empty LZD_ROUTE_SKEW]} {
+  source flow/clock_skew_fix.tcl
+  foreach cell [lzd_clock_skew_fix $::env(LZD_ROUTE_SKEW) $::env(LZD_ROUTE_SRAM_OFFSET) 300 \
+      $::env(LZD_ROUTE_SKEW_SLEW)] {
+    if {$cell ni $resized} { lappend resized $cell }
+  }
 }
 puts "route_fix: [llength $resized] cells resized, $splits clock nets split"
 

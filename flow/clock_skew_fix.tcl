@@ -1,0 +1,232 @@
+# Register skew repair on the extracted routing, for the routed repair (flow/route_fix.tcl).
+# The tree's cells above the sink farthest out of the window are changed one at a time and each
+# change is kept only when it brings the sinks closer to the targets: a late branch goes one Vt
+# faster, an early one goes one Vt slower or, at RVT, one size smaller. A Vt swap keeps the
+# outline and the pins, so its nets keep their wires; a smaller size keeps the origin inside the
+# old outline, and its nets are routed again by the repair. Arrivals are judged at the slow and
+# the fast corner together, since a Vt swap moves a cell's delay about half as much at FF as at
+# SS while a wire's delay stays.
+
+# Clock pins of the registers on clk, of the SRAMs, and of other hard blocks (the engines at
+# the top). A block's own tree lies behind its pin, so no cell above a block's pin is changed.
+proc lzd_skew_sinks {} {
+  set registers {}
+  set srams {}
+  set blocks {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    if {[$master getType] ne "BLOCK"} {
+      lappend registers $pin
+    } elseif {[string match fakeram* [$master getName]]} {
+      lappend srams $pin
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "BLOCK" || [string match fakeram* [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+      lappend blocks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return [list $registers $srams $blocks]
+}
+
+# Arrivals at the slow corner's late and the fast corner's early paths, the largest and the
+# smallest of the session, each taken back to its corner's mid-point by the SDC's 5% derates
+# (as the clock-tree check reads a corner).
+proc lzd_skew_arrivals {pin} {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  foreach time [list $late $early] {
+    if {$time eq "" || $time eq "INF" || $time eq "-INF"} {
+      error "clock_skew_fix: no clock arrival at [get_full_name $pin]"
+    }
+  }
+  return [list [expr {$late / 1.05}] [expr {$early / 0.95}]]
+}
+
+# Tree cells above a sink, from its leaf up: buffers, inverters and clock gates, up to the root.
+proc lzd_skew_cells_above {pin} {
+  set cells {}
+  set net [get_nets -quiet -of_objects $pin]
+  while {$net ne ""} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set input A
+    } elseif {[regexp {^ICG} $master]} {
+      set input CLK
+    } else {
+      break
+    }
+    lappend cells [get_full_name $cell]
+    set net [get_nets -quiet -of_objects [get_pins [get_full_name $cell]/$input]]
+  }
+  return $cells
+}
+
+# The next slower or faster master of a tree cell, or "" when there is none. Slower goes down
+# in Vt first and, at RVT, down one size of a buffer's family.
+proc lzd_skew_step {master direction} {
+  if {![regexp {^(.*?)(x[0-9]+[a-z]*)_ASAP7_75t_(R|L|SL)$} $master -> base size vt]} { return "" }
+  set order {R L SL}
+  set index [lsearch $order $vt]
+  if {$direction eq "faster"} {
+    if {$index == 2} { return "" }
+    return ${base}${size}_ASAP7_75t_[lindex $order [expr {$index + 1}]]
+  }
+  if {$index > 0} { return ${base}${size}_ASAP7_75t_[lindex $order [expr {$index - 1}]] }
+  if {$base ne "BUF"} { return "" }
+  set smaller ""
+  set own_area [get_property [lindex [get_lib_cells "*_SS_*/$master"] 0] area]
+  set best_area 0
+  foreach cell [get_lib_cells "*_SS_*/BUFx*_ASAP7_75t_R"] {
+    set name [get_property $cell name]
+    if {![regexp {^BUFx[0-9]+[a-z]*_ASAP7_75t_R$} $name]} continue
+    set area [get_property $cell area]
+    if {$area < $own_area && $area > $best_area} {
+      set best_area $area
+      set smaller $name
+    }
+  }
+  return $smaller
+}
+
+proc lzd_skew_swap {name master} {
+  replace_cell [get_cells $name] [lindex [get_lib_cells "*_SS_*/$master"] 0]
+}
+
+# Excess (ps), over both corners: the sum over the registers of each one's distance outside
+# half the skew target from their mean, and over the SRAM pins of each one's distance outside
+# its own target. A sum, unlike the spread, falls with each branch brought in, though another
+# stands as far out. Also lists the sinks outside their window, worst first, as
+# {pin direction over}.
+proc lzd_skew_state {target sram_target} {
+  set excess 0.0
+  set outside {}
+  set summary {}
+  foreach pin [concat $::lzd_skew_registers $::lzd_skew_srams] {
+    dict set ::lzd_skew_times $pin [lzd_skew_arrivals $pin]
+  }
+  foreach corner {0 1} {
+    set low 1e30
+    set high -1e30
+    set sum 0.0
+    foreach pin $::lzd_skew_registers {
+      set time [lindex [dict get $::lzd_skew_times $pin] $corner]
+      set sum [expr {$sum + $time}]
+      set low [expr {min($low, $time)}]
+      set high [expr {max($high, $time)}]
+    }
+    set mean [expr {$sum / [llength $::lzd_skew_registers]}]
+    foreach pin $::lzd_skew_registers {
+      set offset [expr {[lindex [dict get $::lzd_skew_times $pin] $corner] - $mean}]
+      set over [expr {abs($offset) - $target / 2.0}]
+      if {$over > 0} {
+        set excess [expr {$excess + $over}]
+        lappend outside [list $pin [expr {$offset > 0 ? "faster" : "slower"}] $over]
+      }
+    }
+    set worst_offset 0.0
+    foreach pin $::lzd_skew_srams {
+      set offset [expr {[lindex [dict get $::lzd_skew_times $pin] $corner] - $mean}]
+      if {abs($offset) > abs($worst_offset)} { set worst_offset $offset }
+      set over [expr {abs($offset) - $sram_target}]
+      if {$over > 0} {
+        set excess [expr {$excess + $over}]
+        lappend outside [list $pin [expr {$offset > 0 ? "faster" : "slower"}] $over]
+      }
+    }
+    lappend summary [format "%s skew %.1f ps, SRAM %+.1f ps" [lindex {slow fast} $corner] [expr {$high - $low}] $worst_offset]
+  }
+  set ::lzd_skew_outside [lsort -real -decreasing -index 2 $outside]
+  set ::lzd_skew_summary [join $summary ", "]
+  return $excess
+}
+
+# Tries the cells above one sink in one direction, from the root side down, and keeps the first
+# change that lowers the excess by half a picosecond or more.
+proc lzd_skew_try {pin direction target sram_target excess} {
+  foreach cell [lreverse [dict get $::lzd_skew_above $pin]] {
+    if {[dict exists $::lzd_skew_tried "$cell $direction"] || [dict exists $::lzd_skew_fixed $cell]} continue
+    set old [get_property [get_cells $cell] ref_name]
+    set new [lzd_skew_step $old $direction]
+    if {$new eq ""} {
+      dict set ::lzd_skew_tried "$cell $direction" 1
+      continue
+    }
+    set output [[[sta::sta_to_db_inst [get_cells $cell]] findITerm [lzd_skew_output $old]] getNet]
+    set slew_limit [expr {max($::lzd_skew_slew_limit, [lzd_net_slew $output])}]
+    lzd_skew_swap $cell $new
+    set slew [lzd_net_slew $output]
+    set after [lzd_skew_state $target $sram_target]
+    if {$after < $excess - 0.5 && $slew <= $slew_limit} {
+      puts [format "clock_skew_fix: %s %s to %s for %s, excess %.1f to %.1f ps" $cell $old $new \
+        [get_full_name $pin] $excess $after]
+      if {[lzd_skew_outline $old] != [lzd_skew_outline $new]} {
+        lappend ::lzd_skew_resized [[sta::sta_to_db_inst [get_cells $cell]] getName]
+      }
+      return 1
+    }
+    lzd_skew_swap $cell $old
+    dict set ::lzd_skew_tried "$cell $direction" 1
+  }
+  lzd_skew_state $target $sram_target
+  return 0
+}
+
+proc lzd_skew_output {master} {
+  return [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+}
+
+proc lzd_skew_outline {master} {
+  return [[[ord::get_db] findMaster $master] getWidth]
+}
+
+# Repairs until the excess is gone, no change helps, or max_changes are made. Returns the cells
+# whose outline changed, which the caller legalizes and whose nets it routes again.
+proc lzd_clock_skew_fix {target sram_target max_changes slew_limit} {
+  lassign [lzd_skew_sinks] ::lzd_skew_registers ::lzd_skew_srams blocks
+  set ::lzd_skew_slew_limit $slew_limit
+  set ::lzd_skew_fixed [dict create]
+  foreach pin $blocks {
+    foreach cell [lzd_skew_cells_above $pin] { dict set ::lzd_skew_fixed $cell 1 }
+  }
+  set ::lzd_skew_above [dict create]
+  set ::lzd_skew_tried [dict create]
+  set ::lzd_skew_resized {}
+  foreach pin [concat $::lzd_skew_registers $::lzd_skew_srams] {
+    dict set ::lzd_skew_above $pin [lzd_skew_cells_above $pin]
+  }
+  set excess [lzd_skew_state $target $sram_target]
+  puts [format "clock_skew_fix: start, %d registers, %d SRAM pins, %d block pins (%d tree cells above them left as they are), %s, excess %.1f ps" \
+    [llength $::lzd_skew_registers] [llength $::lzd_skew_srams] [llength $blocks] [dict size $::lzd_skew_fixed] \
+    $::lzd_skew_summary $excess]
+  set changes 0
+  set stuck [dict create]
+  while {$excess > 0.0 && $changes < $max_changes} {
+    # The sinks farthest out go first; one that no change helps is not taken again.
+    set done 0
+    set tries 0
+    foreach entry $::lzd_skew_outside {
+      lassign $entry pin direction
+      if {[dict exists $stuck "$pin $direction"]} continue
+      if {[incr tries] > 40} break
+      if {[lzd_skew_try $pin $direction $target $sram_target $excess]} {
+        set done 1
+        break
+      }
+      dict set stuck "$pin $direction" 1
+    }
+    if {!$done} break
+    incr changes
+    set excess [lzd_skew_state $target $sram_target]
+  }
+  puts [format "clock_skew_fix: %d changes (%d resized), %s, excess %.1f ps" $changes [llength $::lzd_skew_resized] \
+    $::lzd_skew_summary $excess]
+  return $::lzd_skew_resized
+}
