@@ -2,10 +2,9 @@
 # The tree's cells above the sink farthest out of the window are changed one at a time and each
 # change is kept only when it brings the sinks closer to the targets: a late branch goes one Vt
 # faster, an early one goes one Vt slower or, at RVT, one size smaller. A Vt swap keeps the
-# outline and the pins, so its nets keep their wires; a smaller size keeps the origin inside the
-# old outline, and its nets are routed again by the repair. Arrivals are judged at the slow and
-# the fast corner together, since a Vt swap moves a cell's delay about half as much at FF as at
-# SS while a wire's delay stays.
+# outline and the pins, so its nets keep their wires. A smaller size keeps the origin inside the
+# old outline, and its nets are routed again by the repair. Arrivals are judged at the slow and the fast corner together, since a Vt
+# swap moves a cell's delay about half as much at FF as at SS while a wire's delay stays.
 
 # Clock pins of the registers on clk, of the SRAMs, and of other hard blocks (the engines at
 # the top). A block's own tree lies behind its pin, so no cell above a block's pin is changed.
@@ -100,13 +99,15 @@ proc lzd_skew_swap {name master} {
   replace_cell [get_cells $name] [lindex [get_lib_cells "*_SS_*/$master"] 0]
 }
 
-# Excess (ps), over both corners: the sum over the registers of each one's distance outside
-# half the skew target from their mean, and over the SRAM pins of each one's distance outside
-# its own target. A sum, unlike the spread, falls with each branch brought in, though another
-# stands as far out. Also lists the sinks outside their window, worst first, as
-# {pin direction over}.
+# Excess (ps), over both corners, as {over sum}: over is the registers' spread beyond the skew
+# target plus each SRAM pin's distance from their mean beyond its target; sum adds up every
+# register's distance outside half the skew target from the mean and the SRAM pins' excess.
+# The sum, unlike the spread, falls with each branch brought in, though another stands as far
+# out. Also lists the sinks outside their window, worst first, as {pin direction over}.
 proc lzd_skew_state {target sram_target} {
   set excess 0.0
+  set spread 0.0
+  set sram_over 0.0
   set outside {}
   set summary {}
   foreach pin [concat $::lzd_skew_registers $::lzd_skew_srams] {
@@ -123,6 +124,7 @@ proc lzd_skew_state {target sram_target} {
       set high [expr {max($high, $time)}]
     }
     set mean [expr {$sum / [llength $::lzd_skew_registers]}]
+    set spread [expr {$spread + max(0.0, $high - $low - $target)}]
     foreach pin $::lzd_skew_registers {
       set offset [expr {[lindex [dict get $::lzd_skew_times $pin] $corner] - $mean}]
       set over [expr {abs($offset) - $target / 2.0}]
@@ -138,6 +140,7 @@ proc lzd_skew_state {target sram_target} {
       set over [expr {abs($offset) - $sram_target}]
       if {$over > 0} {
         set excess [expr {$excess + $over}]
+        set sram_over [expr {$sram_over + $over}]
         lappend outside [list $pin [expr {$offset > 0 ? "faster" : "slower"}] $over]
       }
     }
@@ -145,11 +148,19 @@ proc lzd_skew_state {target sram_target} {
   }
   set ::lzd_skew_outside [lsort -real -decreasing -index 2 $outside]
   set ::lzd_skew_summary [join $summary ", "]
-  return $excess
+  return [list [expr {$spread + $sram_over}] $excess]
+}
+
+# A change is kept when it lowers the spread over the targets, or leaves it and lowers the sum.
+proc lzd_skew_better {after before} {
+  lassign $after spread excess
+  lassign $before old_spread old_excess
+  if {$spread < $old_spread - 0.2} { return 1 }
+  return [expr {$spread <= $old_spread + 0.05 && $excess < $old_excess - 0.5}]
 }
 
 # Tries the cells above one sink in one direction, from the root side down, and keeps the first
-# change that lowers the excess by half a picosecond or more.
+# change that lzd_skew_better accepts.
 proc lzd_skew_try {pin direction target sram_target excess} {
   foreach cell [lreverse [dict get $::lzd_skew_above $pin]] {
     if {[dict exists $::lzd_skew_tried "$cell $direction"] || [dict exists $::lzd_skew_fixed $cell]} continue
@@ -164,9 +175,9 @@ proc lzd_skew_try {pin direction target sram_target excess} {
     lzd_skew_swap $cell $new
     set slew [lzd_net_slew $output]
     set after [lzd_skew_state $target $sram_target]
-    if {$after < $excess - 0.5 && $slew <= $slew_limit} {
-      puts [format "clock_skew_fix: %s %s to %s for %s, excess %.1f to %.1f ps" $cell $old $new \
-        [get_full_name $pin] $excess $after]
+    if {[lzd_skew_better $after $excess] && $slew <= $slew_limit} {
+      puts [format "clock_skew_fix: %s %s to %s for %s, over %.1f to %.1f ps (sum %.1f to %.1f)" $cell $old $new \
+        [get_full_name $pin] {*}[lzd_skew_pairs $excess $after]]
       if {[lzd_skew_outline $old] != [lzd_skew_outline $new]} {
         lappend ::lzd_skew_resized [[sta::sta_to_db_inst [get_cells $cell]] getName]
       }
@@ -177,6 +188,10 @@ proc lzd_skew_try {pin direction target sram_target excess} {
   }
   lzd_skew_state $target $sram_target
   return 0
+}
+
+proc lzd_skew_pairs {before after} {
+  return [list [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1]]
 }
 
 proc lzd_skew_output {master} {
@@ -203,12 +218,12 @@ proc lzd_clock_skew_fix {target sram_target max_changes slew_limit} {
     dict set ::lzd_skew_above $pin [lzd_skew_cells_above $pin]
   }
   set excess [lzd_skew_state $target $sram_target]
-  puts [format "clock_skew_fix: start, %d registers, %d SRAM pins, %d block pins (%d tree cells above them left as they are), %s, excess %.1f ps" \
+  puts [format "clock_skew_fix: start, %d registers, %d SRAM pins, %d block pins (%d tree cells above them left as they are), %s, over %.1f ps (sum %.1f)" \
     [llength $::lzd_skew_registers] [llength $::lzd_skew_srams] [llength $blocks] [dict size $::lzd_skew_fixed] \
-    $::lzd_skew_summary $excess]
+    $::lzd_skew_summary {*}$excess]
   set changes 0
   set stuck [dict create]
-  while {$excess > 0.0 && $changes < $max_changes} {
+  while {[lindex $excess 1] > 0.0 && $changes < $max_changes} {
     # The sinks farthest out go first; one that no change helps is not taken again.
     set done 0
     set tries 0
@@ -226,7 +241,7 @@ proc lzd_clock_skew_fix {target sram_target max_changes slew_limit} {
     incr changes
     set excess [lzd_skew_state $target $sram_target]
   }
-  puts [format "clock_skew_fix: %d changes (%d resized), %s, excess %.1f ps" $changes [llength $::lzd_skew_resized] \
-    $::lzd_skew_summary $excess]
+  puts [format "clock_skew_fix: %d changes (%d cells resized), %s, over %.1f ps (sum %.1f)" \
+    $changes [llength $::lzd_skew_resized] $::lzd_skew_summary {*}$excess]
   return $::lzd_skew_resized
 }
