@@ -105,14 +105,14 @@ TOP_ECO_MARGINS    = LZD_ECO_HOLD_MARGIN=12 LZD_ECO_SETUP_GUARD=5 LZD_ECO_CLOCK_
 # clkbuf_4_13__f_clk_regs clocked port registers early and sign-off read 69.9 ps of port skew
 # against 55.6 (u_window/g_fifo[2].last_above), which the ECO's port step, making late leaves
 # faster only, cannot mend; run 40's engine read 58.9 ps of clock-pin slew against 60 without it.
-# Where only the changed nets are routed again, the repair also trims the register tree to 44 ps
-# of skew and SRAM pins to 20 ps from the registers' mean at SS and FF (budget 55.5 and 27.8 ps),
-# by Vt and, on early branches at RVT, by a smaller buffer, keeping clock pins under 60 ps at SS
-# or at the slew they had (flow/clock_skew_fix.tcl).
+# The engine's repair also trims its register tree to 44 ps of skew and its SRAM pins to 20 ps
+# from the registers' mean at SS and FF (budget 55.5 and 27.8 ps), by Vt and, on early branches
+# at RVT, by a smaller buffer, keeping clock pins under 60 ps at SS or at the slew they had
+# (flow/clock_skew_fix.tcl). The top's repair does not yet: the trim leaves the engines' clock
+# pins alone but moves the top registers' mean, which the engines' offset is judged against.
 ROUTE_SKEW          = LZD_ROUTE_SKEW=44 LZD_ROUTE_SRAM_OFFSET=20 LZD_ROUTE_SKEW_SLEW=60
 ENGINE_ROUTE_REPAIR = LZD_ROUTE_HOLD=10 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 $(ROUTE_SKEW)
-TOP_ROUTE_REPAIR    = LZD_ROUTE_HOLD=14 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 LZD_ROUTE_CLOCK_SLEW=60 \
-  $(ROUTE_SKEW)
+TOP_ROUTE_REPAIR    = LZD_ROUTE_HOLD=14 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 LZD_ROUTE_CLOCK_SLEW=60
 $(ENGINE_RESULTS)/5_route_drt.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ENGINE_RESULTS)/5_route.odb $@
