@@ -168,9 +168,11 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # RESETS
 # Both resets assert asynchronously into their synchronizers and release through them. They
 # get an input delay of zero, so that every input has one, and are bounded like a crossing,
-# with no hold check.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+# with no hold check. The delay is set at the clock's port, not at the registers' mean
+# arrival: a bound that ignores clock latency still counts a reference pin's arrival, which
+# read -979.8 ps on the pin-to-pin bound below after the top's tree (run 62).
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
