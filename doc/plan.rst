@@ -1839,7 +1839,11 @@ Testbench runs
        match each at distances 1 to 1,024, most ending on a word edge: every
        word that the match writes alone after its first leaves ``m_axis`` one
        cycle after the word before, except the last word it fills, which waits
-       for the next byte.
+       for the next byte. Last, the four ``copy_pairs`` records at once, one
+       on each engine, with matches at distances 112, 176 and 240 that end on
+       a word edge. Each match's last word reads its two source words in the
+       cycle that the window writes a word to the bank of the second, so that
+       write goes through the conflict register.
    * - ``+test=contexts``
      - Every allowed lc, lp and pb, long runs in one literal context, and
        matches and reps at each pb.

@@ -40,6 +40,10 @@ Case sets:
     copy_edges   one match a record between random literals: 15 that end on
                  a word edge, at distances 48 to 1024 and lengths 72 to 273,
                  and 8 that end inside a word
+    copy_pairs   four records of 16 matches at distances 112, 176 and 240
+                 between random literals, each ending on a word edge two or
+                 three words after the word it starts in, for a testbench
+                 that runs the four at once so that each engine takes one
     contexts     every pb with every lc + lp up to 3, one-context runs,
                  abcabcabcX, reps, short reps, length 273, far distances
     errors       rejected descriptors between good ones, truncated input,
@@ -193,6 +197,64 @@ def copy_edges():
     return cases
 
 
+# Matches at 16k bytes with k = 7, 11 or 15 that end on a word edge after at
+# least two whole words, each followed by a literal. The match's last word
+# reads the word after it for the returned byte in the cycle that the window
+# writes a word to that word's bank. Each match copies literals that no other
+# match copies, so liblzma finds its bytes at its own distance only.
+def paired_copies(seed, count, distances, lead=256):
+    rng = random.Random(seed)
+    out = bytearray()
+    pairs = set()
+    fresh = []                   # a literal that no match has copied
+
+    def literal():
+        while True:
+            byte = rng.getrandbits(8)
+            if out and (byte == out[-1] or (out[-1], byte) in pairs):
+                continue
+            if any(len(out) >= distance and byte == out[-distance] for distance in distances):
+                continue
+            break
+        if out:
+            pairs.add((out[-1], byte))
+        out.append(byte)
+        fresh.append(True)
+
+    for _ in range(lead):
+        literal()
+    for _ in range(count):
+        for _ in range(rng.randint(1, 16)):
+            literal()
+        distance = rng.choice(distances)
+        words = rng.randint(3, 4)
+        while True:
+            length = 16 * words - len(out) % 16
+            start = len(out) - distance
+            if all(fresh[start:start + length]):
+                break
+            literal()
+        pairs.add((out[-1], out[start]))
+        for position in range(start, start + length):
+            fresh[position] = False
+            out.append(out[position])
+            fresh.append(False)
+    for _ in range(16):
+        literal()
+    return bytes(out)
+
+
+PAIR_DISTANCES = (112, 176, 240)
+
+
+def copy_pairs():
+    cases = CaseSet('copy_pairs', 0x2200)
+    for index, (lc, lp, pb) in enumerate([(0, 0, 0), (3, 0, 2), (1, 1, 1), (0, 2, 3)]):
+        raw = paired_copies(1500 + index, 16, PAIR_DISTANCES)
+        cases.add_plain(raw, lc, lp, pb, 'paired copies', nice_len=273)
+    return cases
+
+
 def contexts():
     cases = CaseSet('contexts', 0x3000)
     for index, (lc, lp, pb) in enumerate(SETTINGS):
@@ -330,7 +392,7 @@ def copy_queue():
     return cases
 
 
-BUILDERS = [workload, copy_sweep, copy_edges, contexts, errors, many_blocks, reset, apb, copy_queue]
+BUILDERS = [workload, copy_sweep, copy_edges, copy_pairs, contexts, errors, many_blocks, reset, apb, copy_queue]
 
 
 # CHECKS OF INTENT
@@ -418,6 +480,20 @@ def check(cases, records):
                     'copy_edges: %s coded as %s' % (note, copies))
             first, last = copy_span(record)[2:]
             require(first <= last, 'copy_edges: %s leaves no beat to judge' % note)
+    if name == 'copy_pairs':
+        for record in records:
+            position = 0
+            paired = 0
+            commands = record.result.commands
+            for command, following in zip(commands, commands[1:] + [None]):
+                if command[0] == 'COPY':
+                    first = 16 - position % 16
+                    end = position + command[1]
+                    if (command[2] in PAIR_DISTANCES and end % 16 == 0 and command[1] >= first + 32
+                            and following and following[0] == 'LITERAL'):
+                        paired += 1
+                position += command[1] if command[0] == 'COPY' else 1
+            require(paired == 16, 'copy_pairs: %d matches of a record end as planned' % paired)
     if name == 'errors':
         marker = records[cases.notes.index('end marker early')]
         require(len(marker.output) == 4000, 'errors: early end marker after %d bytes' % len(marker.output))

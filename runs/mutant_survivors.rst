@@ -274,3 +274,219 @@ mutants -j 4``) on 86913f7 (spare free page, registered read choice) passed
 both groups: all mutants 96.7% (29 of 30), control mutants 85% (17 of 20).
 The survivors are again top 16, 99, 107 and 110, all in the engines' RTL,
 which the change does not touch; none is in the changed logic.
+
+The draw on the RTL of 5495693
+------------------------------
+
+The CI run of 2f3d32c drew its mutants on the RTL of 5495693 (the copier
+reads a copy's last source word and the word after it in one cycle). It
+passed both groups at both levels. Two survivors are in the new term of the
+window's ``write_conflict``, which holds back a write to the bank of the
+pair's second word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All mutants
+     - Control mutants
+   * - ``lzd_engine``
+     - 26 of 30 (86.7%)
+     - 20 of 20 (100%)
+   * - ``lzd_top``
+     - 28 of 30 (93.3%)
+     - 17 of 20 (85%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
+     - Change (``lzd_window.v:42``)
+   * - engine 10
+     - ``cw_read_next[1]`` inverted in ``cw_write_word[1:0] ==
+       cw_read_next[1:0]``. The term then looks at the bank two away from
+       the pair's second word.
+   * - top 8
+     - ``cw_read_pair`` of engine 2 stuck at 0 in the term, which removes it.
+
+When the term holds
+~~~~~~~~~~~~~~~~~~~
+
+After a copy's first chunk, each chunk fills a whole write word. If the
+distance is not a multiple of 16, each chunk spans two source words and keeps
+the upper one in ``held_word``, where the next chunk finds its low word. At a
+distance of 16k bytes each chunk reads one whole source word, so the next
+chunk reads its low word from a bank. A last chunk that ends on a word edge
+also reads the word after it for the returned match byte. For k of 4 or more
+that pair is words P - k and P - k + 1 from the banks, where P is the write
+word. With the chunks back to back, the window writes word P - 2 in that
+cycle, from the chunk two cycles earlier. For k mod 4 = 3 (distances 112,
+176, 240 and so on) that write falls in the bank of word P - k + 1, and only
+the new term holds it back.
+
+The comment in ``lzd_copier.v`` is about the word already in the conflict
+register, and it holds. No pair read met that word's bank in any run below.
+The write of the same cycle is a different case, and the term is needed
+for it.
+
+Without the term the bank takes the write, and the pair's read returns the
+old contents of the written row. ``held_word`` loads that word too. The
+returned match byte and any later byte copied from that word are wrong.
+
+We counted the cycles in a copy of ``lzd_window.v`` outside the repository,
+in the top's bench (seed 1) and in the copier's unit bench at ``COPY_BYTES``
+16 (seeds 1 to 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Pair reads
+     - Term true
+     - Write in mutant 10's bank
+   * - Top, the ten runs of the bench before this change
+     - 15 (14 in copy_sweep, 1 in contexts, engine 0 only)
+     - 0
+     - 0
+   * - Unit bench, seed 1
+     - 61
+     - 14
+     - 15
+   * - Unit bench, seed 2
+     - 66
+     - 16
+     - 14
+   * - Unit bench, seed 3
+     - 66
+     - 15
+     - 13
+   * - Top, copy_sweep with ``copy_pairs``
+     - 78 (30 in engine 0, 16 in each other engine)
+     - 64 (16 in each engine)
+     - 0
+
+In the unit bench, 12 of each seed's cases come from the directed far copies
+at distance 112, up to 2 from the random records and 2 from the rate
+measurements. In the top's ten runs the term never held, so neither mutant
+changed anything there.
+
+The mutants applied by hand to ``lzd_window.v`` make the unit bench fail,
+with 175 errors (top 8) and 174 errors (engine 10) at seed 1, first on the
+returned match bytes of the far copies at distance 112.
+
+Test added
+~~~~~~~~~~
+
+- ``model/gen_cases.py`` writes a new case set, ``copy_pairs``. It has four
+  records, each with 16 matches at distances 112, 176 and 240 between random
+  literals. Every match ends on a word edge two or three words after the
+  word it starts in and is followed by a literal. Each match copies literals
+  that no other match copies, so liblzma codes it at its own distance. The
+  generator requires all 16 matches of each record to come out so.
+- ``+test=copy_sweep`` of ``tb/lzd_top_tb.sv`` ends with the four records at
+  once. The dispatcher gives each to its own engine, since the lowest free
+  engine takes the next record. The run is 404 us of simulated time instead
+  of 374 us.
+- The ``BUILDERS`` lines of both ECO sets' ``model_gen_cases.patch`` carry
+  the new set. Both trees build (``eco/make_tree.sh``), and copy_sweep passes
+  on each tree's RTL.
+
+Each mutant was applied by hand to a copy of the RTL outside the repository,
+in a renamed copy of the window that only its engine uses, and also in all
+four engines. The bench was built on each and run with all ten runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Failing runs
+     - Bench output
+   * - top 8, engine 2
+     - copy_sweep
+     - record 2 (tag 2202), beat 19 of 127, which starts with the literal
+       after the record's first match
+   * - engine 10, engine 0
+     - copy_sweep
+     - record 0 (tag 2200), beat 19 of 131, in the same place
+   * - top 8, all engines
+     - copy_sweep
+     - all four records, at beats 19 to 24
+   * - engine 10, all engines
+     - copy_sweep
+     - as for top 8 in all engines
+
+The unmutated design passed all ten runs. We also ran copy_sweep with seeds
+2, 3 and 7 on the unmutated design and on the two single-engine mutants, with
+the same results.
+
+Mutant check after the test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   signoff run signoff/lzd_engine.toml --only mutants -j 4 --out build/mut_engine
+   signoff run signoff/lzd_top.toml --only mutants -j 4 --out build/mut_top
+
+We ran both on e8cbbbd, whose RTL is that of 5495693, with the changes
+above, with ``ulimit -v 30000000`` and one after the other. They drew the
+same mutants as CI, and both passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All mutants
+     - Control mutants
+     - Mutant check
+   * - ``lzd_engine``
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
+     - 149 s
+   * - ``lzd_top``
+     - 29 of 30 (96.7%)
+     - 17 of 20 (85%)
+     - 694 s
+
+Engine mutant 10 and top mutant 8 are caught by copy_sweep. The older
+survivors are the same changes as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Now
+     - Judged above as
+     - Note
+   * - engine 0
+     - engine 0
+     - Same place and change
+   * - engine 16
+     - engine 15
+     - ``low_prev`` in ``low_held``, now ``lzd_copier.v:202``
+   * - engine 20
+     - engine 19
+     - Same place and change
+   * - top 16
+     - top 16
+     - The hold input of the ``plan_active`` mux (pin A) stuck at 0, so
+       the bit clears while ``plan_active`` is low, now at
+       ``lzd_copier.v:389``
+   * - top 99, 107
+     - top 99, 107
+     - Same places and changes
+   * - top 110
+     - top 110
+     - Now ``lzd_copier.v:223``
+
+Top 14 was again set aside by the command's rule and drawn again. The pair
+read does not change the judgement of engine 16, since ``low_read``, which
+the pair needs, is low whenever ``low_prev`` is high.
+
+We also ran ``signoff run --only lock,design,bench,coverage -j 4`` at both
+levels on the new bench. Design, bench and coverage passed, and lock read
+N/A. The figures are those of CI's run (literal cycles 17.99, copy rate
+2.55), and line and branch coverage did not move. The ten runs of the top
+took 7.9 s of simulation together, against 7.8 s in CI, on a machine that
+other jobs shared.
+
+No proof and no gate-level run were made on the new bench, and the ECO sets'
+sign-off benches were not run.

@@ -1086,6 +1086,20 @@ task automatic test_copy_sweep();
   print_copy_rate("copy_bpc_band3", 3, 1'b0);
   check_registers_idle();
   check_copy_words();
+  check_copy_pairs();
+endtask
+
+// The four copy_pairs records go in together, so the dispatcher gives one to
+// each engine. Each match ends on a word edge at a distance of 112, 176 or
+// 240, and its last word reads the next source word for the returned byte in
+// the cycle that the window writes a word to that word's bank. The literal
+// after the match is decoded with that byte.
+task automatic check_copy_pairs();
+  load_set("copy_pairs", 1'b0);
+  ready_mode = READY_ALWAYS;
+  run_set(0, record_count - 1);
+  note($sformatf("copy_pairs: %0d records at once", record_count));
+  check_registers_idle();
 endtask
 
 // Each copy_edges record holds one match between literals, most of them
