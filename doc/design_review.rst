@@ -85,9 +85,10 @@ run that covers each finding and its final figure. The runs are numbered as in
      - The three outputs are ANDed with the core reset synchronizer's output,
        and the path from ``rst_n`` is bounded at 0.3 ns. The guarantee holds
        for a fall at least 0.8 ns before the edge (``doc/integration.rst``).
-     - ``+test=core_reset`` passes. In run 38 the constrained check passes,
-       and ``core_reset_n`` to ``s_desc_ready`` has +60.0 ps of output setup
-       slack at SS.
+     - ``+test=core_reset`` passes. The constraints bound ``rst_n`` to each
+       output pin to pin through the synchronizer's clear arc (a3d58eb). On
+       run 63's routed top, ``rst_n`` to ``s_desc_ready`` reads 236.8 ps
+       against 270 ps at SS, a trial outside ``make signoff``.
    * - R8
      - A one-condition select for the first ECO copies wrong data at
        distance 20, and after a match at 90 followed by one at 20.

@@ -40,7 +40,12 @@ rows of 2297a58 (``make_signoff.rst``). Runs 49 and 50 were built by ``make
 signoff`` at 257ec73 from a clean checkout on a new machine; runs 51 and 52
 started from copies of run 49's placed engine and tree views, and runs 53
 and 54 from copies of its placed engine, outside make
-(``registered_enables.rst``, ``balanced_trees.rst``).
+(``registered_enables.rst``, ``balanced_trees.rst``). Runs 55 to 60 were
+trials outside make on copies of earlier builds. Runs 61 to 63 were built
+outside make from clean clones on 6 to 7 threads: run 61 at ae4b1db, run 62
+(the engine) at e8cbbbd, and run 63 (the top) at a3d58eb, whose engine
+inputs are those of run 62 (``balanced_trees.rst``,
+``reset_and_copy_mends.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -728,6 +733,76 @@ and 54 from copies of its placed engine, outside make
      - register skew 68.6, 36.5 and 36.5 ps at SS; engines' offset -28.6,
        -32.4 and -15.5 ps at SS
      - ``balanced_trees.rst``
+   * - 60
+     - lzd_engine
+     - Vt trim of run 56's routed tree (``flow/clock_skew_trim.tcl``), 49
+       swaps, no new cell or wire
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - register skew 105.8 to 64.2 ps at SS, 89.5 to 75.6 ps at FF
+     - ``balanced_trees.rst``
+   * - 61
+     - lzd_engine
+     - synthesis to the detailed route and the routed repair's extraction,
+       6 threads, stopped in the repair's routing
+     - -305.50 at global route before its repair; -270.46 after
+     - not read
+     - +8.06 at global route (1,209 delay cells)
+     - 0
+     - routed register skew 104.0 ps at SS, 88.9 ps at FF; the trim of
+       8a85f73 on it (own session): 49.1, 48.0 and 38.9 ps at SS, FF and
+       TT (check passes)
+     - not read
+     - ``balanced_trees.rst``
+   * - 61
+     - lzd_top
+     - synthesis to the detailed route, 6 threads, stopped in its routing
+     - +2.90 at global route
+     - 0.00 at global route
+     - +11.31 at global route
+     - 0
+     - not run
+     - reset pins to outputs at global route (a3d58eb's bounds, timed in an
+       own session): ``rst_n`` to ``s_desc_ready`` 312.7 ps against 270
+     - ``reset_and_copy_mends.rst``
+   * - 62
+     - lzd_engine
+     - RTL of 5495693, synthesis to the detailed route and on, 7 threads
+     - +2.22 after placement's repair (ideal clocks); -368.51 at global
+       route
+     - not read
+     - -68.41 at global route (1,725 delay cells)
+     - 0
+     - see ``balanced_trees.rst``
+     - register skew 36.6 ps at SS at the tree stage (check passes)
+     - ``balanced_trees.rst``, ``reset_and_copy_mends.rst``
+   * - 62
+     - lzd_top
+     - first top of run 62, placed and its tree built with the reset bounds
+       of 60b5975, stopped at global route
+     - -979.78 after the tree's repair, on the reset bound
+     - not read
+     - not read
+     - not run
+     - not run
+     - the same bound read 160.1 ps against 270 with a3d58eb's constraints
+     - ``reset_and_copy_mends.rst``
+   * - 63
+     - lzd_top
+     - a3d58eb, synthesis to the detailed route and its routed repair, on
+       the views of run 62's engine tree, 7 threads
+     - -27.56 after the tree's repair; -31.86 at global route; -37.46 on
+       the extraction of the detailed route
+     - not read
+     - +11.07 at global route; -7.94 on the detailed route's extraction
+     - 0
+     - 0 after the detailed route
+     - reset pins to outputs on the routed extraction: 236.8 ps against 270
+       (``rst_n``), 744.3 ps against 1,970 (``presetn``)
+     - ``reset_and_copy_mends.rst``
 
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``. Pictures of the routed levels: ``engine_routed.png``

@@ -384,3 +384,93 @@ final database and its SPEF: register skew 94.6 ps at SS, 84.4 ps at FF,
 90.6 ps at TT (run 49: 145.4, 94.2 and 113.2 ps); SRAM pins -50.2 to
 -1.3 ps from the registers' mean at SS. The check fails. Sign-off was not
 run on this trial.
+
+Run 61: the routed tree's long nets, and a trim at SS and FF
+------------------------------------------------------------
+
+A trial build of ae4b1db outside ``make signoff`` (engine and top from
+synthesis, 6 threads each) read the engine's register skew at 38.7 ps at
+SS at its tree stage, as run 56 did, and 104.0 ps at SS and 88.9 ps at FF on
+its detailed route (``check_clock_tree.py`` on ``5_route_drt.odb`` and the
+routed repair's extraction). The late registers sit behind a few long tree
+nets. The estimate below is the tree stage's (placement, clock wires at
+M5's resistance), taken on the routed database:
+
+.. list-table:: Run 61's engine, the tree nets with the most wire delay at SS
+   :header-rows: 1
+
+   * - Net
+     - Wire delay, routed
+     - Estimated as at the tree stage
+     - Routed length
+     - Half-perimeter
+   * - ``lzd_balance_net_172``
+     - 57.7 ps (175 ps slew at the far pin)
+     - 18.0 ps
+     - 161 um, 95 um of it on M2 and M3
+     - 101 um
+   * - ``lzd_balance_net_79``
+     - 54.2 ps
+     - 19.7 ps
+     - 168 um
+     - 106 um
+   * - ``lzd_balance_net_180``
+     - 35.0 ps
+     - 7.1 ps
+     - 136 um
+     - 57 um
+   * - ``lzd_balance_net_134``
+     - 18.6 ps
+     - 24.8 ps
+     - 128 um, on M4 and M5
+     - 124 um
+
+The tree's layer range (M4 and M5) is in the database, yet the global
+router's guides for ``lzd_balance_net_172`` already hold 13 boxes on M2
+and 14 on M3, and a global route of the tree database in a session of its
+own gives ``lzd_balance_net_79`` 15 boxes on each. Nets routed straight
+on M4 and M5 read as estimated or better (``lzd_balance_net_134``).
+
+The routed repair now trims the tree on its extraction
+(``flow/clock_skew_fix.tcl``, from e8cbbbd). A Vt swap keeps the cell's
+outline and pins, so its nets keep their wires, but it moves a cell's delay
+about half as much at FF as at SS, while a long net's excess stays, so a
+trim judged at SS alone overshoots at FF. On run 61's routed engine and
+extraction, in a session of its own (libraries and the SPEF of both
+corners, as in the routed repair):
+
+.. list-table:: Trims of run 61's routed engine (``check_clock_tree.py``, register skew)
+   :header-rows: 1
+
+   * - Trim
+     - SS
+     - FF
+     - TT
+     - SRAM pins at SS
+   * - none (routed)
+     - 104.0 ps
+     - 88.9 ps
+     - not run
+     - -41.2 ps
+   * - SS alone, 14 Vt swaps
+     - 43.6 ps
+     - 63.6 ps
+     - 55.2 ps
+     - -22.9 ps
+   * - SS and FF, summed excess as the measure, 68 changes
+     - 59.9 ps (trim's count)
+     - 59.2 ps (trim's count)
+     - not run
+     - -22.7 ps (trim's count)
+   * - SS and FF, spread first and summed excess for ties, 40 Vt swaps (the flow's)
+     - 49.1 ps
+     - 48.0 ps
+     - 38.9 ps
+     - -9.2 ps
+
+The last passes the check (55.5 ps of skew, SRAM pins within 27.8 ps;
+23.1 ps at FF). A variant that could also put delay cells in front of early
+branches reached 67.0 and 64.1 ps by the trim's count and is not kept. The
+trim runs in the engine's routed repair only: at the top it would move the
+registers' mean that the engines' offset is judged against. The long nets
+themselves, and their guides on M2 and M3, stay open.

@@ -37,7 +37,11 @@ gave each figure. Runs are numbered as in ``README.rst``.
        after). Sign-off constrained check. The bounds follow each mode's output
        delay (``constraints/lzd_top.sdc``), and with them the shift mode's
        output_setup items pass on run 17's routed top (``signoff run --only
-       slack,sdc,exceptions,constrained``).
+       slack,sdc,exceptions,constrained``). Run 38: the constrained check
+       passes, and ``core_reset_n`` to ``s_desc_ready`` has +60.0 ps of output
+       setup slack at SS. That bound started at the synchronizer's flop, and
+       the pin-to-flop segment was bounded at 1,111 ps on its own, until
+       a3d58eb.
    * - R8
      - ``+test=copy_sweep`` (distances 1 to 64, then 90 followed by 20) on both
        revisions. ``tb/unit/copier``.
