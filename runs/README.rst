@@ -776,7 +776,10 @@ inputs are those of run 62 (``balanced_trees.rst``,
      - not read
      - -68.41 at global route (1,725 delay cells)
      - 0
-     - see ``balanced_trees.rst``
+     - 0 after the detailed route; the routed repair read -324.49 setup and
+       -13.08 hold on its extraction, and its trim took the register skew
+       from 123.8 to 101.5 ps at SS by its count; its routing and the ECO
+       were running at this record
      - register skew 36.6 ps at SS at the tree stage (check passes)
      - ``balanced_trees.rst``, ``reset_and_copy_mends.rst``
    * - 62

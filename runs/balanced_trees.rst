@@ -474,3 +474,35 @@ branches reached 67.0 and 64.1 ps by the trim's count and is not kept. The
 trim runs in the engine's routed repair only: at the top it would move the
 registers' mean that the engines' offset is judged against. The long nets
 themselves, and their guides on M2 and M3, stay open.
+
+Run 62: the trim in the flow, on a tree with a longer detour
+------------------------------------------------------------
+
+Run 62 (the engine of e8cbbbd, with the copier's read pair of 5495693) read
+36.6 ps of register skew at SS at its tree stage. Its detailed route left
+one chain net far longer than on run 61: ``lzd_balance_net_124``, a
+two-pin net of 73 um half-perimeter, is routed 215 um, 122 um of it on M2
+and M3, and reads 118.4 ps of wire delay and 355 ps of slew at its load.
+``lzd_balance_net_183`` reads 52.5 ps (136 um routed for 70 um).
+
+.. list-table:: Run 62's routed engine, register skew (the trim's count, SS and FF)
+   :header-rows: 1
+
+   * - Session
+     - Before the trim
+     - After
+   * - The routed repair of the flow (after its slew step), 13 changes
+     - 123.8 ps SS, 87.5 ps FF
+     - 101.5 ps SS, 76.7 ps FF
+   * - Own session on ``5_route_drt.odb``, the flow's trim, 70 changes
+     - 144.5 ps SS, 118.1 ps FF
+     - 109.1 ps SS, 83.9 ps FF
+   * - Own session, 400 tries a step in place of 40, 89 changes
+     - 144.5 ps SS, 118.1 ps FF
+     - 66.8 ps SS, 81.1 ps FF
+
+No trim of Vts and sizes brings a single 118 ps wire into a 55.5 ps budget
+at both corners. The trim stays in the flow, since it takes part of the
+excess out, but the cause is the routing of the tree's long nets: they
+need to stay on M4 and M5 without detours, or be cut into short nets, ahead
+of the detailed route. That is the next change to the tree.
