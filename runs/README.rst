@@ -778,8 +778,9 @@ inputs are those of run 62 (``balanced_trees.rst``,
      - 0
      - 0 after the detailed route; the routed repair read -324.49 setup and
        -13.08 hold on its extraction, and its trim took the register skew
-       from 123.8 to 101.5 ps at SS by its count; its routing and the ECO
-       were running at this record
+       from 123.8 to 101.5 ps at SS by its count; after its routing (0
+       markers) the register skew reads 101.1 ps at SS (check fails); the
+       ECO was running at this record
      - register skew 36.6 ps at SS at the tree stage (check passes)
      - ``balanced_trees.rst``, ``reset_and_copy_mends.rst``
    * - 62

@@ -501,6 +501,10 @@ and M3, and reads 118.4 ps of wire delay and 355 ps of slew at its load.
      - 144.5 ps SS, 118.1 ps FF
      - 66.8 ps SS, 81.1 ps FF
 
+After the repair's routing, ``check_clock_tree.py`` on ``5_route_pre_eco.odb``
+and its extraction reads 101.1 ps at SS, 76.5 ps at FF and 86.2 ps at TT,
+SRAM pins within 23.5 ps: the check fails.
+
 No trim of Vts and sizes brings a single 118 ps wire into a 55.5 ps budget
 at both corners. The trim stays in the flow, since it takes part of the
 excess out, but the cause is the routing of the tree's long nets: they

@@ -85,7 +85,7 @@ Runs are numbered as in `runs/README.rst`.
 | IR drop over both levels | 3% | 1.619% on VDD | runs 47 and 48, `make check-ir-share` (in `make signoff`) |
 | Top area | not bound | 81.00%, 3,371 um2 of cells (23,882 cells) | run 41, `make CHECK_STAGE=6_final check-util-top check-vt-top` (in `make signoff`) |
 | Flat timing, both levels | no negative slack | fails at SS, setup -14.9 ps (the top's own miss); hold passes (+24.1 ps at SS, +9.8 ps at FF), engine boundaries pass | runs 47 and 48, `make check-flat-timing` (in `make signoff`) |
-| Clock trees | (own check) register skew at most 55.5 ps, SRAM and engine offsets at most 27.8 ps (plan, Clock budget) | fails at the last sign-off: engine 145.4 ps at SS and an SRAM pin -42.0 ps (run 49); top 63.6 ps at SS (run 48). The engine's routed trim of 8a85f73, on run 61's routed engine outside the flow: 49.1 ps at SS, 48.0 ps at FF, 38.9 ps at TT, SRAM pins within 23.1 ps (passes); in run 62's routed repair 123.8 to 101.5 ps at SS by its count (fails) | 257ec73, run 49, and aa1a214, run 48, `make check-clock-tree-engine check-clock-tree-top` (in `make signoff`); runs 61 and 62 (`runs/balanced_trees.rst`) |
+| Clock trees | (own check) register skew at most 55.5 ps, SRAM and engine offsets at most 27.8 ps (plan, Clock budget) | fails at the last sign-off: engine 145.4 ps at SS and an SRAM pin -42.0 ps (run 49); top 63.6 ps at SS (run 48). The engine's routed trim of 8a85f73, on run 61's routed engine outside the flow: 49.1 ps at SS, 48.0 ps at FF, 38.9 ps at TT, SRAM pins within 23.1 ps (passes); run 62 after its routed repair: 101.1 ps at SS, 76.5 ps at FF (fails) | 257ec73, run 49, and aa1a214, run 48, `make check-clock-tree-engine check-clock-tree-top` (in `make signoff`); runs 61 and 62 (`runs/balanced_trees.rst`) |
 | ECO sites | room for 150 cells within 20 um of the logic | copier 44.97 um2 free (17.67 needed, 9.6 um away), sequencer passes (run 49); APB 45.01 um2, 18.9 um away (run 48) | runs 49 and 48, `make check-eco-whitespace-engine check-eco-whitespace-top` |
 | Top outline and channels | at most 193,900 um2 (locked goal), channels at most 12 um | 190,879 um2, 398.736 x 478.71 um, channels 11.88 um | 20ac61f, run 41 floorplan |
 | SLVT share | at most 25% per level | 0.9% (engine, run 49), 5.1% (top, run 48) | `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
