@@ -79,8 +79,9 @@ Other targets
        ``engine-final``
      - the engine's clock tree, global route, detailed route with the repair on
        the routed database (``flow/route_fix.sh``: slew by driver size or a
-       repeater, clock leaves split at the top, the router's marked nets, then
-       those nets routed again), timing ECO (``flow/eco_extract.tcl`` extracts,
+       repeater, clock leaves split at the top, the global route's delay cells
+       and slow drivers on failing setup paths made faster where hold allows,
+       the router's marked nets, then those nets routed again), timing ECO (``flow/eco_extract.tcl`` extracts,
        ``flow/eco.tcl`` swaps Vt for setup, hold and slew, and places no cell),
        and GDS with extraction
    * - ``make top-cts`` to ``make top-final``

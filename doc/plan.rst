@@ -777,6 +777,21 @@ since the budget measures an SRAM's offset from that mean: padded to the target,
 the top's SRAM pins stood 18.2 to 30.6 ps after the mean at global route
 (trial on run 41's placement), against 27.8 ps.
 
+The balance reads the placement estimate, which does not see how the tree's
+nets are routed. On run 62's engine the registers' clock arrivals from that
+estimate correlated 0.21 with the routed extraction's, and those from the
+global routes 0.975: the nets that cross an SRAM column go round it, and a
+net that reaches a register's or a clock gate's clock pin is routed on the
+signal layers (M2 to M5), where only nets that drive tree cells alone keep to
+M4 and M5. Two steps keep the routing close to what the balance assumed
+(``runs/clock_detours.rst``). At the tree stage, a register or clock-gate
+clock pin more than 35 um from its net's driver gets a buffer beside it, so
+that the long part of the net drives a buffer (``LZD_FAR_LEAF_UM``). At global
+route, the tree's cells stand FIRM through the repairs' legalizations, so
+that the tree's nets keep their first route and are not routed again
+incrementally, which on run 62 put 222 um of the tree's nets that drive tree
+cells alone on M2 and M3 against 61 um in a first route (``LZD_GRT_FIRM_CLOCK``).
+
 Resets
 ------
 

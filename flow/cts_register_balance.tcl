@@ -171,6 +171,70 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# FAR CLOCK PINS
+# The global router keeps a clock net on the clock layers (M4 and M5) only while it drives tree
+# cells alone; a net that reaches a register's or a clock gate's clock pin is routed on the
+# signal layers (M2 to M5). On run 62's engine one such net ran from a chain beside its driver in
+# the window channel to a clock gate in the port strip, across an SRAM column: 73 um apart, it
+# was routed 215 um, 122 um of it on M2 and M3, and read 118.4 ps of wire delay routed (the
+# placement estimate read 11.5 ps), which no later trim could take up. Where LZD_FAR_LEAF_UM is
+# set, each register or clock-gate clock pin farther than that from its net's driver gets a
+# buffer beside it (pins within 20 um of each other share one), before the branches are
+# balanced, so that the long part of the net drives a buffer and stays on the clock layers.
+if {[info exists ::env(LZD_FAR_LEAF_UM)]} {
+  set far_reach [expr {$::env(LZD_FAR_LEAF_UM) * $dbu}]
+  set far_group [expr {20 * $dbu}]
+  set far_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set far_count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|ICG)} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] ok dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![regexp {^(ICG|SDF|DFF)} [$master getName]]} continue
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - $dx) + abs($y - $dy) > $far_reach} { lappend far [list $iterm $x $y] }
+    }
+    while {[llength $far]} {
+      lassign [lindex $far 0] first fx fy
+      set group {}
+      set rest {}
+      foreach item $far {
+        lassign $item iterm x y
+        if {abs($x - $fx) + abs($y - $fy) <= $far_group} { lappend group $item } else { lappend rest $item }
+      }
+      set far $rest
+      set sx 0
+      set sy 0
+      foreach item $group {
+        incr sx [lindex $item 1]
+        incr sy [lindex $item 2]
+      }
+      set cx [expr {$sx / [llength $group]}]
+      set cy [expr {$sy / [llength $group]}]
+      set out [lzd_clock_net lzd_far_net_$far_count]
+      set buffer [lzd_buffer lzd_far_buf_$far_count $far_cell $net $out $cx $cy]
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      puts [format "cts_balance: %d clock pins %.1f um from %s's driver on lzd_far_buf_%d" [llength $group] \
+        [expr {double(abs($cx - $dx) + abs($cy - $dy)) / $dbu}] [$net getName] $far_count]
+      incr far_count
+    }
+  }
+  puts "cts_balance: $far_count buffers beside far clock pins"
+  estimate_parasitics -placement
+}
+
 # Tapped chains
 # One chain per padded net, beside its driver. A tap takes the driver's size (BUFx8 below a clock
 # gate), since it drives the same spread of loads.

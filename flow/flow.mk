@@ -60,9 +60,10 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/cts_pre.tcl flow
     flow/lzd_engine.cts_pre.tcl flow/lzd_engine.cts_balance.tcl flow/cts_register_balance.tcl flow/cts_cells.tcl
 	$(ENGINE_ORFS) do-cts
 
-# The engine's global-route repairs read placement parasitics (flow/grt_post.tcl).
+# The engine's global-route repairs read placement parasitics, and its clock tree's cells stand
+# FIRM through them (flow/grt_post.tcl).
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/grt_post.tcl flow/hold_fix.tcl
-	$(ENGINE_ORFS) do-grt LZD_GRT_REPAIR_PARASITICS=placement
+	$(ENGINE_ORFS) do-grt LZD_GRT_REPAIR_PARASITICS=placement LZD_GRT_FIRM_CLOCK=1
 
 # The router's database is kept (5_route_drt), then repaired for slew on its extracted routing
 # and for the router's markers, with the changed nets routed again (flow/route_fix.sh). The
@@ -110,9 +111,14 @@ TOP_ECO_MARGINS    = LZD_ECO_HOLD_MARGIN=12 LZD_ECO_SETUP_GUARD=5 LZD_ECO_CLOCK_
 # at RVT, by a smaller buffer, keeping clock pins under 60 ps at SS or at the slew they had
 # (flow/clock_skew_fix.tcl). The top's repair does not yet: the trim leaves the engines' clock
 # pins alone but moves the top registers' mean, which the engines' offset is judged against.
+# Both repairs also make the global-route stage's delay cells on failing setup paths faster, and
+# slow drivers on them faster or larger, where their outputs keep the level's hold target at SS
+# and FF (flow/route_fix.tcl, DELAY CELLS ON SETUP PATHS).
 ROUTE_SKEW          = LZD_ROUTE_SKEW=44 LZD_ROUTE_SRAM_OFFSET=20 LZD_ROUTE_SKEW_SLEW=60
-ENGINE_ROUTE_REPAIR = LZD_ROUTE_HOLD=10 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 $(ROUTE_SKEW)
-TOP_ROUTE_REPAIR    = LZD_ROUTE_HOLD=14 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 LZD_ROUTE_CLOCK_SLEW=60
+ENGINE_ROUTE_REPAIR = LZD_ROUTE_HOLD=10 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 $(ROUTE_SKEW) \
+  LZD_ROUTE_SETUP_DELAY=10
+TOP_ROUTE_REPAIR    = LZD_ROUTE_HOLD=14 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 LZD_ROUTE_CLOCK_SLEW=60 \
+  LZD_ROUTE_SETUP_DELAY=14
 $(ENGINE_RESULTS)/5_route_drt.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ENGINE_RESULTS)/5_route.odb $@

@@ -24,7 +24,53 @@ proc lzd_grt_reroute {report_name} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report_name
 }
 
+# CLOCK CELLS HELD
+# The first global route keeps the tree's nets that drive tree cells alone on the clock layers
+# (M4 and M5). A net whose cells the legalizations below move is routed again incrementally,
+# and on run 62's engine such nets came back with M2 and M3 and longer detours: the tree's nets
+# carried 222 um of M2 and M3 in the final guides against 61 um after a first route of the same
+# tree alone, and lzd_balance_net_183 read 52.5 ps of wire delay routed. Where
+# LZD_GRT_FIRM_CLOCK is 1, the tree's cells (every cell that drives a clock net) stand FIRM
+# through this stage, so that their nets keep the first route, and are PLACED again at its end.
+set lzd_firm_clock_cells {}
+if {[info exists ::env(LZD_GRT_FIRM_CLOCK)] && $::env(LZD_GRT_FIRM_CLOCK)} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend lzd_firm_clock_cells $inst
+      }
+    }
+  }
+  puts "grt_post: [llength $lzd_firm_clock_cells] clock tree cells held FIRM"
+}
+
+# Registers' clock arrivals on the global routes' parasitics (the latest corner), for the log.
+# On run 62's engine their order matched the routed extraction's (correlation 0.975, against
+# 0.21 for the placement estimate that the tree was balanced on), with the spread 1.5 times.
+proc lzd_grt_clock_spread {title} {
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival ne "INF"} { lappend arrivals $arrival }
+    }
+    set arrivals [lsort -real $arrivals]
+    set count [llength $arrivals]
+    if {!$count} continue
+    set at {}
+    foreach fraction {0 0.05 0.5 0.95 1} {
+      lappend at [format %.1f [lindex $arrivals [expr {min($count - 1, int($fraction * $count))}]]]
+    }
+    puts "grt_post: $title, [get_name $clock], $count register clock pins, arrival min / 5% / 50% / 95% / max\
+      [join $at { / }] ps, spread [format %.1f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]] ps"
+  }
+}
+
 lzd_grt_report "before repair_design"
+lzd_grt_clock_spread "first global route"
 
 # SLEW, CAPACITANCE, FANOUT
 # The flow's own limits, without margin. A 20% slew margin cost the engine 53 ps of setup at
@@ -115,5 +161,9 @@ lzd_grt_report "after repair_design and hold"
 lzd_repair_design
 lzd_grt_reroute congestion_post_repair_again.rpt
 lzd_grt_report "after the second repair_design"
+lzd_grt_clock_spread "final global routes"
 report_check_types -max_slew -max_capacitance -violators
+foreach inst $lzd_firm_clock_cells {
+  $inst setPlacementStatus PLACED
+}
 write_guides $::env(RESULTS_DIR)/route.guide

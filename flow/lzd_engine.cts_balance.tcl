@@ -5,5 +5,10 @@
 if {![info exists ::env(LZD_BALANCE_ROUND)]} {
   set ::env(LZD_BALANCE_ROUND) 0.5
 }
+# Register and clock-gate clock pins more than 35 um from their net's driver get a buffer beside
+# them (flow/cts_register_balance.tcl, FAR CLOCK PINS).
+if {![info exists ::env(LZD_FAR_LEAF_UM)]} {
+  set ::env(LZD_FAR_LEAF_UM) 35
+}
 set ::lzd_balance_root [[[ord::get_db_block] findBTerm clk] getNet]
 source flow/cts_register_balance.tcl

@@ -246,6 +246,124 @@ if {[env_var_exists_and_non_empty LZD_ROUTE_SKEW]} {
     if {$cell ni $resized} { lappend resized $cell }
   }
 }
+
+# DELAY CELLS ON SETUP PATHS
+# The global-route stage repairs hold on the global routes' parasitics, whose register clock
+# arrivals spread about 1.5 times as far as the routed extraction's (run 62's engine: 240 against
+# 157 ps), so some of its delay cells stand on paths that need no hold once routed, and cost
+# setup there. On run 62's routed engine the worst setup endpoint after the ECO, the clock gate
+# u_window/_5788_ (-75.4 ps on its extraction at SS), had an HB4xp67 of 61.7 ps in front of it,
+# and 160.5 ps of hold slack at FF. With LZD_ROUTE_SETUP_DELAY (ps) set, each delay cell
+# (HB2xp67 to HB4xp67) on the worst path of an endpoint under 0 ps of setup at SS takes the
+# fastest smaller cell of its family and Vt that leaves its output that much hold slack at every
+# loaded corner and raises its setup slack. On the same paths, a driver whose output slew reads
+# over 120 ps at SS takes the faster Vt or larger size of its family (flow/slew_fix.tcl) that
+# gives its output the most setup slack, where that keeps its hold slack and the setup slack of
+# the drivers before it: on run 62's engine the worst endpoint left, u_range_decoder/fifo_count[1]
+# (-54.8 ps), had an OR4x1 and an INVx1 driving 22 and 19 fF at 247 and 232 ps. Rounds go on
+# while a cell changes.
+if {[env_var_exists_and_non_empty LZD_ROUTE_SETUP_DELAY]} {
+  set delay_target $::env(LZD_ROUTE_SETUP_DELAY)
+  set delay_swaps 0
+  set driver_swaps 0
+  set delay_tried [dict create]
+  for {set round 1} {$round <= 4} {incr round} {
+    set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set cells {}
+    set drivers {}
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set dbpin [sta::sta_to_db_pin $pin]
+        if {$dbpin eq "NULL" || ![$dbpin isOutputSignal]} continue
+        set inst [$dbpin getInst]
+        set name [$inst getName]
+        if {[dict exists $delay_tried $name]} continue
+        set master [[$inst getMaster] getName]
+        if {[regexp {^HB[234]xp67_ASAP7_75t_} $master]} {
+          dict set delay_tried $name 1
+          lappend cells $name [get_full_name $pin]
+        } elseif {[string match *_ASAP7_75t_* $master] && ![regexp {^(DFF|SDF|ICG|DLL|DHL|HB)} $master] &&
+            [lzd_hold_pin_slack $pin slew_max] > 120} {
+          dict set delay_tried $name 1
+          lappend drivers $name [get_full_name $pin]
+        }
+      }
+    }
+    puts "route_fix: delay cells, round $round, [llength $ends] setup endpoints under 0 ps,\
+      [expr {[llength $cells] / 2}] delay cells and [expr {[llength $drivers] / 2}] slow drivers on their paths"
+    set changed_round 0
+    foreach {name out_name} $cells {
+      set sta_inst [get_cells $name]
+      set master [get_property $sta_inst ref_name]
+      regexp {^HB([234])xp67_ASAP7_75t_(.*)$} $master all size vt
+      set out [get_pins $out_name]
+      set setup_before [lzd_hold_pin_slack $out slack_max]
+      set hold_before [lzd_hold_pin_slack $out slack_min]
+      set best $master
+      for {set smaller 1} {$smaller < $size} {incr smaller} {
+        set candidate HB${smaller}xp67_ASAP7_75t_$vt
+        replace_cell $sta_inst [lindex [get_lib_cells "*_SS_*/$candidate"] 0]
+        set hold [lzd_hold_pin_slack [get_pins $out_name] slack_min]
+        set setup [lzd_hold_pin_slack [get_pins $out_name] slack_max]
+        if {$hold >= $delay_target && $setup > $setup_before} {
+          set best $candidate
+          break
+        }
+      }
+      replace_cell $sta_inst [lindex [get_lib_cells "*_SS_*/$best"] 0]
+      if {$best ne $master} {
+        puts [format "route_fix: delay cell %s %s to %s, setup %.1f to %.1f ps, hold %.1f to %.1f ps" $name \
+          $master $best $setup_before [lzd_hold_pin_slack [get_pins $out_name] slack_max] $hold_before \
+          [lzd_hold_pin_slack [get_pins $out_name] slack_min]]
+        incr delay_swaps
+        incr changed_round
+        if {$name ni $resized} { lappend resized $name }
+      }
+    }
+    foreach {name out_name} $drivers {
+      set sta_inst [get_cells $name]
+      set master [get_property $sta_inst ref_name]
+      set setup_before [lzd_hold_pin_slack [get_pins $out_name] slack_max]
+      set hold_before [lzd_hold_pin_slack [get_pins $out_name] slack_min]
+      set best $master
+      set best_setup $setup_before
+      # The drivers of its inputs keep their setup slack, or stay at 0 ps or more: a larger cell
+      # loads the net before it, whose other paths its own output does not see. (The timer's
+      # design-wide worst slack is not read here: after replace_cell on extracted nets it read
+      # -1,405.9 ps in the session where a fresh session read -30.8 ps on the same database.)
+      set upstream {}
+      foreach input [get_pins -of_objects $sta_inst -filter "direction == input"] {
+        foreach driver_pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+          lappend upstream [get_full_name $driver_pin] [lzd_hold_pin_slack $driver_pin slack_max]
+        }
+      }
+      foreach candidate [lzd_slew_candidates $master 1] {
+        replace_cell $sta_inst [lindex [get_lib_cells "*_SS_*/$candidate"] 0]
+        set setup [lzd_hold_pin_slack [get_pins $out_name] slack_max]
+        set hold [lzd_hold_pin_slack [get_pins $out_name] slack_min]
+        set kept 1
+        foreach {driver_name driver_before} $upstream {
+          if {[lzd_hold_pin_slack [get_pins $driver_name] slack_max] < min($driver_before, 0.0)} { set kept 0 }
+        }
+        if {$kept && $setup > $best_setup + 1.0 && $hold >= min($hold_before, $delay_target)} {
+          set best $candidate
+          set best_setup $setup
+        }
+      }
+      replace_cell $sta_inst [lindex [get_lib_cells "*_SS_*/$best"] 0]
+      if {$best ne $master} {
+        puts [format "route_fix: slow driver %s %s to %s, setup %.1f to %.1f ps" $name $master $best \
+          $setup_before [lzd_hold_pin_slack [get_pins $out_name] slack_max]]
+        incr driver_swaps
+        incr changed_round
+        if {$name ni $resized} { lappend resized $name }
+      }
+    }
+    if {!$changed_round} break
+  }
+  puts "route_fix: $delay_swaps delay cells made faster and $driver_swaps slow drivers changed for setup"
+}
 puts "route_fix: [llength $resized] cells resized, $splits clock nets split"
 
 # Only new and resized cells move: the others are locked while the placer legalizes.

@@ -82,9 +82,45 @@ proc lzd_hold_slack {pin} {
 # them. A single repeater halfway leaves 150 um of wire on each side of a 300 um net between an
 # engine and the spine. A net whose loads lie within half the spacing of the driver gets none,
 # since a repeater there only adds a stage (run 40 put a BUFx6f 9.7 um from the BUFx10 that
-# drove 131 of rst_n's loads). The new nets are not yet extracted, so they are judged on the next
-# extraction (the ECO's). A net takes one chain.
+# drove 131 of rst_n's loads). A net whose loads lie that near but whose routed wire is longer
+# than half the spacing, as where it goes round an SRAM column, gets one repeater at the point of
+# its wire farthest from both the driver and the loads (the turn of the detour): on run 62's
+# engine u_window/_0924_ ran from the window channel to the port strip, 30 by 16 um apart, with
+# 52.8 fF of wire, and read 745 ps of slew at sign-off. The new nets are not yet extracted, so
+# they are judged on the next extraction (the ECO's). A net takes one chain.
 set ::lzd_repeaters 0
+
+# A routed net's wire: its length (um) and its points (dbu), from the wire's encoding.
+proc lzd_wire_points {net} {
+  set wire [$net getWire]
+  set length 0
+  set points {}
+  if {$wire eq "NULL"} { return [list 0.0 {}] }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
+        $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set previous ""
+      continue
+    }
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      set layer [[$decoder getLayer] getName]
+      if {$previous ne "" && [lindex $previous 2] eq $layer} {
+        incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous [list {*}$point $layer]
+      lappend points $point
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      set previous ""
+    }
+  }
+  return [list [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}] $points]
+}
 proc lzd_repeater {net driver_name} {
   set cell BUFx6f_ASAP7_75t_L
   if {[info exists ::env(LZD_REPEATER_CELL)]} { set cell $::env(LZD_REPEATER_CELL) }
@@ -113,23 +149,48 @@ proc lzd_repeater {net driver_name} {
   set cx [expr {$sx / [llength $loads] / $dbu}]
   set cy [expr {$sy / [llength $loads] / $dbu}]
   set length [expr {abs($cx - $dx) + abs($cy - $dy)}]
+  set detour ""
   if {$length < $spacing / 2.0} {
-    puts [format "slew_fix: %s drives %s: %.1f um to its loads, too short for a repeater" \
-      $driver_name [$net getName] $length]
-    return 0
+    lassign [lzd_wire_points $net] routed points
+    if {$routed < $spacing / 2.0} {
+      puts [format "slew_fix: %s drives %s: %.1f um to its loads (%.1f um routed), too short for a repeater" \
+        $driver_name [$net getName] $length $routed]
+      return 0
+    }
+    set best -1
+    foreach point $points {
+      set px [expr {[lindex $point 0] / double($dbu)}]
+      set py [expr {[lindex $point 1] / double($dbu)}]
+      set away [expr {min(abs($px - $dx) + abs($py - $dy), abs($px - $cx) + abs($py - $cy))}]
+      if {$away > $best} {
+        set best $away
+        set detour [list $px $py]
+      }
+    }
+    puts [format "slew_fix: %s drives %s: %.1f um to its loads, %.1f um routed; a repeater at the detour's turn" \
+      $driver_name [$net getName] $length $routed]
   }
-  set count [expr {max(1, int(ceil($length / $spacing)) - 1)}]
+  set count [expr {$detour eq "" ? max(1, int(ceil($length / $spacing)) - 1) : 1}]
   set lib_cell [lindex [get_lib_cells "*_SS_*/$cell"] 0]
   set input [get_property [lindex [get_lib_pins -of_objects $lib_cell -filter "direction == input"] 0] name]
 
   # insert_buffer appends a number to the names given, so each new repeater is found as the
   # driver of the chain's first load.
-  set pins [get_pins $loads]
+  # Each name is looked up alone: a list of names handed over whole reaches the timer with its
+  # escapes doubled, and names such as in_data\[439\]$_DFF_P_/D (the top's port registers) were
+  # then not found (run 63's top, the second routed repair, stopped here).
+  set pins {}
+  foreach load $loads {
+    set pin [get_pins -quiet $load]
+    if {[llength $pin] != 1} { error "slew_fix: load pin $load of [$net getName] not found" }
+    lappend pins $pin
+  }
   set first [sta::sta_to_db_pin [lindex $pins 0]]
   for {set step $count} {$step >= 1} {incr step -1} {
     set fraction [expr {double($step) / ($count + 1)}]
     set x [expr {$dx + $fraction * ($cx - $dx)}]
     set y [expr {$dy + $fraction * ($cy - $dy)}]
+    if {$detour ne ""} { lassign $detour x y }
     set tag lzd_repeater_$::lzd_repeaters
     incr ::lzd_repeaters
     insert_buffer -buffer_cell $lib_cell -load_pins $pins -location [list $x $y] -buffer_name $tag \
