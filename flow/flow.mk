@@ -60,10 +60,10 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/cts_pre.tcl flow
     flow/lzd_engine.cts_pre.tcl flow/lzd_engine.cts_balance.tcl flow/cts_register_balance.tcl flow/cts_cells.tcl
 	$(ENGINE_ORFS) do-cts
 
-# The engine's global-route repairs read placement parasitics, and its clock tree's cells stand
-# FIRM through them (flow/grt_post.tcl).
+# The engine's global-route repairs read placement parasitics, its tree is balanced once more on
+# the global routes, and the tree's cells stand FIRM through the stage (flow/grt_post.tcl).
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/grt_post.tcl flow/hold_fix.tcl
-	$(ENGINE_ORFS) do-grt LZD_GRT_REPAIR_PARASITICS=placement LZD_GRT_FIRM_CLOCK=1
+	$(ENGINE_ORFS) do-grt LZD_GRT_REPAIR_PARASITICS=placement LZD_GRT_FIRM_CLOCK=1 LZD_GRT_REBALANCE=clk
 
 # The router's database is kept (5_route_drt), then repaired for slew on its extracted routing
 # and for the router's markers, with the changed nets routed again (flow/route_fix.sh). The

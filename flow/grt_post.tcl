@@ -32,20 +32,24 @@ proc lzd_grt_reroute {report_name} {
 # tree alone, and lzd_balance_net_183 read 52.5 ps of wire delay routed. Where
 # LZD_GRT_FIRM_CLOCK is 1, the tree's cells (every cell that drives a clock net) stand FIRM
 # through this stage, so that their nets keep the first route, and are PLACED again at its end.
-set lzd_firm_clock_cells {}
-if {[info exists ::env(LZD_GRT_FIRM_CLOCK)] && $::env(LZD_GRT_FIRM_CLOCK)} {
+set ::lzd_firm_clock_cells {}
+proc lzd_hold_clock_cells {} {
+  if {![info exists ::env(LZD_GRT_FIRM_CLOCK)] || !$::env(LZD_GRT_FIRM_CLOCK)} { return }
+  set count 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus FIRM
-        lappend lzd_firm_clock_cells $inst
+        lappend ::lzd_firm_clock_cells $inst
+        incr count
       }
     }
   }
-  puts "grt_post: [llength $lzd_firm_clock_cells] clock tree cells held FIRM"
+  puts "grt_post: $count clock tree cells held FIRM"
 }
+lzd_hold_clock_cells
 
 # Registers' clock arrivals on the global routes' parasitics (the latest corner), for the log.
 # On run 62's engine their order matched the routed extraction's (correlation 0.975, against
@@ -71,6 +75,32 @@ proc lzd_grt_clock_spread {title} {
 
 lzd_grt_report "before repair_design"
 lzd_grt_clock_spread "first global route"
+
+# TREE BALANCED AGAIN
+# The tree stage balances on the placement estimate, which does not see the routes: on run 65's
+# engine, with the far clock pins buffered and the tree held through this stage, the registers'
+# clock arrivals at SS spread 121.3 ps on the global routes, and the extraction of the detailed
+# route read 101.4 ps of register skew. With LZD_GRT_REBALANCE set to the clock port's name, the
+# balance passes of the tree stage (flow/cts_register_balance.tcl) run once more here, on the
+# global routes' parasitics, from that port's net down: early branches are padded by chains
+# routed incrementally, toward the 95th percentile of the registers' arrivals. The chains'
+# cells are held FIRM with the rest of the tree.
+if {[info exists ::env(LZD_GRT_REBALANCE)] && $::env(LZD_GRT_REBALANCE) ne ""} {
+  set ::lzd_balance_on_routes 1
+  set ::lzd_balance_root [[[ord::get_db_block] findBTerm $::env(LZD_GRT_REBALANCE)] getNet]
+  set ::env(LZD_BALANCE_ROUND) 0.5
+  source flow/cts_register_balance.tcl
+  set ::lzd_balance_on_routes 0
+  lzd_hold_clock_cells
+  # The SDC again, so that the port budgets count from the registers' new mean arrival, as
+  # after the tree stage (flow/cts_post.tcl).
+  estimate_parasitics -global_routing
+  set ::clock_tree_built 1
+  read_sdc $::env(LZD_SDC)
+  set_propagated_clock [all_clocks]
+  lzd_grt_report "after the tree's second balance"
+  lzd_grt_clock_spread "after the tree's second balance"
+}
 
 # SLEW, CAPACITANCE, FANOUT
 # The flow's own limits, without margin. A 20% slew margin cost the engine 53 ps of setup at
@@ -163,7 +193,7 @@ lzd_grt_reroute congestion_post_repair_again.rpt
 lzd_grt_report "after the second repair_design"
 lzd_grt_clock_spread "final global routes"
 report_check_types -max_slew -max_capacitance -violators
-foreach inst $lzd_firm_clock_cells {
+foreach inst $::lzd_firm_clock_cells {
   $inst setPlacementStatus PLACED
 }
 write_guides $::env(RESULTS_DIR)/route.guide

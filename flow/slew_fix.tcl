@@ -80,14 +80,16 @@ proc lzd_hold_slack {pin} {
 # brings under the limit. They stand evenly on the line from the driver to the loads' centroid,
 # at most LZD_REPEATER_SPACING (um, default 90) apart, and the one nearest the loads takes all of
 # them. A single repeater halfway leaves 150 um of wire on each side of a 300 um net between an
-# engine and the spine. A net whose loads lie within half the spacing of the driver gets none,
-# since a repeater there only adds a stage (run 40 put a BUFx6f 9.7 um from the BUFx10 that
-# drove 131 of rst_n's loads). A net whose loads lie that near but whose routed wire is longer
-# than half the spacing, as where it goes round an SRAM column, gets one repeater at the point of
-# its wire farthest from both the driver and the loads (the turn of the detour): on run 62's
-# engine u_window/_0924_ ran from the window channel to the port strip, 30 by 16 um apart, with
-# 52.8 fF of wire, and read 745 ps of slew at sign-off. The new nets are not yet extracted, so
-# they are judged on the next extraction (the ECO's). A net takes one chain.
+# engine and the spine. A net whose loads lie within half the spacing of the driver, and whose
+# routed wire is no longer than that, gets none, since a repeater there only adds a stage (run 40
+# put a BUFx6f 9.7 um from the BUFx10 that drove 131 of rst_n's loads). A net whose routed wire
+# is longer than that and either has its loads that near or runs over 1.5 times their distance,
+# as where it goes round an SRAM column, gets its repeaters along the wire instead: one at the point of the wire farthest from
+# both the driver and the loads (the turn of the detour) and, over 2.5 spacings of wire, one more
+# halfway along each leg. On run 62's engine u_window/_0924_ ran from the window channel to the
+# port strip, 30 by 16 um apart, with 52.8 fF of wire (286 um), and read 745 ps of slew at
+# sign-off. The new nets are not yet extracted, so they are judged on the next extraction (the
+# ECO's). A net takes one chain.
 set ::lzd_repeaters 0
 
 # A routed net's wire: its length (um) and its points (dbu), from the wire's encoding.
@@ -150,8 +152,8 @@ proc lzd_repeater {net driver_name} {
   set cy [expr {$sy / [llength $loads] / $dbu}]
   set length [expr {abs($cx - $dx) + abs($cy - $dy)}]
   set detour ""
-  if {$length < $spacing / 2.0} {
-    lassign [lzd_wire_points $net] routed points
+  lassign [lzd_wire_points $net] routed points
+  if {$length < $spacing / 2.0 || $routed > 1.5 * $length} {
     if {$routed < $spacing / 2.0} {
       puts [format "slew_fix: %s drives %s: %.1f um to its loads (%.1f um routed), too short for a repeater" \
         $driver_name [$net getName] $length $routed]
@@ -167,10 +169,15 @@ proc lzd_repeater {net driver_name} {
         set detour [list $px $py]
       }
     }
-    puts [format "slew_fix: %s drives %s: %.1f um to its loads, %.1f um routed; a repeater at the detour's turn" \
-      $driver_name [$net getName] $length $routed]
+    # One repeater at the turn; a longer detour takes one more halfway along each leg.
+    lassign $detour tx ty
+    set legs [list [list [expr {($dx + $tx) / 2}] [expr {($dy + $ty) / 2}]] $detour \
+      [list [expr {($tx + $cx) / 2}] [expr {($ty + $cy) / 2}]]]
+    set detour [expr {$routed > 2.5 * $spacing ? $legs : [list $detour]}]
+    puts [format "slew_fix: %s drives %s: %.1f um to its loads, %.1f um routed; %d repeaters along the detour" \
+      $driver_name [$net getName] $length $routed [llength $detour]]
   }
-  set count [expr {$detour eq "" ? max(1, int(ceil($length / $spacing)) - 1) : 1}]
+  set count [expr {$detour eq "" ? max(1, int(ceil($length / $spacing)) - 1) : [llength $detour]}]
   set lib_cell [lindex [get_lib_cells "*_SS_*/$cell"] 0]
   set input [get_property [lindex [get_lib_pins -of_objects $lib_cell -filter "direction == input"] 0] name]
 
@@ -190,7 +197,7 @@ proc lzd_repeater {net driver_name} {
     set fraction [expr {double($step) / ($count + 1)}]
     set x [expr {$dx + $fraction * ($cx - $dx)}]
     set y [expr {$dy + $fraction * ($cy - $dy)}]
-    if {$detour ne ""} { lassign $detour x y }
+    if {$detour ne ""} { lassign [lindex $detour [expr {$step - 1}]] x y }
     set tag lzd_repeater_$::lzd_repeaters
     incr ::lzd_repeaters
     insert_buffer -buffer_cell $lib_cell -load_pins $pins -location [list $x $y] -buffer_name $tag \
