@@ -45,7 +45,11 @@ trials outside make on copies of earlier builds. Runs 61 to 63 were built
 outside make from clean clones on 6 to 7 threads: run 61 at ae4b1db, run 62
 (the engine) at e8cbbbd, and run 63 (the top) at a3d58eb, whose engine
 inputs are those of run 62 (``balanced_trees.rst``,
-``reset_and_copy_mends.rst``).
+``reset_and_copy_mends.rst``). Run 64 is ``make signoff`` of d6ce35f resumed
+in the build of runs 62 and 63. Runs 65 to 68 were built with make's stage
+targets from copies of run 62's placed engine and run 63's synthesized top:
+runs 65 and 66 at e353275, run 67 on a trial of the tree stage, and run 68 at
+712af29 from run 65's tree stage (``clock_detours.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -807,16 +811,93 @@ inputs are those of run 62 (``balanced_trees.rst``,
      - reset pins to outputs on the routed extraction: 236.8 ps against 270
        (``rst_n``), 744.3 ps against 1,970 (``presetn``)
      - ``reset_and_copy_mends.rst``
+   * - 64
+     - lzd_engine
+     - ``make signoff`` of d6ce35f resumed in the build of runs 62 and 63, 7
+       threads: finishing stage, views and the level's sign-off
+     - -59.3 at sign-off (``out_ready`` to ``u_window/_5788_/ENA``)
+     - -408.7 at sign-off (42 of 8,684 endpoints)
+     - +8.0 at sign-off
+     - 0
+     - 0
+     - ``SIGNOFF FAIL``: slack and slew (24 pins, 745.3 ps against 320)
+     - ``clock_detours.rst``
+   * - 64
+     - lzd_top
+     - the same command: stopped in the second routed repair
+       (``flow/slew_fix.tcl``, load names not found)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not signed off; own checks not run
+     - ``clock_detours.rst``
+   * - 65
+     - lzd_engine
+     - e353275's flow (far clock pins buffered, tree held FIRM at global
+       route, routed repair of delay cells, slow drivers and detours) from
+       run 62's placement to the level's sign-off, 7 threads, outside
+       ``make signoff``
+     - -120.93 before the tree's repair, +0.26 after; -190.95 at global
+       route; -145.41 on the detailed route's extraction; -79.38 to -0.99 in
+       the ECO; +3.7 at sign-off
+     - 0 at sign-off
+     - +18.19 after the tree's repair; -4.74 at global route (623 delay
+       cells); +11.4 at sign-off (FF)
+     - 0
+     - 0
+     - ``SIGNOFF FAIL`` on slew alone (23 pins, 376.0 ps); register skew
+       90.2 ps at SS on the final database (check fails)
+     - ``clock_detours.rst``
+   * - 66
+     - lzd_top
+     - e353275's flow on run 65's tree views, synthesis of run 63, 4
+       threads, to the routed repair's full reroute
+     - -281.63 before the tree's repair, +0.93 after; -44.76 at global route
+       (``m_axis_tdata[46]`` from ``u_merger.last_grant[0]``)
+     - -1,730.22 at global route
+     - -165.27 after the tree's repair; +11.99 at global route (773 delay
+       cells)
+     - 0
+     - 0 after the detailed route
+     - not read
+     - ``clock_detours.rst``
+   * - 67
+     - lzd_engine
+     - tree stage of run 62's placement with the balance read on the global
+       routes, 4 threads; stopped with GRT-0116 in the balance
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``clock_detours.rst``
+   * - 68
+     - lzd_engine
+     - run 65's tree stage through 712af29's global route (the tree balanced
+       again on the global routes) and on, 4 and 6 threads
+     - -285.51 at global route; -291.51 on the detailed route's extraction
+     - not read
+     - +11.75 at global route (392 delay cells); +1.77 on the extraction
+     - 0
+     - see ``clock_detours.rst``
+     - register arrivals spread 46.9 ps at SS on the global routes; routed
+       register skew 68.5 ps at SS by the trim's count, 44.9 ps after it
+     - ``clock_detours.rst``
 
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``. Pictures of the routed levels: ``engine_routed.png``
 (run 37) and ``top_routed.png`` (run 38).
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
-figures of the last recorded sign-off run of each level: run 49 for the
-engine (``make signoff`` of 257ec73, its sign-off run again with that
-commit's pending rows less the engine's slew row and the top's levels row,
-SIGNOFF PASS) and run 41 for the top (``make signoff`` of 20ac61f). The
+figures of the last recorded sign-off run of each level: run 65 for the
+engine (``make signoff-engine`` of e353275 in a trial build, SIGNOFF FAIL on
+slew; it replaced run 64's record, ``make signoff`` of d6ce35f, which
+replaced run 49's, ``make signoff`` of 257ec73, SIGNOFF PASS with that
+commit's pending rows less the engine's slew row) and run 41 for the top
+(``make signoff`` of 20ac61f). The
 earlier runs of ``make signoff`` (33, 37 and 38) are not recorded there,
 since their targets did not pass ``--record``.
 

@@ -6,8 +6,9 @@ Run 64 is ``make signoff`` of d6ce35f, resumed in the build of runs 62 and 63
 d6ce35f), on 7 threads. The engine's sign-off failed on setup and slew, and
 the top stopped in its second routed repair. The causes were read on run 62's
 databases in sessions of our own (not by the sign-off command), and the
-flow's changes were tried in runs 65 to 67, outside make's ``signoff``
-target.
+flow's changes were tried in runs 65 to 68, built stage by stage with make's
+own stage targets from copies of run 62's placed engine and run 63's
+synthesized top, not by ``make signoff``.
 
 Run 64
 ------
@@ -150,3 +151,100 @@ Run 67 tried the balance on the global routes' parasitics (a global route
 before each reading). Its first reading warned of missing routes to pins
 (EST-0026), and the second global route stopped the tree stage with
 GRT-0116 (congestion). That option was not kept.
+
+Run 65: the engine of e353275
+-----------------------------
+
+Run 62's placed engine through e353275's tree stage, global route, detailed
+route, routed repair, ECO and finishing stage on 7 threads, then the level's
+sign-off (``make signoff-engine``) and ``make check-clock-tree-engine`` on the
+final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 62
+     - Run 65
+   * - Tree stage
+     - no far clock pin buffered
+     - one clock gate 68.3 um from ``clknet_4_13_0_clk``'s driver, buffered
+   * - Global route: register arrivals at SS, min to max
+     - 557.4 to 797.6 ps (final routes)
+     - 560.3 to 681.6 ps, the same on the first and the final routes
+   * - Global route: delay cells; setup and hold after the stage
+     - 1,725; -368.51 and -68.41 ps
+     - 623; -190.95 and -4.74 ps
+   * - Detailed route's extraction: setup, hold, pins over the slew limit
+     - -324.49 ps, -13.08 ps, not recorded
+     - -145.41 ps, -33.27 ps, 715
+   * - Routed repair
+     - trim 123.8 to 101.5 ps (13 changes)
+     - 21 nets with detour repeaters; 4 delay cells and 8 drivers made
+       faster for setup; trim 101.4 to 96.4 ps (4 changes); 156 delay
+       cells for hold
+   * - ECO (its own session)
+     - -184.59 to -71.21 ps setup, +8.05 ps hold
+     - -79.38 to -0.99 ps setup, +11.37 ps hold
+   * - Sign-off
+     - run 64: ``SIGNOFF FAIL``, setup -59.3 ps, slew 24 pins (745.3 ps)
+     - ``SIGNOFF FAIL``, 26 groups pass and ``electrical`` fails: slew 23
+       pins over at every corner and mode, the worst ``_26865_/C`` at
+       376.0 ps at SS. Setup +3.7 ps at SS (``out_ready`` to
+       ``u_window/_5788_/ENA``), hold +11.4 ps at FF, DRC, LVS, mutants and
+       IR drop pass.
+   * - Own clock-tree check (6_final)
+     - run 62 after its repair: 101.1 ps at SS
+     - fails: register skew 90.2 ps at SS, 73.8 ps at FF; an SRAM pin
+       -34.9 ps from the registers' mean at SS
+
+The pins over the slew limit sit behind ``lzd_repeater_2124753``, the one
+repeater put at a 286 um detour's turn, whose own output net still read
+381 ps in the ECO. 712af29 puts one more repeater halfway along each leg of a
+detour over 2.5 spacings of wire; on run 62's detailed route that gave three
+repeaters to each of the nets of about 290 um (a session of our own, before
+legalization and routing).
+
+Run 66: the top on run 65's tree views
+--------------------------------------
+
+Run 63's synthesized top, placed, its tree built and routed with e353275's
+flow on the views of run 65's engine tree, 4 threads. Setup after the tree's
+repair +0.93 ps; at global route -44.76 ps on ``m_axis_tdata[46]`` from
+``u_merger.last_grant[0]``, hold +11.99 ps with 773 delay cells; 0 violations
+after the detailed route and after the routed repair's full reroute. Its
+ECO on run 65's routed views, second repair and sign-off were running at this
+record.
+
+Run 68: the tree balanced again on the global routes
+----------------------------------------------------
+
+Run 65's tree stage (``4_cts.odb``) through 712af29's global route (without
+its new reading of the SDC after the balance; the port reference register read
+679.3 ps against 683.1 ps for the one at the new mean) and on, 4 and 6
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Run 65
+     - Run 68
+   * - Global route, register arrivals at SS: min / 5% / 50% / 95% / max
+     - 560.3 / 567.9 / 596.7 / 669.3 / 681.6 ps
+     - 662.9 / 665.9 / 680.5 / 695.7 / 709.8 ps, after 116 chain cells in
+       five passes (48, 46, 8, 3 and 2 nets)
+   * - Global route: delay cells, setup and hold after the stage
+     - 623, -190.95 and -4.74 ps
+     - 392, -285.51 and +11.75 ps
+   * - Detailed route's extraction: setup and hold
+     - -145.41 and -33.27 ps
+     - -291.51 and +1.77 ps
+   * - Routed register skew by the trim's count, SS and FF, before and after
+     - 101.4 and 78.6 ps; 96.4 and 76.0 ps
+     - 68.5 and 35.0 ps; 44.9 and 34.5 ps (SRAM pins within 17.0 ps)
+
+The balanced tree costs the input paths that the old tree clocked late at
+their capture: the worst at global route runs from ``in_bytes[2]`` through
+``u_range_decoder/_7478_`` (OR4x1, 111.9 ps) and ``_8670_`` (OR3x1,
+123.0 ps) to ``u_range_decoder/in_ready``, -278.7 ps.

@@ -5,18 +5,18 @@ lzd_engine,bench_copy_bpc_band3,1.83
 lzd_engine,bench_copy_bytes_per_cycle,2.55
 lzd_engine,bench_cycles,66365
 lzd_engine,bench_literal_cycles,17.99
-lzd_engine,cell_area_um2,5038.35
+lzd_engine,cell_area_um2,5023.7
 lzd_engine,core_area_um2,35810.8
 lzd_engine,die_area_um2,36178.9
 lzd_engine,excepted_endpoints,4
 lzd_engine,exceptions,5
-lzd_engine,hold_slack_ns,0.010631
+lzd_engine,hold_slack_ns,0.011375
 lzd_engine,period_ns,1.111
-lzd_engine,power_mw,47.6371
-lzd_engine,setup_slack_ns,0.008003
-lzd_engine,synth_cells,36469
+lzd_engine,power_mw,47.4757
+lzd_engine,setup_slack_ns,0.003717
+lzd_engine,synth_cells,36697
 lzd_engine,timed_endpoints,17678
-lzd_engine,wire_length_um,370107
+lzd_engine,wire_length_um,371273
 lzd_top,bench_copy_bpc_band1,3
 lzd_top,bench_copy_bpc_band2,2.92
 lzd_top,bench_copy_bpc_band3,1.83

@@ -17,39 +17,46 @@ are in `doc/interface.rst`, the design in `doc/plan.rst`.
 ## Status
 
 No base revision for the two ECOs is named yet: no `make signoff` has yet
-given SIGNOFF PASS at both levels with every own check passing, and none
-has run on the current RTL and constraints.
+given SIGNOFF PASS at both levels with every own check passing.
 
-- Engine: `make signoff` of 257ec73 (run 49) gives SIGNOFF PASS at the
-  engine (27 groups: setup +8.00 ps, hold +10.63 ps, slew 313.2 ps at FF
-  against 320, DRC, LVS, mutants) once the pending row kept for run 47's
-  slew is taken out. Its own checks pass but for the clock tree, 145.4 ps of
-  register skew at SS against the budget's 55.5 ps.
-- Top: `make signoff` of aa1a214 (run 48) fails setup at SS by 14.9 ps on
-  6 endpoints, the clock tree (63.6 ps) and idle power at SS (15.1%).
-  86913f7 registers the paths that missed; its trial builds are in
-  `runs/registered_enables.rst`.
-- RTL and constraints since the last sign-off (`runs/reset_and_copy_mends.rst`):
-  a copy's words after its first now leave one a cycle when the copy ends
-  on a word edge (5495693); `STATUS` shows `BUSY` 0 whenever it shows
-  `CORE_RESET`, and reads the core's state in the first cycle after an APB
-  reset (5495693); the top's constraints bound each reset pin to its
-  outputs through the synchronizer's clear arc (60b5975, a3d58eb). The
-  bench has a test for each RTL fault, which fails before the mend
-  (5fa8c89, 5a68c27).
-- Clock trees: the routed repair now trims the engine's tree on its
-  extraction at SS and FF (`flow/clock_skew_fix.tcl`, 8a85f73). On run 61's
-  routed engine it took the register skew from 104.0 to 49.1 ps at SS and
-  from 88.9 to 48.0 ps at FF, which passes the check. On run 62 one chain
-  net was routed 215 um for 73 um, partly on M2 and M3 (118.4 ps of wire),
-  and the flow's trim went only from 123.8 to 101.5 ps at SS
-  (`runs/balanced_trees.rst`). The routing of the tree's long nets is the
-  open cause. The top's routed tree has no trim yet.
+- Last `make signoff`: run 64, of d6ce35f (the RTL and constraints of the
+  mends below), resumed in the build of runs 62 and 63. The engine failed
+  setup (-59.3 ps, `out_ready` to the clock gate `u_window/_5788_`) and slew
+  (24 pins, 745.3 ps against 320); the top stopped in its second routed
+  repair on a name lookup in `flow/slew_fix.tcl`, mended in e353275, and was
+  not signed off (`runs/clock_detours.rst`).
+- Engine of e353275 (run 65, a trial build, signed off with
+  `make signoff-engine`): SIGNOFF FAIL on slew alone, 23 pins at up to
+  376.0 ps behind one repeater on a 286 um detour; setup +3.7 ps at SS, hold
+  +11.4 ps at FF, DRC, LVS, mutants and IR drop pass. Its register skew is
+  90.2 ps at SS against 55.5 ps (own check fails). 712af29 puts more
+  repeaters along such detours, and balances the tree once more on the
+  global routes: on run 68 the routed skew reads 68.5 ps at SS before the
+  routed trim and 44.9 ps after it, but setup on the detailed route's
+  extraction fell from -145.4 to -291.5 ps before the repairs.
+- Top: the last signed-off figures are those of run 48 (aa1a214): setup
+  -14.9 ps at SS on 6 endpoints, the clock tree (63.6 ps) and idle power at
+  SS (15.1%). Run 66, on run 65's tree views, reads -44.76 ps at global
+  route (`m_axis_tdata[46]`).
+- RTL and constraints since the last signed-off run 48/49
+  (`runs/reset_and_copy_mends.rst`): a copy's words after its first now
+  leave one a cycle when the copy ends on a word edge (5495693); `STATUS`
+  shows `BUSY` 0 whenever it shows `CORE_RESET`, and reads the core's state
+  in the first cycle after an APB reset (5495693); the top's constraints
+  bound each reset pin to its outputs through the synchronizer's clear arc
+  (60b5975, a3d58eb). The bench has a test for each RTL fault, which fails
+  before the mend (5fa8c89, 5a68c27).
+- Clock trees: the engine's tree stage balanced on the placement estimate,
+  which correlated 0.21 with the routed clock arrivals (global routes:
+  0.975). e353275 buffers clock pins far from their driver and holds the
+  tree's cells through the global-route stage; 712af29 balances once more
+  on the global routes. The top's tree has neither step nor a routed trim
+  yet.
 - Both ECOs are prepared as patch sets with their tests and sign-off
   configurations (`eco/`), rebuilt on the mends, and the functional ECO
   stage has been tried on run 37's engine (`runs/eco_flow_trial.rst`).
 
-Full figures are in `runs/make_signoff.rst`, `runs/reset_and_copy_mends.rst`,
+Full figures are in `runs/clock_detours.rst`, `runs/make_signoff.rst`, `runs/reset_and_copy_mends.rst`,
 `runs/balanced_trees.rst` and `runs/results.rst`.
 
 ## Targets and results
@@ -68,14 +75,14 @@ Runs are numbered as in `runs/README.rst`.
 | Mutants caught, top | 85% of 30, 70% of 20 | 96.7% (29 of 30), 85% (17 of 20) | 5a68c27, `signoff run signoff/lzd_top.toml --only mutants` (`runs/mutant_survivors.rst`) |
 | Engine cells at first synthesis | about 22,000 | 38,091 | run 1 in `runs/` |
 | Top cells at first synthesis | about 15,000 | 15,193 | runs 4 to 8 |
-| Engine setup slack | no negative slack | +8.00 ps at SS (run 49); +8.29 ps on run 47 | 257ec73, run 49, `make signoff` (`signoff run signoff/lzd_engine.toml -j 4 --record`) |
-| Engine hold slack | no negative slack | +10.63 ps at FF (run 49) | 257ec73, run 49, as above |
-| Engine slew and capacitance | Liberty's limits | pass, slew 313.2 ps at FF against 320 (run 49); 325.2 ps on run 47 | 257ec73, run 49, as above |
-| Engine DRC, LVS, routing | clean | pass | 257ec73, run 49, as above |
-| Engine clock tree | port skew within 5% of the period, clock-pin slew 60 ps (sign-off) | pass, port skew 38.1 ps | 257ec73, run 49, as above |
+| Engine setup slack | no negative slack | +3.7 ps at SS (run 65); fails at the last `make signoff`, -59.3 ps on 42 endpoints (run 64); +8.00 ps on run 49 | e353275, run 65, `make signoff-engine` in a trial build; d6ce35f, run 64, and 257ec73, run 49, `make signoff` (`signoff run signoff/lzd_engine.toml -j 4 --record`) |
+| Engine hold slack | no negative slack | +11.4 ps at FF (run 65); +8.0 ps (run 64) | e353275, run 65, and d6ce35f, run 64, as above |
+| Engine slew and capacitance | Liberty's limits | fails: 23 pins over, 376.0 ps at SS (run 65); 24 pins, 745.3 ps (run 64); capacitance passes | e353275, run 65, and d6ce35f, run 64, as above |
+| Engine DRC, LVS, routing | clean | pass | e353275, run 65, and d6ce35f, run 64, as above |
+| Engine clock tree | port skew within 5% of the period, clock-pin slew 60 ps (sign-off) | pass, port skew 44.2 ps at TT, clock-pin slew 26.7 ps (run 65); port skew 38.1 ps (run 49) | e353275, run 65, and 257ec73, run 49, as above |
 | Engine outline | at most 36,200 um2 (locked goal), 3:2 at 46% | 36,179 um2, 155.088 x 233.28 um, 45.90% routed (40,978 cells) | 257ec73, run 49, sign-off goals and `make check-util-engine` |
-| Engine IR drop | 1% | 0.49% | 257ec73, run 49, as above |
-| Engine power, sign-off workload | not bound | 47.64 mW at TT | 257ec73, run 49, as above |
+| Engine IR drop | 1% | 0.37% (run 65); 0.49% (run 49) | e353275, run 65, and 257ec73, run 49, as above |
+| Engine power, sign-off workload | not bound | 47.48 mW at TT (run 65); 47.64 mW (run 49) | e353275, run 65, and 257ec73, run 49, as above |
 | Top setup slack | no negative slack | fails, -14.9 ps at SS on 6 endpoints (run 48, balanced tree); +8.1 ps on run 41 (padded tree); trial of 86913f7: +6.67 ps on its routed extraction before the routed repair, not signed off (run 58) | aa1a214, run 48; 20ac61f, run 41, `make signoff`; run 58 outside make |
 | Top hold slack | no negative slack | passes (run 48); -8.8 ps at FF on run 41 | aa1a214, run 48, `make signoff` (`signoff run signoff/lzd_top.toml -j 4 --record`) |
 | Top slew | Liberty's limits | no pin over | 20ac61f, run 41, as above |
@@ -85,7 +92,7 @@ Runs are numbered as in `runs/README.rst`.
 | IR drop over both levels | 3% | 1.619% on VDD | runs 47 and 48, `make check-ir-share` (in `make signoff`) |
 | Top area | not bound | 81.00%, 3,371 um2 of cells (23,882 cells) | run 41, `make CHECK_STAGE=6_final check-util-top check-vt-top` (in `make signoff`) |
 | Flat timing, both levels | no negative slack | fails at SS, setup -14.9 ps (the top's own miss); hold passes (+24.1 ps at SS, +9.8 ps at FF), engine boundaries pass | runs 47 and 48, `make check-flat-timing` (in `make signoff`) |
-| Clock trees | (own check) register skew at most 55.5 ps, SRAM and engine offsets at most 27.8 ps (plan, Clock budget) | fails at the last sign-off: engine 145.4 ps at SS and an SRAM pin -42.0 ps (run 49); top 63.6 ps at SS (run 48). The engine's routed trim of 8a85f73, on run 61's routed engine outside the flow: 49.1 ps at SS, 48.0 ps at FF, 38.9 ps at TT, SRAM pins within 23.1 ps (passes); run 62 after its routed repair: 101.1 ps at SS, 76.5 ps at FF (fails) | 257ec73, run 49, and aa1a214, run 48, `make check-clock-tree-engine check-clock-tree-top` (in `make signoff`); runs 61 and 62 (`runs/balanced_trees.rst`) |
+| Clock trees | (own check) register skew at most 55.5 ps, SRAM and engine offsets at most 27.8 ps (plan, Clock budget) | fails: engine 90.2 ps at SS and an SRAM pin -34.9 ps on run 65's final database; top 63.6 ps at SS (run 48). Run 68's engine (the tree balanced again on the global routes): routed register skew 68.5 ps at SS before the routed trim and 44.9 ps after it by the trim's count (SRAM pins within 17.0 ps); its final database not yet checked | e353275, run 65, `make CHECK_STAGE=6_final CHECK_TREE_STAGE=6_final check-clock-tree-engine`; aa1a214, run 48, `make signoff`; run 68 (`runs/clock_detours.rst`) |
 | ECO sites | room for 150 cells within 20 um of the logic | copier 44.97 um2 free (17.67 needed, 9.6 um away), sequencer passes (run 49); APB 45.01 um2, 18.9 um away (run 48) | runs 49 and 48, `make check-eco-whitespace-engine check-eco-whitespace-top` |
 | Top outline and channels | at most 193,900 um2 (locked goal), channels at most 12 um | 190,879 um2, 398.736 x 478.71 um, channels 11.88 um | 20ac61f, run 41 floorplan |
 | SLVT share | at most 25% per level | 0.9% (engine, run 49), 5.1% (top, run 48) | `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
@@ -105,20 +112,29 @@ off, which takes hours. Other targets are in `doc/build.rst`.
 
 ## Open items
 
-- No `make signoff` has run on the current RTL and constraints: the figures
-  of the sign-off groups and the project's checks stand on runs 47 to 50,
-  and those of the mends, the reset bounds and the routed tree trim on the
-  trial builds of runs 61 to 63 (`runs/reset_and_copy_mends.rst`,
-  `runs/balanced_trees.rst`).
-- The engine's long tree nets are routed partly on M2 and M3 and with
-  detours, though the database holds the tree's M4 to M5 layer range: up to
-  118.4 ps of wire on one net (runs 61 and 62). The routed trim makes up
-  for part of it with Vt swaps (passes on run 61, not on run 62). The top's
-  routed repair has no trim yet, since it would move the registers' mean
-  that the engines' offset is judged against.
-- The top's worst endpoint at global route on run 63 is `m_axis_tdata[86]`
-  from `u_merger.fifo_count` (-31.8 ps), and -37.5 ps on its detailed route
-  before the routed repair.
+- No `make signoff` has run on the current flow. Run 64 (`make signoff`
+  of d6ce35f, the current RTL and constraints) failed the engine on setup
+  and slew and did not reach the top's sign-off; the engine of e353275 was
+  signed off in a trial build (run 65, slew fails), and the flow of
+  712af29 has been tried on the engine through its routed repair (run 68)
+  (`runs/clock_detours.rst`).
+- The engine's tree: the global router keeps only nets that drive tree
+  cells alone on M4 and M5, and nets that cross an SRAM column detour round
+  it. Run 65 still read 90.2 ps of register skew at SS on its final
+  database. Run 68's second balance on the global routes brings the routed
+  skew to 44.9 ps after the routed trim, and costs the input paths to the
+  range decoder's input FIFO setup (-291.5 ps on the extraction before the
+  repairs, against -145.4 ps). The top's tree has no such step and no
+  routed trim yet, since the trim would move the registers' mean that the
+  engines' offset is judged against.
+- The top's worst endpoint at global route is `m_axis_tdata[46]` from
+  `u_merger.last_grant[0]` on run 66 (-44.76 ps), and was
+  `m_axis_tdata[86]` from `u_merger.fifo_count` on run 63 (-31.8 ps, and
+  -37.5 ps on its detailed route before the routed repair).
+- The window's output FIFO stands in the port strip and its logic in the
+  window channel, across an SRAM column: on run 62's detailed route 603
+  pins were over the slew limit before the routed repair, on nets routed
+  up to 296 um for 30 to 45 um.
 - The engine's global-route repair reads placement parasitics, since the
   installed OpenROAD stops with GRT-0183 on global-route parasitics with
   trees padded at half a stage (runs 53 and 56); slew misses that only
