@@ -498,7 +498,8 @@ follows.
    * - APB reset
      - ``pclk`` to ``clk``
      - The APB reset synchronizer's output through ``lzd_sync``. While it is
-       low the core side drops its pending events and raises no request.
+       low the core side drops its events. The handshake goes on carrying
+       ``BUSY``, so that ``STATUS`` is current when the reset ends.
      - 3 ``clk`` cycles
 
 A four-phase round trip passes four synchronizers, two on each clock, and
@@ -517,7 +518,8 @@ Two weaknesses follow from the pending registers and are accepted:
   lost from the counts, because the pending registers reset with the core.
 - A closing beat taken within a few cycles of either edge of ``presetn`` may
   or may not be counted, because the core side sees the APB reset through a
-  synchronizer.
+  synchronizer. A transfer in flight when ``presetn`` falls is counted if the
+  reset is shorter than its handshake, about 5 ``pclk`` cycles.
 
 ``irq`` is the OR of ``ERR_STATUS`` bits 2:0 ANDed with ``IRQ_MASK`` bits 2:0,
 registered on ``pclk``.
@@ -809,8 +811,8 @@ Resets
    * - ``presetn``
      - ``lzd_reset_sync`` on ``pclk``
      - APB block
-     - APB registers, APB side of the crossings except the core-ready
-       synchronizer and ``STATUS.BUSY``, which follow the core
+     - APB registers except ``STATUS``. The status handshake, the core-ready
+       synchronizer and ``STATUS.BUSY`` follow the core
 
 Each synchronizer asserts asynchronously and releases on the second edge of
 its clock. Its two flops are the only asynchronous flops in the design. Every

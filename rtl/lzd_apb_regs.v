@@ -98,37 +98,42 @@ module lzd_apb_regs (
   reg [3:0] xfer_distance;
   reg [3:0] xfer_busy;
 
-  wire send_idle = !req & !ack_core & guard_done & apb_alive;
+  wire send_idle = !req & !ack_core & guard_done;
   wire send_due = (pending_blocks != 10'd0) | !sent_valid | (sent_busy != engine_busy);
   wire send = send_idle & send_due;
 
-  // Events are dropped while the APB side is in reset.
+  // Events are dropped while the APB side is in reset. The handshake goes on
+  // carrying BUSY, so that STATUS is current in the first access after it.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sent_busy <= 4'd0;
+      sent_valid <= 1'b0;
+      req <= 1'b0;
+    end else if (send) begin
+      sent_busy <= engine_busy;
+      sent_valid <= 1'b1;
+      req <= 1'b1;
+    end else if (req & ack_core) begin
+      req <= 1'b0;
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n | !apb_alive) begin
       pending_blocks <= 10'd0;
       pending_errors <= 10'd0;
       pending_flags <= 3'd0;
       pending_distance <= 4'd0;
-      sent_busy <= 4'd0;
-      sent_valid <= 1'b0;
-      req <= 1'b0;
     end else if (send) begin
       pending_blocks <= {9'd0, event_valid};
       pending_errors <= {9'd0, event_error};
       pending_flags <= event_flags;
       pending_distance <= event_distance;
-      sent_busy <= engine_busy;
-      sent_valid <= 1'b1;
-      req <= 1'b1;
-    end else begin
-      if (event_valid) begin
-        pending_blocks <= pending_blocks + 10'd1;
-        pending_errors <= pending_errors + {9'd0, event_error};
-        pending_flags <= pending_flags | event_flags;
-        pending_distance <= pending_distance | event_distance;
-      end
-      if (req & ack_core)
-        req <= 1'b0;
+    end else if (event_valid) begin
+      pending_blocks <= pending_blocks + 10'd1;
+      pending_errors <= pending_errors + {9'd0, event_error};
+      pending_flags <= pending_flags | event_flags;
+      pending_distance <= pending_distance | event_distance;
     end
   end
 
@@ -150,15 +155,16 @@ module lzd_apb_regs (
   reg  req_taken;
   wire capture = ack & !req_taken;
 
+  // The handshake and the core-ready synchronizer are free of the APB reset,
+  // which leaves the core running. Captures during the reset still update
+  // STATUS.BUSY, while the reset holds the other registers.
   lzd_sync u_req_sync (
     .clk  (pclk),
-    .rst_n(presetn),
+    .rst_n(1'b1),
     .d    (req),
     .q    (ack)
   );
 
-  // No reset here, because the APB reset leaves the core running. Cleared with
-  // the APB side, it would show CORE_RESET for two edges past pready's hold.
   lzd_sync u_core_ready_sync (
     .clk  (pclk),
     .rst_n(1'b1),
@@ -166,12 +172,8 @@ module lzd_apb_regs (
     .q    (core_ready_apb)
   );
 
-  always @(posedge pclk) begin
-    if (!presetn)
-      req_taken <= 1'b0;
-    else
-      req_taken <= ack;
-  end
+  always @(posedge pclk)
+    req_taken <= ack;
 
   // REGISTERS
   localparam [31:0] BLOCK_ID = 32'h4C5A4401;
