@@ -53,6 +53,9 @@ Case sets:
     reset        four records of 2 to 4 KB, then four short records that a
                  testbench sends after a reset in mid-traffic
     apb          one record of each status
+    busy_engines four records of 400 literals at lc = lp = pb = 0 and one
+                 rejected descriptor, for a testbench that holds the four
+                 engines busy on m_axis across APB resets
     copy_queue   words of up to two literals, a match at a distance of 3 to
                  16 or 65 to 79, and a literal in byte 15, for a testbench
                  that holds m_axis back so that matches wait in the copier's
@@ -363,6 +366,30 @@ def apb():
     return cases
 
 
+# No byte repeats the one before it and no pair of bytes comes twice, so
+# liblzma finds no match and no short rep.
+def unmatched_bytes(size, seed):
+    rng = random.Random(seed)
+    out = bytearray()
+    pairs = set()
+    while len(out) < size:
+        byte = rng.getrandbits(8)
+        if out and (byte == out[-1] or (out[-1], byte) in pairs):
+            continue
+        if out:
+            pairs.add((out[-1], byte))
+        out.append(byte)
+    return bytes(out)
+
+
+def busy_engines():
+    cases = CaseSet('busy_engines', 0xB000)
+    for index in range(4):
+        cases.add_plain(unmatched_bytes(400, 1600 + index), 0, 0, 0, 'literals only')
+    cases.add(streams.random_bytes(40, 1604), 400, 4, 0, 0, note='rejected, lc 4')
+    return cases
+
+
 def aligned_copies(seed, words, distances):
     rng = random.Random(seed)
     out = bytearray(streams.random_bytes(96, seed))
@@ -392,7 +419,7 @@ def copy_queue():
     return cases
 
 
-BUILDERS = [workload, copy_sweep, copy_edges, copy_pairs, contexts, errors, many_blocks, reset, apb, copy_queue]
+BUILDERS = [workload, copy_sweep, copy_edges, copy_pairs, contexts, errors, many_blocks, reset, apb, busy_engines, copy_queue]
 
 
 # CHECKS OF INTENT
@@ -510,6 +537,11 @@ def check(cases, records):
     if name == 'apb':
         require({record.status for record in records} == {OK, REJECTED, INPUT_ERROR, LENGTH_ERROR},
                 'apb: statuses %s' % sorted({record.status for record in records}))
+    if name == 'busy_engines':
+        for record, note in zip(records, cases.notes):
+            if note == 'literals only':
+                require(record.result.symbols == {'literal': 400},
+                        'busy_engines: a record coded as %s' % record.result.symbols)
 
 
 # FILES

@@ -1401,17 +1401,18 @@ function automatic string register_name(input logic [11:0] address);
   endcase
 endfunction
 
-// presetn low for low_cycles pclk edges, then one access whose setup phase
-// lies in the first pclk cycle after it rises.
-task automatic short_apb_reset(input int low_cycles, input bit write, input logic [11:0] address,
-                               input logic [31:0] data, output logic [31:0] read_data, output bit error);
+task automatic fall_apb_reset();
   after_pclk_edge();
   presetn = 1'b0;
   apb_fall_time = $realtime;
   mask_shadow = '0;
   ctrl_shadow = 1'b0;
-  wait_pclk(low_cycles - 1);
+endtask
 
+// presetn rises between pclk edges, and one access follows whose setup phase
+// lies in the first pclk cycle after the rise.
+task automatic access_after_apb_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                      output logic [31:0] read_data, output bit error);
   after_pclk_edge();
   presetn = 1'b1;
   apb_rise_time = $realtime;
@@ -1421,6 +1422,15 @@ task automatic short_apb_reset(input int low_cycles, input bit write, input logi
   apb_check_wait = 1'b0;
   apb_access(write, address, data, read_data, error);
   apb_check_wait = 1'b1;
+endtask
+
+// presetn low for low_cycles pclk edges, then one access whose setup phase
+// lies in the first pclk cycle after it rises.
+task automatic short_apb_reset(input int low_cycles, input bit write, input logic [11:0] address,
+                               input logic [31:0] data, output logic [31:0] read_data, output bit error);
+  fall_apb_reset();
+  wait_pclk(low_cycles - 1);
+  access_after_apb_reset(write, address, data, read_data, error);
 endtask
 
 // With the core idle, each register is read in the first cycle after resets
@@ -1464,6 +1474,139 @@ task automatic first_access_after_apb_resets();
   note("27 accesses in the first cycle after an APB reset of 1 to 5 pclk cycles");
   write_register(CTRL_ADDR, 32'h0);
   write_register(IRQ_MASK_ADDR, 32'h0);
+endtask
+
+// ENGINES ACROSS AN APB RESET
+// The busy_engines set holds four records of 400 literals, one for each
+// engine, and a rejected descriptor. A literal takes 18 cycles, so with
+// m_axis_tready low all four stay busy well past the 3,000 cycles held.
+
+// pclk slips until its rising edges come lead_ns before a clk rising edge.
+// At the stated periods the clocks drift by 1 ps a pclk cycle, so the lead
+// holds up to a presetn rise a few dozen cycles later.
+task automatic set_pclk_lead(input real lead_ns);
+  real pclk_edge_ns;
+  real gap_ns;
+  @(posedge pclk);
+  pclk_edge_ns = $realtime;
+  @(posedge clk);
+  gap_ns = $realtime - pclk_edge_ns;
+  pclk_slip_ns = gap_ns - lead_ns;
+  if (pclk_slip_ns < 0.0)
+    pclk_slip_ns += period_ns;
+  wait_pclk(2);
+endtask
+
+// The rejected descriptor sets ERR_STATUS bit 0 and both counts, so that the
+// reset that follows has something to clear.
+task automatic count_rejected_record(input int rejected);
+  ready_mode = READY_ALWAYS;
+  rearm_records(rejected, rejected);
+  run_set(rejected, rejected);
+  wait_pclk(10);
+  check_err_status(1'b0);
+  check_count_register(BLOCK_COUNT_ADDR, 1'b0, "BLOCK_COUNT before the APB reset");
+  check_count_register(ERROR_COUNT_ADDR, 1'b1, "ERROR_COUNT before the APB reset");
+endtask
+
+task automatic expect_counts_cleared(input string when);
+  logic [11:0] addresses [3] = '{ERR_STATUS_ADDR, BLOCK_COUNT_ADDR, ERROR_COUNT_ADDR};
+  logic [31:0] value;
+  foreach (addresses[i]) begin
+    read_register(addresses[i], value);
+    if (value != 32'h0)
+      fail($sformatf("%s reads %08h %s, expected 00000000: the APB reset returns it to its reset value and closing beats taken while presetn is low are not counted",
+                     register_name(addresses[i]), value, when));
+  end
+endtask
+
+// engines start while presetn is low
+task automatic engines_start_in_apb_reset(input int low_cycles, input real lead_ns, input int rejected);
+  logic [31:0] value;
+  bit          error;
+  longint      fall_pcycle;
+
+  count_rejected_record(rejected);
+  expect_register(STATUS_ADDR, 32'h0, "STATUS with the engines idle before the APB reset");
+
+  // records taken during the reset
+  ready_mode = READY_HELD;
+  fall_apb_reset();
+  fall_pcycle = pcycle;
+  wait_pclk(low_cycles);
+  rearm_records(0, 3);
+  feed_records(0, 3);
+  wait_clk(3000);
+
+  // read in the first cycle after the rise
+  set_pclk_lead(lead_ns);
+  access_after_apb_reset(1'b0, STATUS_ADDR, 32'h0, value, error);
+  if (error || value != 32'h0000_000F)
+    fail($sformatf("STATUS reads %08h pslverr %b in the first cycle after presetn rose (low %0d pclk cycles, records offered %0d pclk cycles into it, pclk edges %0.3f ns before clk edges), expected 0000000F and 0: STATUS goes on showing the core through an APB reset and follows the engines within 10 pclk cycles",
+                   value, error, apb_release_pcycle - fall_pcycle, low_cycles, lead_ns));
+  expect_counts_cleared($sformatf("right after an APB reset of %0d pclk cycles", apb_release_pcycle - fall_pcycle));
+
+  ready_mode = READY_ALWAYS;
+  wait_closed(0, 3);
+  check_registers_idle();
+endtask
+
+// engines finish while presetn is low
+task automatic engines_finish_in_apb_reset(input int idle_cycles, input real lead_ns, input int rejected);
+  logic [31:0] value;
+  bit          error;
+  real         last_close_ns;
+
+  count_rejected_record(rejected);
+
+  // four engines held on m_axis
+  ready_mode = READY_HELD;
+  rearm_records(0, 3);
+  feed_records(0, 3);
+  wait_clk(3000);
+  expect_register(STATUS_ADDR, 32'h0000_000F, "STATUS with four records held back on m_axis");
+
+  // records closed during the reset
+  fall_apb_reset();
+  ready_mode = READY_ALWAYS;
+  wait_closed(0, 3);
+  last_close_ns = 0.0;
+  for (int r = 0; r < 4; r++)
+    if (record_close_time[r] > last_close_ns)
+      last_close_ns = record_close_time[r];
+
+  // read in the first cycle after the rise
+  set_pclk_lead(lead_ns);
+  wait_pclk(idle_cycles - 4);
+  access_after_apb_reset(1'b0, STATUS_ADDR, 32'h0, value, error);
+  if (error || value != 32'h0)
+    fail($sformatf("STATUS reads %08h pslverr %b in the first cycle after presetn rose %0.1f ns after the last closing beat (pclk edges %0.3f ns before clk edges), expected 00000000 and 0: STATUS goes on showing the core through an APB reset and follows the engines within 10 pclk cycles",
+                   value, error, apb_rise_time - last_close_ns, lead_ns));
+  expect_counts_cleared("right after an APB reset in which all four closing beats were taken");
+  check_registers_idle();
+endtask
+
+task automatic engines_across_apb_resets();
+  int  lengths [3] = '{20, 37, 60};
+  real leads [2];
+  int  rejected;
+
+  load_set("busy_engines", 1'b0);
+  rejected = record_count - 1;
+  if (record_count != 5 || record_status[rejected] != 1) begin
+    fail($sformatf("the busy_engines set needs four records and a rejected one, it has %0d records", record_count));
+    finish_run();
+  end
+
+  // each length at two clock phases
+  leads[0] = 0.2 * period_ns;
+  leads[1] = 0.7 * period_ns;
+  foreach (leads[p])
+    foreach (lengths[i]) begin
+      engines_start_in_apb_reset(lengths[i], leads[p], rejected);
+      engines_finish_in_apb_reset(lengths[i], leads[p], rejected);
+    end
+  note("STATUS read in the first cycle after 12 APB resets, 6 with the engines starting and 6 with them finishing");
 endtask
 
 task automatic test_apb_reset();
@@ -1539,6 +1682,8 @@ task automatic test_apb_reset();
 
   first_access_after_apb_resets();
   check_registers_idle();
+
+  engines_across_apb_resets();
 endtask
 
 task automatic test_apb();

@@ -60,7 +60,7 @@
      return cases
  
  
--BUILDERS = [workload, copy_sweep, copy_edges, copy_pairs, contexts, errors, many_blocks, reset, apb, copy_queue]
+-BUILDERS = [workload, copy_sweep, copy_edges, copy_pairs, contexts, errors, many_blocks, reset, apb, busy_engines, copy_queue]
 +# Random literals, then pairs of a far copy and a near one that meet on a word
 +# boundary. A far distance of 97 to 111 puts each of the far copy's window
 +# reads in the bank of the word that the window writes in that cycle, so every
@@ -98,7 +98,7 @@
 +    return cases
 +
 +
-+BUILDERS = [workload, copy_sweep, copy_edges, copy_pairs, contexts, errors, many_blocks, reset, apb, copy_queue, copy_conflict]
++BUILDERS = [workload, copy_sweep, copy_edges, copy_pairs, contexts, errors, many_blocks, reset, apb, busy_engines, copy_queue, copy_conflict]
  
  
  # CHECKS OF INTENT
