@@ -113,10 +113,11 @@ TOP_ECO_MARGINS    = LZD_ECO_HOLD_MARGIN=12 LZD_ECO_SETUP_GUARD=5 LZD_ECO_CLOCK_
 # pins alone but moves the top registers' mean, which the engines' offset is judged against.
 # Both repairs also make the global-route stage's delay cells on failing setup paths faster, and
 # slow drivers on them faster or larger, where their outputs keep the level's hold target at SS
-# and FF (flow/route_fix.tcl, DELAY CELLS ON SETUP PATHS).
+# and FF (flow/route_fix.tcl, DELAY CELLS ON SETUP PATHS). The engine's also buffers a driver that
+# stays over 120 ps of slew at its largest size, where that raises setup and keeps hold.
 ROUTE_SKEW          = LZD_ROUTE_SKEW=44 LZD_ROUTE_SRAM_OFFSET=20 LZD_ROUTE_SKEW_SLEW=60
 ENGINE_ROUTE_REPAIR = LZD_ROUTE_HOLD=10 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 $(ROUTE_SKEW) \
-  LZD_ROUTE_SETUP_DELAY=10
+  LZD_ROUTE_SETUP_DELAY=10 LZD_ROUTE_SETUP_BUFFER=1
 TOP_ROUTE_REPAIR    = LZD_ROUTE_HOLD=14 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 LZD_ROUTE_CLOCK_SLEW=60 \
   LZD_ROUTE_SETUP_DELAY=14
 $(ENGINE_RESULTS)/5_route_drt.odb: $(ENGINE_RESULTS)/5_1_grt.odb

@@ -262,10 +262,66 @@ if {[env_var_exists_and_non_empty LZD_ROUTE_SKEW]} {
 # the drivers before it: on run 62's engine the worst endpoint left, u_range_decoder/fifo_count[1]
 # (-54.8 ps), had an OR4x1 and an INVx1 driving 22 and 19 fF at 247 and 232 ps. Rounds go on
 # while a cell changes.
+# With LZD_ROUTE_SETUP_BUFFER set, a driver still over 120 ps of slew at its largest size
+# (AOI21x1 has no larger one) takes a buffer beside it that drives the wire. On run 69's engine
+# u_range_decoder/_8675_ drove 21.7 fF to in_ready at 341 ps, and that endpoint alone missed
+# sign-off, by 10.9 ps. The buffer stays where the setup slack at its loads rises and their hold
+# keeps the target or what it had.
+set ::lzd_setup_buffers 0
+proc lzd_setup_buffer {out_name hold_target} {
+  set cell BUFx6f_ASAP7_75t_L
+  set out [sta::sta_to_db_pin [get_pins $out_name]]
+  set net [$out getNet]
+  set pins {}
+  set setup_before 1e30
+  set hold_before 1e30
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $load]
+    if {[llength $pin] != 1} { error "route_fix: load pin $load of [$net getName] not found" }
+    lappend pins $pin
+    set setup_before [expr {min($setup_before, [lzd_hold_pin_slack $pin slack_max])}]
+    set hold_before [expr {min($hold_before, [lzd_hold_pin_slack $pin slack_min])}]
+  }
+  if {[llength $pins] == 0} { return 0 }
+  set first [sta::sta_to_db_pin [lindex $pins 0]]
+  lassign [$out getAvgXY] ok x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set tag lzd_setup_buffer_$::lzd_setup_buffers
+  incr ::lzd_setup_buffers
+  insert_buffer -buffer_cell [lindex [get_lib_cells "*_SS_*/$cell"] 0] -load_pins $pins \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $tag \
+    -net_name lzd_setup_buffer_net_$tag
+  set buffer NULL
+  foreach iterm [[$first getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  # Inside a module the buffer takes the module's path before its name.
+  if {$buffer eq "NULL" || ![regexp "(^|/)$tag\[0-9\]*\$" [$buffer getName]]} {
+    error "route_fix: buffer $tag on [$net getName] not found after insert_buffer"
+  }
+  set setup 1e30
+  set hold 1e30
+  foreach pin $pins {
+    set setup [expr {min($setup, [lzd_hold_pin_slack $pin slack_max])}]
+    set hold [expr {min($hold, [lzd_hold_pin_slack $pin slack_min])}]
+  }
+  set kept [expr {$setup > $setup_before + 1.0 && $hold >= min($hold_before, $hold_target)}]
+  puts [format "route_fix: buffer %s on %s, setup at its loads %.1f to %.1f ps, hold %.1f to %.1f ps, %s" \
+    [$buffer getName] [$net getName] $setup_before $setup $hold_before $hold [expr {$kept ? "kept" : "taken out"}]]
+  if {!$kept} {
+    remove_buffers [$buffer getName]
+  }
+  return $kept
+}
+
 if {[env_var_exists_and_non_empty LZD_ROUTE_SETUP_DELAY]} {
   set delay_target $::env(LZD_ROUTE_SETUP_DELAY)
   set delay_swaps 0
   set driver_swaps 0
+  set driver_buffers 0
+  set setup_buffers [expr {[env_var_exists_and_non_empty LZD_ROUTE_SETUP_BUFFER] && $::env(LZD_ROUTE_SETUP_BUFFER)}]
   set delay_tried [dict create]
   for {set round 1} {$round <= 4} {incr round} {
     set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 \
@@ -359,10 +415,16 @@ if {[env_var_exists_and_non_empty LZD_ROUTE_SETUP_DELAY]} {
         incr changed_round
         if {$name ni $resized} { lappend resized $name }
       }
+      if {$setup_buffers && [lzd_hold_pin_slack [get_pins $out_name] slew_max] > 120 &&
+          [lzd_setup_buffer $out_name $delay_target]} {
+        incr driver_buffers
+        incr changed_round
+      }
     }
     if {!$changed_round} break
   }
-  puts "route_fix: $delay_swaps delay cells made faster and $driver_swaps slow drivers changed for setup"
+  puts "route_fix: $delay_swaps delay cells made faster, $driver_swaps slow drivers changed and\
+    $driver_buffers buffered for setup"
 }
 puts "route_fix: [llength $resized] cells resized, $splits clock nets split"
 
