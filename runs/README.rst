@@ -49,7 +49,13 @@ inputs are those of run 62 (``balanced_trees.rst``,
 in the build of runs 62 and 63. Runs 65 to 68 were built with make's stage
 targets from copies of run 62's placed engine and run 63's synthesized top:
 runs 65 and 66 at e353275, run 67 on a trial of the tree stage, and run 68 at
-712af29 from run 65's tree stage (``clock_detours.rst``).
+712af29 from run 65's tree stage (``clock_detours.rst``). Runs 69 and 70
+are ``make signoff`` from a clean clone of bc06c5a brought to ede4ea7 and
+271c2c1 before the top's synthesis and before sign-off (no engine input
+changed); run 68's routed repair was stopped by a memory kill and not
+resumed. Runs 71 and 72 took runs 69 and 70's routed databases through the
+stages and checks of 7a8c5d2 with make's targets in a copy of that build
+(``setup_buffers.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -886,20 +892,62 @@ runs 65 and 66 at e353275, run 67 on a trial of the tree stage, and run 68 at
      - register arrivals spread 46.9 ps at SS on the global routes; routed
        register skew 68.5 ps at SS by the trim's count, 44.9 ps after it
      - ``clock_detours.rst``
+   * - 69
+     - lzd_engine
+     - ``make signoff`` of ede4ea7 to sign-off, 8 threads
+     - -280.85 at global route; -295.62 on the detailed route's extraction;
+       -9.49 after the ECO; -10.89 at sign-off (1 endpoint, ``in_ready``)
+     - -10.89 at sign-off
+     - +8.6 at FF (sign-off)
+     - 0
+     - 0
+     - 45.83%, 40,579 cells
+     - ``setup_buffers.rst``
+   * - 70
+     - lzd_top
+     - ``make signoff`` of ede4ea7, on run 69's tree views, to the ECO on
+       its routed views; stopped in the second routed repair
+     - -49.78 at global route; +10.31 after the ECO
+     - 0.00 after the ECO
+     - +1.35 after the ECO
+     - 0
+     - 0 after the full reroute
+     - not read
+     - ``setup_buffers.rst``
+   * - 71
+     - lzd_engine
+     - run 69's detailed route through 7a8c5d2's routed repair (9 setup
+       buffers), ECO, finish and sign-off, 8 threads
+     - -104.18 before the ECO; +8.49 after it; +8.49 at sign-off (SIGNOFF
+       PASS)
+     - 0.00 at sign-off
+     - +10.1 at FF (sign-off)
+     - 0
+     - 0
+     - 45.83%, 40,588 cells, 5,013.3 um2
+     - ``setup_buffers.rst``
+   * - 72
+     - lzd_top
+     - run 70's routed repair through 7a8c5d2's ECO, second repair, finish
+       and sign-off on run 71's views, 8 threads
+     - +11.04 after the second ECO; +11.0 at sign-off (SIGNOFF PASS)
+     - 0.00 at sign-off
+     - +13.3 at FF (sign-off)
+     - 0
+     - 0
+     - 80.96%, 22,922 cells, 3,285 um2
+     - ``setup_buffers.rst``
 
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``. Pictures of the routed levels: ``engine_routed.png``
-(run 37) and ``top_routed.png`` (run 38).
+(run 71) and ``top_routed.png`` (run 72).
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
-figures of the last recorded sign-off run of each level: run 65 for the
-engine (``make signoff-engine`` of e353275 in a trial build, SIGNOFF FAIL on
-slew; it replaced run 64's record, ``make signoff`` of d6ce35f, which
-replaced run 49's, ``make signoff`` of 257ec73, SIGNOFF PASS with that
-commit's pending rows less the engine's slew row) and run 41 for the top
-(``make signoff`` of 20ac61f). The
-earlier runs of ``make signoff`` (33, 37 and 38) are not recorded there,
-since their targets did not pass ``--record``.
+figures of the last recorded sign-off run of each level: run 71 for the
+engine (7a8c5d2, SIGNOFF PASS; it replaced run 65's record, SIGNOFF FAIL on
+slew) and run 72 for the top (7a8c5d2, SIGNOFF PASS; it replaced run 41's
+record, ``make signoff`` of 20ac61f). The earlier runs of ``make signoff`` (33, 37 and 38) are
+not recorded there, since their targets did not pass ``--record``.
 
 ``results.rst`` holds the full figures behind the README's targets table, the
 status of runs 37 and 38, the RTL freeze areas and the open items in detail.

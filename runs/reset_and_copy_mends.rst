@@ -5,7 +5,9 @@ Three faults in the RTL and one constraint weaker than the interface were
 mended together (5495693, 60b5975, a3d58eb), with a test for each RTL fault
 in the top's bench (5fa8c89, 5a68c27), and laid out in trial builds outside
 ``make signoff``: the engine of e8cbbbd (run 62) and the top of a3d58eb
-(run 63). Neither has been through sign-off.
+(run 63). With a fifth fault mended below, they were laid out by ``make
+signoff`` of ede4ea7 (runs 69 and 70) and signed off as runs 71 and 72
+(``setup_buffers.rst``).
 
 The faults
 ----------
@@ -95,6 +97,39 @@ reached. ``copy_sweep`` now sends four records of copies at distances 112,
 176 and 240 (5a68c27), which catch both: engine 27 of 30 and 20 of 20, top
 29 of 30 and 17 of 20 (``mutant_survivors.rst``).
 
+STATUS.BUSY after an APB reset
+------------------------------
+
+A fifth fault, of the same family, was mended after those runs (9157479,
+test ede4ea7). The status handshake stopped during an APB reset: the core side
+cleared ``req``, ``sent_busy`` and ``sent_valid`` while ``apb_alive`` was low,
+and ``u_req_sync`` and ``req_taken`` were reset by ``presetn``. After the
+reset the first transfer came two ``pclk`` edges after the first access had
+registered its read data, so that access read ``BUSY`` as it was before the
+reset.
+
+The handshake now runs through the APB reset. The core side clears only its
+pending events while ``apb_alive`` is low, and the APB side's request
+synchronizer and ``req_taken`` have no reset, like the core-ready
+synchronizer. A capture during the reset updates ``status_busy``, while
+``presetn`` holds the counts and ``ERR_STATUS`` at zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Added check
+     - Before the mend (bc06c5a)
+     - After (ede4ea7)
+   * - ``+test=apb_reset``
+     - 12 APB resets of 20 to 410 ``pclk`` cycles at two phases, four
+       engines starting or closing their records while ``presetn`` is low,
+       ``STATUS`` read in the first cycle after the rise, the counts and
+       ``ERR_STATUS`` read after it
+     - 12 fails, for example ``STATUS reads 0000000f ... 199.1 ns after the
+       last closing beat ... expected 00000000``; the count checks pass
+     - pass, bench 14 of 14
+
 Reset paths
 -----------
 
@@ -128,9 +163,16 @@ at the clock's port, and the top was built again from synthesis (run 63).
      - 232.1 ps
      - 224.7 ps
      - 744.3 ps (``prdata[17]``)
+   * - Run 72, final database, on its extraction (``6_final.spef``)
+     - 244.0 ps
+     - 226.3 ps
+     - 223.6 ps
+     - 869.2 ps (``prdata[0]``); ``pready`` 332.4 ps
 
 The routed path to ``s_desc_ready``: ``rst_n`` 1.7 ps, input buffer 25.9 ps,
 the synchronizer's clear arc to ``QN`` 106.0 ps, a repair buffer 28.5 ps, the
 output NOR 27.2 ps and the output buffer 45.6 ps, 236.8 ps in all (+33.2 ps).
-These figures were read in a session of our own (the top's routed database,
-the SS libraries and the extraction), not by the sign-off command.
+On run 72's final database the same path reads 244.0 ps (+26.0 ps), with
+105.7 ps in the clear arc. These figures were read in a session of our own
+(the top's routed database, the SS libraries, the engine's slow view and the
+extraction, ``constraints/lzd_top.func.sdc``), not by the sign-off command.

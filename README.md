@@ -12,51 +12,51 @@ the APB registers. Streams are 128-bit AXI4-Stream with the record's tag on
 TID. The design has 36 SRAM macros (fakeram_256x128). The ports and registers
 are in `doc/interface.rst`, the design in `doc/plan.rst`.
 
-![lzd_top routed (run 38): four engines around the spine with the input buffer's banks](runs/top_routed.png)
+![lzd_top routed (run 72): four engines around the spine with the input buffer's banks](runs/top_routed.png)
+
+![lzd_engine routed (run 71): the probability store's and the window's SRAM columns with the logic channels between them](runs/engine_routed.png)
 
 ## Status
 
-No base revision for the two ECOs is named yet: no `make signoff` has yet
-given SIGNOFF PASS at both levels with every own check passing.
+Both levels are signed off by the command: run 71 (7a8c5d2) gives SIGNOFF
+PASS for `lzd_engine` and run 72 SIGNOFF PASS for `lzd_top`. Of the
+project's own checks on those databases every one passes but the top's
+clock tree (184.2 ps of register skew at SS, listed in `signoff/pending`),
+so the design is not yet signed off as a whole, and no base revision for
+the two ECOs is named.
 
-- Last `make signoff`: run 64, of d6ce35f (the RTL and constraints of the
-  mends below), resumed in the build of runs 62 and 63. The engine failed
-  setup (-59.3 ps, `out_ready` to the clock gate `u_window/_5788_`) and slew
-  (24 pins, 745.3 ps against 320); the top stopped in its second routed
-  repair on a name lookup in `flow/slew_fix.tcl`, mended in e353275, and was
-  not signed off (`runs/clock_detours.rst`).
-- Engine of e353275 (run 65, a trial build, signed off with
-  `make signoff-engine`): SIGNOFF FAIL on slew alone, 23 pins at up to
-  376.0 ps behind one repeater on a 286 um detour; setup +3.7 ps at SS, hold
-  +11.4 ps at FF, DRC, LVS, mutants and IR drop pass. Its register skew is
-  90.2 ps at SS against 55.5 ps (own check fails). 712af29 puts more
-  repeaters along such detours, and balances the tree once more on the
-  global routes: on run 68 the routed skew reads 68.5 ps at SS before the
-  routed trim and 44.9 ps after it, but setup on the detailed route's
-  extraction fell from -145.4 to -291.5 ps before the repairs.
-- Top: the last signed-off figures are those of run 48 (aa1a214): setup
-  -14.9 ps at SS on 6 endpoints, the clock tree (63.6 ps) and idle power at
-  SS (15.1%). Run 66, on run 65's tree views, reads -44.76 ps at global
-  route (`m_axis_tdata[46]`).
-- RTL and constraints since the last signed-off run 48/49
-  (`runs/reset_and_copy_mends.rst`): a copy's words after its first now
-  leave one a cycle when the copy ends on a word edge (5495693); `STATUS`
-  shows `BUSY` 0 whenever it shows `CORE_RESET`, and reads the core's state
-  in the first cycle after an APB reset (5495693); the top's constraints
-  bound each reset pin to its outputs through the synchronizer's clear arc
-  (60b5975, a3d58eb). The bench has a test for each RTL fault, which fails
-  before the mend (5fa8c89, 5a68c27).
-- Clock trees: the engine's tree stage balanced on the placement estimate,
-  which correlated 0.21 with the routed clock arrivals (global routes:
-  0.975). e353275 buffers clock pins far from their driver and holds the
-  tree's cells through the global-route stage; 712af29 balances once more
-  on the global routes. The top's tree has neither step nor a routed trim
-  yet.
+- Runs 69 and 70 are `make signoff` of ede4ea7 from a clean checkout. The
+  engine passed slew at every corner (the repeaters along routed detours of
+  712af29) and missed setup on one endpoint by 10.9 ps (`in_ready` of the
+  range decoder's input FIFO, behind an AOI21x1 that drove 21.7 fF). The top
+  was stopped in its second routed repair when run 71 replaced that engine.
+- 7a8c5d2 buffers such a driver in the engine's routed repair. Run 71 took
+  run 69's detailed route through the repair, ECO, finishing stage and
+  sign-off of that commit: setup +8.5 ps at SS, hold +10.1 ps at FF, clock
+  skew 49.4 ps, IR drop 0.41%, 47.82 mW, DRC and LVS clean, 40,588 cells
+  (`runs/setup_buffers.rst`).
+- Run 72 took run 70's routed top through the ECO, second repair,
+  finishing stage and sign-off of 7a8c5d2 on run 71's views: setup +11.0 ps
+  at SS, hold +13.3 ps at FF, IR drop 1.09% (1.465% over both levels), DRC
+  and LVS clean, 22,922 cells. Flat timing over both levels passes (setup
+  +8.5 ps at SS, hold +10.1 ps at FF), and idle power is 13.9% of full load
+  at SS. The reset pins reach their outputs in 244.0 ps (`rst_n`, bound
+  270 ps) and 869.2 ps (`presetn`, bound 1,970 ps) on the final database.
+- RTL and constraints since the last top signed off (run 48): a copy's words
+  after its first leave one a cycle when the copy ends on a word edge
+  (5495693); `STATUS` shows `BUSY` 0 whenever it shows `CORE_RESET` and reads
+  the core's state in the first cycle after an APB reset (5495693), and its
+  `BUSY` is current in that access, the status handshake running through the
+  APB reset (9157479); the top's constraints bound each reset pin to its
+  outputs through the synchronizer's clear arc (60b5975, a3d58eb). The bench
+  has a test for each RTL fault, which fails before the mend (5fa8c89,
+  5a68c27, ede4ea7), and all pass (`runs/reset_and_copy_mends.rst`).
 - Both ECOs are prepared as patch sets with their tests and sign-off
   configurations (`eco/`), rebuilt on the mends, and the functional ECO
   stage has been tried on run 37's engine (`runs/eco_flow_trial.rst`).
 
-Full figures are in `runs/clock_detours.rst`, `runs/make_signoff.rst`, `runs/reset_and_copy_mends.rst`,
+Full figures are in `runs/setup_buffers.rst`, `runs/clock_detours.rst`,
+`runs/make_signoff.rst`, `runs/reset_and_copy_mends.rst`,
 `runs/balanced_trees.rst` and `runs/results.rst`.
 
 ## Targets and results
@@ -68,41 +68,42 @@ Runs are numbered as in `runs/README.rst`.
 | Cycles per literal (locked goal) | at most 18.0 | 17.99 | 85af7e8, `signoff run signoff/lzd_top.toml --only lock,design,bench` |
 | Copy rate, copier alone | COPY_BYTES (16) bytes per cycle | 15.17 | f23ea13, `tb/unit/copier/run.sh 16 1` |
 | Copy rate, whole record with its decoding | not bound | 2.55 | 85af7e8, as above, `+test=copy_sweep` |
-| Testbench on RTL | every run passes | 10 of 10 runs (top), 6 of 6 (engine); the command's bench group 14 of 14 and 9 of 9 items | 5a68c27, `signoff run --only lock,design,bench,coverage` at both levels |
+| Testbench on RTL | every run passes | 10 of 10 runs (top), 6 of 6 (engine); the command's bench group 14 of 14 and 9 of 9 items | ede4ea7, `signoff run --only lock,design,bench` (top); 7a8c5d2, run 71 (engine) |
 | Line and branch coverage | at least 90% | 99.3%, 99.1% | f983a38, `--only coverage` (top); in CI from 0bd1f4a |
 | Registered enables equal the logic they replace | proven | pass, 2 k-induction proofs (`gate_open`; `page_free` and the oldest entry's flags) | 86913f7, `make check-invariants` (CI) |
 | Mutants caught, engine | 85% of 30, 70% of 20 | 90% (27 of 30), 100% (20 of 20) | 5a68c27, `signoff run signoff/lzd_engine.toml --only mutants` (`runs/mutant_survivors.rst`) |
 | Mutants caught, top | 85% of 30, 70% of 20 | 96.7% (29 of 30), 85% (17 of 20) | 5a68c27, `signoff run signoff/lzd_top.toml --only mutants` (`runs/mutant_survivors.rst`) |
 | Engine cells at first synthesis | about 22,000 | 38,091 | run 1 in `runs/` |
 | Top cells at first synthesis | about 15,000 | 15,193 | runs 4 to 8 |
-| Engine setup slack | no negative slack | +3.7 ps at SS (run 65); fails at the last `make signoff`, -59.3 ps on 42 endpoints (run 64); +8.00 ps on run 49 | e353275, run 65, `make signoff-engine` in a trial build; d6ce35f, run 64, and 257ec73, run 49, `make signoff` (`signoff run signoff/lzd_engine.toml -j 4 --record`) |
-| Engine hold slack | no negative slack | +11.4 ps at FF (run 65); +8.0 ps (run 64) | e353275, run 65, and d6ce35f, run 64, as above |
-| Engine slew and capacitance | Liberty's limits | fails: 23 pins over, 376.0 ps at SS (run 65); 24 pins, 745.3 ps (run 64); capacitance passes | e353275, run 65, and d6ce35f, run 64, as above |
-| Engine DRC, LVS, routing | clean | pass | e353275, run 65, and d6ce35f, run 64, as above |
-| Engine clock tree | port skew within 5% of the period, clock-pin slew 60 ps (sign-off) | pass, port skew 44.2 ps at TT, clock-pin slew 26.7 ps (run 65); port skew 38.1 ps (run 49) | e353275, run 65, and 257ec73, run 49, as above |
-| Engine outline | at most 36,200 um2 (locked goal), 3:2 at 46% | 36,179 um2, 155.088 x 233.28 um, 45.90% routed (40,978 cells) | 257ec73, run 49, sign-off goals and `make check-util-engine` |
-| Engine IR drop | 1% | 0.37% (run 65); 0.49% (run 49) | e353275, run 65, and 257ec73, run 49, as above |
-| Engine power, sign-off workload | not bound | 47.48 mW at TT (run 65); 47.64 mW (run 49) | e353275, run 65, and 257ec73, run 49, as above |
-| Top setup slack | no negative slack | fails, -14.9 ps at SS on 6 endpoints (run 48, balanced tree); +8.1 ps on run 41 (padded tree); trial of 86913f7: +6.67 ps on its routed extraction before the routed repair, not signed off (run 58) | aa1a214, run 48; 20ac61f, run 41, `make signoff`; run 58 outside make |
-| Top hold slack | no negative slack | passes (run 48); -8.8 ps at FF on run 41 | aa1a214, run 48, `make signoff` (`signoff run signoff/lzd_top.toml -j 4 --record`) |
-| Top slew | Liberty's limits | no pin over | 20ac61f, run 41, as above |
-| Top clock-pin slew | at most 60 ps at TT | passes (run 48); 75.9 ps on run 41 | aa1a214, run 48, as above |
-| Top DRC, LVS, routing | clean | pass | 20ac61f, run 41, as above |
-| Top IR drop | 2% | 1.076% | 20ac61f, run 41, as above |
-| IR drop over both levels | 3% | 1.619% on VDD | runs 47 and 48, `make check-ir-share` (in `make signoff`) |
-| Top area | not bound | 81.00%, 3,371 um2 of cells (23,882 cells) | run 41, `make CHECK_STAGE=6_final check-util-top check-vt-top` (in `make signoff`) |
-| Flat timing, both levels | no negative slack | fails at SS, setup -14.9 ps (the top's own miss); hold passes (+24.1 ps at SS, +9.8 ps at FF), engine boundaries pass | runs 47 and 48, `make check-flat-timing` (in `make signoff`) |
-| Clock trees | (own check) register skew at most 55.5 ps, SRAM and engine offsets at most 27.8 ps (plan, Clock budget) | fails: engine 90.2 ps at SS and an SRAM pin -34.9 ps on run 65's final database; top 63.6 ps at SS (run 48). Run 68's engine (the tree balanced again on the global routes): routed register skew 68.5 ps at SS before the routed trim and 44.9 ps after it by the trim's count (SRAM pins within 17.0 ps); its final database not yet checked | e353275, run 65, `make CHECK_STAGE=6_final CHECK_TREE_STAGE=6_final check-clock-tree-engine`; aa1a214, run 48, `make signoff`; run 68 (`runs/clock_detours.rst`) |
-| ECO sites | room for 150 cells within 20 um of the logic | copier 44.97 um2 free (17.67 needed, 9.6 um away), sequencer passes (run 49); APB 45.01 um2, 18.9 um away (run 48) | runs 49 and 48, `make check-eco-whitespace-engine check-eco-whitespace-top` |
+| Engine setup slack | no negative slack | +8.5 ps at SS (run 71, SIGNOFF PASS); -10.9 ps on 1 endpoint at the `make signoff` of ede4ea7 (run 69) | 7a8c5d2, run 71, `make signoff-engine` stages on run 69's detailed route; ede4ea7, run 69, `make signoff` (`signoff run signoff/lzd_engine.toml -j 4 --record`) |
+| Engine hold slack | no negative slack | +10.1 ps at FF (run 71); +8.6 ps (run 69) | 7a8c5d2, run 71, and ede4ea7, run 69, as above |
+| Engine slew and capacitance | Liberty's limits | pass, no pin over, worst slew 315.4 ps at SS against 320 (run 71); run 69 passes too | 7a8c5d2, run 71, and ede4ea7, run 69, as above |
+| Engine DRC, LVS, routing | clean | pass | 7a8c5d2, run 71, as above |
+| Engine clock tree | port skew within 5% of the period, clock-pin slew 60 ps (sign-off) | pass, port skew 24.5 ps, clock skew 49.4 ps, clock-pin slew 26.9 ps (run 71) | 7a8c5d2, run 71, as above |
+| Engine outline | at most 36,200 um2 (locked goal), 3:2 at 46% | 36,179 um2, 155.088 x 233.28 um, 45.83% routed (40,588 cells) | 7a8c5d2, run 71, sign-off goals and `make check-util-engine` |
+| Engine IR drop | 1% | 0.41% (run 71) | 7a8c5d2, run 71, as above |
+| Engine power, sign-off workload | not bound | 47.82 mW at TT (run 71) | 7a8c5d2, run 71, as above |
+| Top setup slack | no negative slack | +11.0 ps at SS (run 72, SIGNOFF PASS), `u_merger.fifo_count[2][1]` to `m_axis_tdata[82]` | 7a8c5d2, run 72, `make signoff-top` stages on run 70's routed repair (`signoff run signoff/lzd_top.toml -j 4 --record`) |
+| Top hold slack | no negative slack | +13.3 ps at FF (run 72) | 7a8c5d2, run 72, as above |
+| Top slew | Liberty's limits | no pin over, worst 286.7 ps at SS against 320 (run 72) | 7a8c5d2, run 72, as above |
+| Top clock-pin slew | at most 60 ps at TT | passes, 47.0 ps; port skew 31.4 ps at SS against 55.6 (run 72) | 7a8c5d2, run 72, as above |
+| Top DRC, LVS, routing | clean | pass | 7a8c5d2, run 72, as above |
+| Top IR drop | 2% | 1.09% (run 72) | 7a8c5d2, run 72, as above |
+| IR drop over both levels | 3% | 1.465% on VDD (runs 71 and 72) | 7a8c5d2, runs 71 and 72, `make check-ir-share` (in `make signoff`) |
+| Top area | not bound | 80.96%, 3,285 um2 of cells (22,922 cells) | run 72, `make CHECK_STAGE=6_final check-util-top check-vt-top` (in `make signoff`) |
+| Flat timing, both levels | no negative slack | passes: setup +8.5 ps and hold +30.4 ps at SS, setup +147.0 ps and hold +10.1 ps at FF; across the engines' boundaries hold +11.0 ps at FF (run 72) | 7a8c5d2, runs 71 and 72, `make check-flat-timing` (as in `make signoff`) |
+| Clock trees | (own check) register skew at most 55.5 ps, SRAM and engine offsets at most 27.8 ps (plan, Clock budget) | engine passes, 49.4 ps at SS on run 71's final database (run 65: 90.2 ps); top fails, 184.2 ps at SS, engines' registers +53.3 ps (run 72) | 7a8c5d2, runs 71 and 72, `make CHECK_STAGE=6_final CHECK_TREE_STAGE=6_final check-clock-tree-engine check-clock-tree-top` |
+| ECO sites | room for 150 cells within 20 um of the logic | copier 44.25 um2 free (17.73 needed), sequencer 12.1 um away (run 71); APB 36.88 um2 (17.05 needed), 16.8 um away (run 72) | runs 71 and 72, `make check-eco-whitespace-engine check-eco-whitespace-top` |
 | Top outline and channels | at most 193,900 um2 (locked goal), channels at most 12 um | 190,879 um2, 398.736 x 478.71 um, channels 11.88 um | 20ac61f, run 41 floorplan |
-| SLVT share | at most 25% per level | 0.9% (engine, run 49), 5.1% (top, run 48) | `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
-| Idle power | at most 15% of full load | engine 4.2% at SS (run 49); top fails at SS, 15.1%, and passes at TT, 11.1% (run 48) | `make check-idle-power-engine check-idle-power-top` |
+| SLVT share | at most 25% per level | 1.1% (engine, run 71), 0.8% (top, run 72) | `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
+| Idle power | at most 15% of full load | engine 4.3% at SS, top 13.9% at SS and 10.4% at TT (runs 71 and 72) | 7a8c5d2, runs 71 and 72, `make check-idle-power-engine check-idle-power-top` |
 
 ## Building and testing
 
 `signoff` is the project's sign-off command and must be on the PATH, with
 OpenROAD-flow-scripts in `$FLOW_HOME` (ASAP7), Yosys, OpenROAD, Verilator,
-Icarus Verilog, KLayout, SymbiYosys with Yices, and Python 3.11 with pytest. Only its SIGNOFF PASS
+Icarus Verilog, KLayout, SymbiYosys with Yices, and Python 3.11 with pytest
+(Xvfb and Pillow for the layout pictures). Only its SIGNOFF PASS
 counts as signed off. The test command, which CI runs through `.ci/run`:
 
     make ci
@@ -112,25 +113,22 @@ off, which takes hours. Other targets are in `doc/build.rst`.
 
 ## Open items
 
-- No `make signoff` has run on the current flow. Run 64 (`make signoff`
-  of d6ce35f, the current RTL and constraints) failed the engine on setup
-  and slew and did not reach the top's sign-off; the engine of e353275 was
-  signed off in a trial build (run 65, slew fails), and the flow of
-  712af29 has been tried on the engine through its routed repair (run 68)
-  (`runs/clock_detours.rst`).
-- The engine's tree: the global router keeps only nets that drive tree
-  cells alone on M4 and M5, and nets that cross an SRAM column detour round
-  it. Run 65 still read 90.2 ps of register skew at SS on its final
-  database. Run 68's second balance on the global routes brings the routed
-  skew to 44.9 ps after the routed trim, and costs the input paths to the
-  range decoder's input FIFO setup (-291.5 ps on the extraction before the
-  repairs, against -145.4 ps). The top's tree has no such step and no
-  routed trim yet, since the trim would move the registers' mean that the
-  engines' offset is judged against.
-- The top's worst endpoint at global route is `m_axis_tdata[46]` from
-  `u_merger.last_grant[0]` on run 66 (-44.76 ps), and was
-  `m_axis_tdata[86]` from `u_merger.fifo_count` on run 63 (-31.8 ps, and
-  -37.5 ps on its detailed route before the routed repair).
+- The top's clock tree fails the project's check (run 72): register skew
+  184.2 ps at SS against 55.5 ps, and the engines' registers up to
+  +53.3 ps from the top registers' mean against 27.8 ps. The top's tree is
+  balanced on the views of the engine's tree stage, and the engine's second
+  balance at global route delays its registers' median by 84 ps (596.7 to
+  680.5 ps), which those views do not hold. The spread of the top's own
+  registers (from an engine gate's enable register at 803.4 ps to port
+  registers behind five balance buffers at 987.6 ps) has not been read
+  further. Sign-off's own clock items pass at the top.
+- Only the route repair of 7a8c5d2 is in the engine of run 71; a `make
+  signoff` of that commit from a clean checkout, start to end, has not
+  been run. Runs 71 and 72 took runs 69 and 70's databases through the
+  changed stages (`runs/setup_buffers.rst`).
+- The engine's second balance costs setup on the range decoder's input
+  paths, which the routed repair's buffers and the ECO recover (run 71:
+  +8.5 ps at SS).
 - The window's output FIFO stands in the port strip and its logic in the
   window channel, across an SRAM column: on run 62's detailed route 603
   pins were over the slew limit before the routed repair, on nets routed
@@ -139,8 +137,6 @@ off, which takes hours. Other targets are in `doc/build.rst`.
   installed OpenROAD stops with GRT-0183 on global-route parasitics with
   trees padded at half a stage (runs 53 and 56); slew misses that only
   the global routes show are left to the routed repair.
-- The top's idle power at SS is 15.1% of full load against 15% (run 48).
-- Flat timing fails at SS with the top's own setup miss (runs 47 and 48).
 - `scripts/check_invariants.py` proves the registered enables and the input
   buffer's oldest-entry flags only; the spare page and the registered read
   choice change the design's cycles and are covered by the bench and the
