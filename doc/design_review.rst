@@ -87,8 +87,8 @@ run that covers each finding and its final figure. The runs are numbered as in
        for a fall at least 0.8 ns before the edge (``doc/integration.rst``).
      - ``+test=core_reset`` passes. The constraints bound ``rst_n`` to each
        output pin to pin through the synchronizer's clear arc (a3d58eb). On
-       run 63's routed top, ``rst_n`` to ``s_desc_ready`` reads 236.8 ps
-       against 270 ps at SS, a trial outside ``make signoff``.
+       run 72's final top (SIGNOFF PASS), ``rst_n`` to ``s_desc_ready`` reads
+       244.0 ps against 270 ps at SS.
    * - R8
      - A one-condition select for the first ECO copies wrong data at
        distance 20, and after a match at 90 followed by one at 20.
