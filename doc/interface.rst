@@ -413,8 +413,10 @@ APB reset (``presetn`` low)
    The core domain goes on decoding the records it holds and takes new ones.
    ``CTRL.PAUSE`` clears on the first ``pclk`` edge with ``presetn`` low, and
    the core sees it clear within 4 ``clk`` cycles of that edge. Closing beats
-   taken while ``presetn`` is low are not counted, and those taken within 4
-   ``pclk`` cycles after it rises may not be counted.
+   taken while ``presetn`` is low are not counted, except that after a low
+   shorter than 2 ``pclk`` cycles those taken in its first 2 ``clk`` cycles,
+   or in the 10 ``pclk`` cycles before it, may be counted. Those taken within
+   4 ``pclk`` cycles after it rises may not be counted.
 
 Test ports
 ----------

@@ -518,8 +518,10 @@ Two weaknesses follow from the pending registers and are accepted:
   lost from the counts, because the pending registers reset with the core.
 - A closing beat taken within a few cycles of either edge of ``presetn`` may
   or may not be counted, because the core side sees the APB reset through a
-  synchronizer. A transfer in flight when ``presetn`` falls is counted if the
-  reset is shorter than its handshake, about 5 ``pclk`` cycles.
+  synchronizer. A transfer in flight when ``presetn`` falls, which can carry
+  beats taken just before the fall or just after it, is counted only if the
+  APB side's reset synchronizer releases before the transfer is taken, that
+  is after a very short reset (Interface, APB reset, gives the bounds).
 
 ``irq`` is the OR of ``ERR_STATUS`` bits 2:0 ANDed with ``IRQ_MASK`` bits 2:0,
 registered on ``pclk``.
