@@ -59,25 +59,30 @@ signoff-mutants-top:
 # checks on the routed databases. make -k goes on past a failing level, so every miss shows.
 SIGNOFF_OUT = build/signoff
 
-# The top is placed and routed on the views of the engine's tree while the engine itself
-# routes, then re-timed by its ECO and finished on the routed engine's views. Both LEFs are
-# the same abstract (every routing layer of the engine is occupied from the floorplan on), and
-# flow/flow.mk copies a view over only when its content changed, so the top's floorplan stands
-# when the routed views replace the tree's. This takes the run from about eleven hours to
-# about eight.
-# A failing level does not stop the others: the last line runs whatever the second line's
-# status, and the recipe fails at the end if either failed. On make signoff of aa1a214 the
-# engine's failing sign-off ended the recipe after its second line, before the top's ECOs.
+# The top is placed on the views of the engine's tree while the engine is routed globally, and
+# its own tree is built and routed on the views of the engine's global route, since the engine's
+# second balance there moves its registers' clock arrivals (flow/flow.mk, ENGINE VIEWS). The top
+# is then re-timed by its ECO, and its second repair trims its tree, on the routed engine's views,
+# and finished on them. Both LEFs are the same abstract (every routing layer of the engine is
+# occupied from the floorplan on), and flow/flow.mk copies a view over only when its content
+# changed, so the top's floorplan stands when later views replace earlier ones.
+# A failing level does not stop the others: the last line runs whatever the earlier lines'
+# status, and the recipe fails at the end if any failed.
 signoff:
 	$(MAKE) ENGINE_VIEW_STAGE=4_cts engine-views
 	status=0; \
-	$(MAKE) -k -j2 signoff-engine top-route-on-tree || status=1; \
+	$(MAKE) -k -j2 engine-grt top-place-on-tree || status=1; \
+	$(MAKE) ENGINE_VIEW_STAGE=5_1_grt engine-views || status=1; \
+	$(MAKE) -k -j2 signoff-engine top-route-on-grt || status=1; \
 	$(MAKE) -k signoff-top signoff-checks || status=1; \
 	exit $$status
 
-.PHONY: top-route-on-tree
-top-route-on-tree:
-	$(MAKE) ENGINE_VIEW_STAGE=4_cts top-route
+.PHONY: top-place-on-tree top-route-on-grt
+top-place-on-tree:
+	$(MAKE) ENGINE_VIEW_STAGE=4_cts top-place
+
+top-route-on-grt:
+	$(MAKE) ENGINE_VIEW_STAGE=5_1_grt top-route
 
 # Each level's run is written to runs/signoff.csv.
 SIGNOFF_RECORD ?= --record

@@ -97,8 +97,11 @@ Other targets
        both levels, in ``build/handoff/``
    * - ``make signoff``
      - both levels from a clean checkout to GDS, ``signoff run`` at each level,
-       then the project's own checks on the routed design; it takes hours and
-       runs outside CI
+       then the project's own checks on the routed design; the top is placed
+       on the views of the engine's tree stage, its own tree is built and
+       routed on those of the engine's global route, and it is re-timed,
+       trimmed and finished on the routed engine's; it takes hours and runs
+       outside CI
    * - ``make check-scan-engine``, ``make check-scan-top``
      - scan shift simulation through every chain
    * - ``make check-four-state-netlist``

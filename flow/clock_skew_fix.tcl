@@ -8,6 +8,10 @@
 
 # Clock pins of the registers on clk, of the SRAMs, and of other hard blocks (the engines at
 # the top). A block's own tree lies behind its pin, so no cell above a block's pin is changed.
+# With a block target, a block's registers are judged at its pin's arrival plus the mean of its
+# view's two clock tree paths, as the top's tree stage and clock-tree check read them, and a
+# block outside the target moves the cells above every register and SRAM pin (the top's tree
+# delay chain) the other way.
 proc lzd_skew_sinks {} {
   set registers {}
   set srams {}
@@ -110,7 +114,7 @@ proc lzd_skew_state {target sram_target} {
   set sram_over 0.0
   set outside {}
   set summary {}
-  foreach pin [concat $::lzd_skew_registers $::lzd_skew_srams] {
+  foreach pin [concat $::lzd_skew_registers $::lzd_skew_srams $::lzd_skew_blocks] {
     dict set ::lzd_skew_times $pin [lzd_skew_arrivals $pin]
   }
   foreach corner {0 1} {
@@ -144,7 +148,21 @@ proc lzd_skew_state {target sram_target} {
         lappend outside [list $pin [expr {$offset > 0 ? "faster" : "slower"}] $over]
       }
     }
-    lappend summary [format "%s skew %.1f ps, SRAM %+.1f ps" [lindex {slow fast} $corner] [expr {$high - $low}] $worst_offset]
+    set worst_block 0.0
+    foreach pin $::lzd_skew_blocks {
+      set inside [lindex [dict get $::lzd_skew_block_inside $pin] $corner]
+      set offset [expr {[lindex [dict get $::lzd_skew_times $pin] $corner] + $inside - $mean}]
+      if {abs($offset) > abs($worst_block)} { set worst_block $offset }
+      set over [expr {abs($offset) - $::lzd_skew_block_target}]
+      if {$over > 0} {
+        set excess [expr {$excess + $over}]
+        set sram_over [expr {$sram_over + $over}]
+        lappend outside [list $pin [expr {$offset > 0 ? "slower" : "faster"}] $over]
+      }
+    }
+    set line [format "%s skew %.1f ps, SRAM %+.1f ps" [lindex {slow fast} $corner] [expr {$high - $low}] $worst_offset]
+    if {[llength $::lzd_skew_blocks]} { append line [format ", blocks %+.1f ps" $worst_block] }
+    lappend summary $line
   }
   set ::lzd_skew_outside [lsort -real -decreasing -index 2 $outside]
   set ::lzd_skew_summary [join $summary ", "]
@@ -202,9 +220,31 @@ proc lzd_skew_outline {master} {
   return [[[ord::get_db] findMaster $master] getWidth]
 }
 
+# Mean of the min and max clock tree paths of a block's view at the slow and the fast corner,
+# from the views in views_dir (MASTER_slow.lib, MASTER_fast.lib).
+proc lzd_skew_view_inside {views_dir master} {
+  set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+  set inside {}
+  foreach corner {slow fast} {
+    set stream [open $views_dir/${master}_$corner.lib]
+    set text [read $stream]
+    close $stream
+    set paths {}
+    foreach kind {min max} {
+      if {![regexp [string map [list KIND $kind] $pattern] $text -> value]} {
+        error "clock_skew_fix: no ${kind}_clock_tree_path in $views_dir/${master}_$corner.lib"
+      }
+      lappend paths $value
+    }
+    lappend inside [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+  }
+  return $inside
+}
+
 # Repairs until the excess is gone, no change helps, or max_changes are made. Returns the cells
-# whose outline changed, which the caller legalizes and whose nets it routes again.
-proc lzd_clock_skew_fix {target sram_target max_changes slew_limit} {
+# whose outline changed, which the caller legalizes and whose nets it routes again. With
+# block_target (ps) the blocks' registers are judged too, from the views in views_dir.
+proc lzd_clock_skew_fix {target sram_target max_changes slew_limit {block_target ""} {views_dir ""}} {
   lassign [lzd_skew_sinks] ::lzd_skew_registers ::lzd_skew_srams blocks
   set ::lzd_skew_slew_limit $slew_limit
   set ::lzd_skew_fixed [dict create]
@@ -216,6 +256,28 @@ proc lzd_clock_skew_fix {target sram_target max_changes slew_limit} {
   set ::lzd_skew_resized {}
   foreach pin [concat $::lzd_skew_registers $::lzd_skew_srams] {
     dict set ::lzd_skew_above $pin [lzd_skew_cells_above $pin]
+  }
+  set ::lzd_skew_blocks {}
+  set ::lzd_skew_block_inside [dict create]
+  if {$block_target ne "" && [llength $blocks]} {
+    set ::lzd_skew_block_target $block_target
+    # The cells above every register and SRAM pin, from the leaf side up, are the ones that move
+    # the top's registers against the blocks.
+    set common [dict get $::lzd_skew_above [lindex $::lzd_skew_registers 0]]
+    foreach pin [concat $::lzd_skew_registers $::lzd_skew_srams] {
+      set above [dict get $::lzd_skew_above $pin]
+      set common [lmap cell $common { expr {$cell in $above ? $cell : [continue]} }]
+    }
+    set common [lmap cell $common { expr {[dict exists $::lzd_skew_fixed $cell] ? [continue] : $cell} }]
+    foreach pin $blocks {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      dict set ::lzd_skew_block_inside $pin [lzd_skew_view_inside $views_dir $master]
+      dict set ::lzd_skew_above $pin $common
+      lappend ::lzd_skew_blocks $pin
+    }
+    puts [format "clock_skew_fix: %d block pins judged with their views' insertion (%s), %d cells above every register: %s" \
+      [llength $blocks] [join [lmap pin $blocks { format "%.1f/%.1f" {*}[dict get $::lzd_skew_block_inside $pin] }] ", "] \
+      [llength $common] $common]
   }
   set excess [lzd_skew_state $target $sram_target]
   puts [format "clock_skew_fix: start, %d registers, %d SRAM pins, %d block pins (%d tree cells above them left as they are), %s, over %.1f ps (sum %.1f)" \

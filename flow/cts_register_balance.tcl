@@ -30,12 +30,15 @@ set stage_delay [expr {[info exists ::env(LZD_BALANCE_STAGE_PS)] ? $::env(LZD_BA
 # A branch is padded once it is (1 - round) of a stage early.
 set ::lzd_balance_round [expr {[info exists ::env(LZD_BALANCE_ROUND)] ? $::env(LZD_BALANCE_ROUND) : 0.25}]
 
-# Tree cells on a net, skipping the engines' chains and the dummy loads
+# Tree cells on a net, skipping the engines' root gates and chains and the dummy loads. A root
+# gate is matched by its own name (::lzd_root_gates, flow/lzd_top.cts_pre.tcl), so that its
+# enable register, whose name shares the gate module's prefix, is balanced like any register.
 proc lzd_tree_output {pin} {
   set cell [get_cells -of_objects $pin]
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
-  if {[regexp {^(lzd_root_clkbuf_|lzd_engine_clk_|u_engine[0-9]_gate)} $name] || $master eq "lzd_engine"} {
+  set root_gate [expr {[info exists ::lzd_root_gates] && [lsearch -exact -index 0 $::lzd_root_gates $name] >= 0}]
+  if {$root_gate || [regexp {^(lzd_root_clkbuf_|lzd_engine_clk_)} $name] || $master eq "lzd_engine"} {
     return skip
   }
   set clock_pin [expr {[string match ICG* $master] ? "CLK" : "A"}]

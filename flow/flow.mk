@@ -106,11 +106,12 @@ TOP_ECO_MARGINS    = LZD_ECO_HOLD_MARGIN=12 LZD_ECO_SETUP_GUARD=5 LZD_ECO_CLOCK_
 # clkbuf_4_13__f_clk_regs clocked port registers early and sign-off read 69.9 ps of port skew
 # against 55.6 (u_window/g_fifo[2].last_above), which the ECO's port step, making late leaves
 # faster only, cannot mend; run 40's engine read 58.9 ps of clock-pin slew against 60 without it.
-# The engine's repair also trims its register tree to 44 ps of skew and its SRAM pins to 20 ps
-# from the registers' mean at SS and FF (budget 55.5 and 27.8 ps), by Vt and, on early branches
-# at RVT, by a smaller buffer, keeping clock pins under 60 ps at SS or at the slew they had
-# (flow/clock_skew_fix.tcl). The top's repair does not yet: the trim leaves the engines' clock
-# pins alone but moves the top registers' mean, which the engines' offset is judged against.
+# Both levels' repairs (the top's second) trim the register tree to 44 ps of skew and the SRAM
+# pins to 20 ps from the registers' mean at SS and FF (budget 55.5 and 27.8 ps), by Vt and, on
+# early branches at RVT, by a smaller buffer, keeping clock pins under 60 ps at SS or at the slew
+# they had (flow/clock_skew_fix.tcl). The top's trim leaves the cells above the engines' clock
+# pins alone and keeps the engines' registers, read from the routed engine's views, within 20 ps
+# of the top registers' mean, moving the top's tree delay chain where they stand farther out.
 # Both repairs also make the global-route stage's delay cells on failing setup paths faster, and
 # slow drivers on them faster or larger, where their outputs keep the level's hold target at SS
 # and FF (flow/route_fix.tcl, DELAY CELLS ON SETUP PATHS). The engine's also buffers a driver that
@@ -119,7 +120,7 @@ ROUTE_SKEW          = LZD_ROUTE_SKEW=44 LZD_ROUTE_SRAM_OFFSET=20 LZD_ROUTE_SKEW_
 ENGINE_ROUTE_REPAIR = LZD_ROUTE_HOLD=10 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 $(ROUTE_SKEW) \
   LZD_ROUTE_SETUP_DELAY=10 LZD_ROUTE_SETUP_BUFFER=1
 TOP_ROUTE_REPAIR    = LZD_ROUTE_HOLD=14 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 LZD_ROUTE_CLOCK_SLEW=60 \
-  LZD_ROUTE_SETUP_DELAY=14
+  LZD_ROUTE_SETUP_DELAY=14 $(ROUTE_SKEW) LZD_ROUTE_BLOCK_OFFSET=20
 $(ENGINE_RESULTS)/5_route_drt.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ENGINE_RESULTS)/5_route.odb $@
@@ -161,6 +162,11 @@ engine-final: $(ENGINE_RESULTS)/6_final.gds
 # ENGINE VIEWS
 # The top reads the engine through an abstract LEF and a Liberty model for each corner, taken
 # from the routed engine. CI's placement-only flow takes them from the placed engine instead.
+# make signoff places the top on the views of the engine's tree (4_cts) and builds and routes
+# the top's tree on those of the engine's global route (5_1_grt), whose second balance moves the
+# engine's register arrivals. Views before 6_final read placement parasitics; on runs 69 and 71
+# the mean of the engine's clock tree paths read 511.0 ps at SS after the tree, 570.8 ps after
+# the global route and 558.2 ps routed (294.0, 329.1 and 317.1 ps at FF).
 ENGINE_VIEW_STAGE ?= 6_final
 ENGINE_VIEW_ODB    = $(ENGINE_RESULTS)/$(ENGINE_VIEW_STAGE).$(if $(filter 6_final,$(ENGINE_VIEW_STAGE)),gds,odb)
 
@@ -169,7 +175,7 @@ ENGINE_VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lzd_engine_$(corner
 
 # The views are written to new/ and a file is copied over only when its content changed, so
 # that an unchanged LEF keeps its date and the top's placement stands. The top can then be
-# placed and routed on the views of the engine's tree, and re-timed on the routed engine's.
+# placed and routed on earlier views of the engine, and re-timed on the routed engine's.
 define write_views
 	@mkdir -p $(3)/new
 	$(foreach corner,$(VIEW_CORNERS),$(1) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
@@ -242,7 +248,7 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route_pre_eco.odb flow/eco_extract.
 # the changed nets are routed again (no split). On run 34 the first repair's full reroute left four pins over the limit on long nets
 # (445.5 ps at sign-off), which the ECO's Vt swaps could not bring under. The ECO then runs
 # again on the repaired routing.
-$(TOP_RESULTS)/5_5_route.odb: $(TOP_RESULTS)/5_4_eco.odb $(ROUTE_FIX)
+$(TOP_RESULTS)/5_5_route.odb: $(TOP_RESULTS)/5_4_eco.odb $(ROUTE_FIX) $(ENGINE_VIEW_LIBS)
 	LZD_FIX_IN=5_4_eco.odb LZD_FIX_OUT=5_5_route.odb LZD_FIX_STEM=5_5_route_fix \
 	  sh flow/route_fix.sh $(TOP_LOGS) $(TOP_RESULTS) $(TOP_ORFS) LZD_SLEW_MARGIN=$(ROUTED_SLEW_MARGIN) \
 	  $(TOP_ROUTE_REPAIR)

@@ -239,10 +239,16 @@ if {[env_var_exists_and_non_empty LZD_CLOCK_SPLIT]} {
 # 38.7 ps at the tree stage to 105.8 ps at SS on its extraction (lzd_balance_net_172 read
 # 56.8 ps of wire against 18.0 estimated). Clock pins keep LZD_ROUTE_SKEW_SLEW (ps, SS) or the
 # slew they had.
+# With LZD_ROUTE_BLOCK_OFFSET (ps) the engines' registers, read from the views in LZD_VIEWS,
+# are kept that near the top registers' mean as well.
 if {[env_var_exists_and_non_empty LZD_ROUTE_SKEW]} {
   source flow/clock_skew_fix.tcl
+  set block_args {}
+  if {[env_var_exists_and_non_empty LZD_ROUTE_BLOCK_OFFSET]} {
+    set block_args [list $::env(LZD_ROUTE_BLOCK_OFFSET) $::env(LZD_VIEWS)]
+  }
   foreach cell [lzd_clock_skew_fix $::env(LZD_ROUTE_SKEW) $::env(LZD_ROUTE_SRAM_OFFSET) 300 \
-      $::env(LZD_ROUTE_SKEW_SLEW)] {
+      $::env(LZD_ROUTE_SKEW_SLEW) {*}$block_args] {
     if {$cell ni $resized} { lappend resized $cell }
   }
 }
