@@ -121,12 +121,17 @@ proc lzd_skew_state {target sram_target} {
     set low 1e30
     set high -1e30
     set sum 0.0
+    set ends {"" ""}
     foreach pin $::lzd_skew_registers {
       set time [lindex [dict get $::lzd_skew_times $pin] $corner]
       set sum [expr {$sum + $time}]
+      if {$time < $low} { lset ends 0 $pin }
+      if {$time > $high} { lset ends 1 $pin }
       set low [expr {min($low, $time)}]
       set high [expr {max($high, $time)}]
     }
+    dict set ::lzd_skew_ends $corner [list {*}$ends [expr {$low - $sum / [llength $::lzd_skew_registers]}] \
+      [expr {$high - $sum / [llength $::lzd_skew_registers]}]]
     set mean [expr {$sum / [llength $::lzd_skew_registers]}]
     set spread [expr {$spread + max(0.0, $high - $low - $target)}]
     foreach pin $::lzd_skew_registers {
@@ -170,10 +175,17 @@ proc lzd_skew_state {target sram_target} {
 }
 
 # A change is kept when it lowers the spread over the targets, or leaves it and lowers the sum.
+# With LZD_ROUTE_SKEW_SUM_GUARD (a fraction) set, a change that lowers the spread is refused
+# where it raises the sum by more than that part of it: at the top a faster buffer high on the
+# tree took one SRAM pin nearer the registers' mean while it moved half the registers away from
+# it (sum 5,134 to 10,967 ps), and the register skew that followed was worse.
 proc lzd_skew_better {after before} {
   lassign $after spread excess
   lassign $before old_spread old_excess
-  if {$spread < $old_spread - 0.2} { return 1 }
+  if {$spread < $old_spread - 0.2} {
+    if {![info exists ::env(LZD_ROUTE_SKEW_SUM_GUARD)] || $::env(LZD_ROUTE_SKEW_SUM_GUARD) eq ""} { return 1 }
+    return [expr {$excess <= $old_excess * (1.0 + $::env(LZD_ROUTE_SKEW_SUM_GUARD)) + 0.5}]
+  }
   return [expr {$spread <= $old_spread + 0.05 && $excess < $old_excess - 0.5}]
 }
 
@@ -183,25 +195,30 @@ proc lzd_skew_try {pin direction target sram_target excess} {
   foreach cell [lreverse [dict get $::lzd_skew_above $pin]] {
     if {[dict exists $::lzd_skew_tried "$cell $direction"] || [dict exists $::lzd_skew_fixed $cell]} continue
     set old [get_property [get_cells $cell] ref_name]
-    set new [lzd_skew_step $old $direction]
-    if {$new eq ""} {
-      dict set ::lzd_skew_tried "$cell $direction" 1
-      continue
-    }
     set output [[[sta::sta_to_db_inst [get_cells $cell]] findITerm [lzd_skew_output $old]] getNet]
     set slew_limit [expr {max($::lzd_skew_slew_limit, [lzd_net_slew $output])}]
-    lzd_skew_swap $cell $new
-    set slew [lzd_net_slew $output]
-    set after [lzd_skew_state $target $sram_target]
-    if {[lzd_skew_better $after $excess] && $slew <= $slew_limit} {
-      puts [format "clock_skew_fix: %s %s to %s for %s, over %.1f to %.1f ps (sum %.1f to %.1f)" $cell $old $new \
-        [get_full_name $pin] {*}[lzd_skew_pairs $excess $after]]
-      if {[lzd_skew_outline $old] != [lzd_skew_outline $new]} {
-        lappend ::lzd_skew_resized [[sta::sta_to_db_inst [get_cells $cell]] getName]
+    # With LZD_ROUTE_SKEW_SIZES (default 1), up to that many steps of one cell are tried in turn:
+    # one size smaller is not always slower, where a buffer drives a single light load.
+    set steps [expr {[info exists ::env(LZD_ROUTE_SKEW_SIZES)] ? $::env(LZD_ROUTE_SKEW_SIZES) : 1}]
+    set new $old
+    set swapped 0
+    for {set step 0} {$step < $steps} {incr step} {
+      set new [lzd_skew_step $new $direction]
+      if {$new eq ""} break
+      lzd_skew_swap $cell $new
+      set swapped 1
+      set slew [lzd_net_slew $output]
+      set after [lzd_skew_state $target $sram_target]
+      if {[lzd_skew_better $after $excess] && $slew <= $slew_limit} {
+        puts [format "clock_skew_fix: %s %s to %s for %s, over %.1f to %.1f ps (sum %.1f to %.1f)" $cell $old $new \
+          [get_full_name $pin] {*}[lzd_skew_pairs $excess $after]]
+        if {[lzd_skew_outline $old] != [lzd_skew_outline $new]} {
+          lappend ::lzd_skew_resized [[sta::sta_to_db_inst [get_cells $cell]] getName]
+        }
+        return 1
       }
-      return 1
     }
-    lzd_skew_swap $cell $old
+    if {$swapped} { lzd_skew_swap $cell $old }
     dict set ::lzd_skew_tried "$cell $direction" 1
   }
   lzd_skew_state $target $sram_target
@@ -285,25 +302,51 @@ proc lzd_clock_skew_fix {target sram_target max_changes slew_limit {block_target
     $::lzd_skew_summary {*}$excess]
   set changes 0
   set stuck [dict create]
+  # With LZD_ROUTE_SKEW_BRANCHES set, the sinks are taken one per leaf (the tree cell that drives
+  # them), since the sinks of one leaf share every cell above them: at the top, whose FIFO leaves
+  # hold up to 16 registers, the 40 sinks farthest out could all lie on two or three early
+  # leaves whose cells had no change left, and the late branches were never tried.
+  set by_leaf [expr {[info exists ::env(LZD_ROUTE_SKEW_BRANCHES)] && $::env(LZD_ROUTE_SKEW_BRANCHES)}]
+  set passes [expr {[info exists ::env(LZD_ROUTE_SKEW_PASSES)] ? $::env(LZD_ROUTE_SKEW_PASSES) : 1}]
+  set pass 0
   while {[lindex $excess 1] > 0.0 && $changes < $max_changes} {
     # The sinks farthest out go first; one that no change helps is not taken again.
     set done 0
     set tries 0
     foreach entry $::lzd_skew_outside {
       lassign $entry pin direction
-      if {[dict exists $stuck "$pin $direction"]} continue
+      set key "$pin $direction"
+      if {$by_leaf} {
+        set above [dict get $::lzd_skew_above $pin]
+        set key "[expr {[llength $above] ? [lindex $above 0] : $pin}] $direction"
+      }
+      if {[dict exists $stuck $key]} continue
       if {[incr tries] > 40} break
       if {[lzd_skew_try $pin $direction $target $sram_target $excess]} {
         set done 1
         break
       }
-      dict set stuck "$pin $direction" 1
+      dict set stuck $key 1
     }
-    if {!$done} break
+    if {!$done} {
+      # With LZD_ROUTE_SKEW_PASSES (default 1) above one, the cells and sinks that no change
+      # helped are taken again, since a change to one branch moves the mean that the others are
+      # judged against.
+      if {[incr pass] >= $passes} break
+      set ::lzd_skew_tried [dict create]
+      set stuck [dict create]
+      puts "clock_skew_fix: pass $pass ended after $changes changes, cells tried again"
+      continue
+    }
     incr changes
     set excess [lzd_skew_state $target $sram_target]
   }
   puts [format "clock_skew_fix: %d changes (%d cells resized), %s, over %.1f ps (sum %.1f)" \
     $changes [llength $::lzd_skew_resized] $::lzd_skew_summary {*}$excess]
+  foreach corner {0 1} {
+    lassign [dict get $::lzd_skew_ends $corner] early late early_offset late_offset
+    puts [format "clock_skew_fix: %s earliest register %s %+.1f ps, latest %s %+.1f ps from the mean" \
+      [lindex {slow fast} $corner] [get_full_name $early] $early_offset [get_full_name $late] $late_offset]
+  }
   return $::lzd_skew_resized
 }

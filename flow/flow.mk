@@ -112,6 +112,11 @@ TOP_ECO_MARGINS    = LZD_ECO_HOLD_MARGIN=12 LZD_ECO_SETUP_GUARD=5 LZD_ECO_CLOCK_
 # they had (flow/clock_skew_fix.tcl). The top's trim leaves the cells above the engines' clock
 # pins alone and keeps the engines' registers, read from the routed engine's views, within 20 ps
 # of the top registers' mean, moving the top's tree delay chain where they stand farther out.
+# At the top, whose leaves hold up to 16 registers, the trim takes the sinks one per leaf, refuses
+# a change that moves more than 2% of the registers' excess away from the mean, tries up to
+# three sizes or Vts of a cell, and takes every cell again twice once no change helps
+# (flow/clock_skew_fix.tcl). Without these, on run 76's ECO database, it stopped after 9
+# changes with 78.4 ps of register skew at SS; with them it reached 44.0 ps in its session.
 # Both repairs also make the global-route stage's delay cells on failing setup paths faster, and
 # slow drivers on them faster or larger, where their outputs keep the level's hold target at SS
 # and FF (flow/route_fix.tcl, DELAY CELLS ON SETUP PATHS). The engine's also buffers a driver that
@@ -120,7 +125,8 @@ ROUTE_SKEW          = LZD_ROUTE_SKEW=44 LZD_ROUTE_SRAM_OFFSET=20 LZD_ROUTE_SKEW_
 ENGINE_ROUTE_REPAIR = LZD_ROUTE_HOLD=10 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 $(ROUTE_SKEW) \
   LZD_ROUTE_SETUP_DELAY=10 LZD_ROUTE_SETUP_BUFFER=1
 TOP_ROUTE_REPAIR    = LZD_ROUTE_HOLD=14 LZD_ROUTE_HOLD_ALL=1 LZD_ROUTE_HOLD_GUARD=15 LZD_ROUTE_CLOCK_SLEW=60 \
-  LZD_ROUTE_SETUP_DELAY=14 $(ROUTE_SKEW) LZD_ROUTE_BLOCK_OFFSET=20
+  LZD_ROUTE_SETUP_DELAY=14 $(ROUTE_SKEW) LZD_ROUTE_BLOCK_OFFSET=20 LZD_ROUTE_SKEW_BRANCHES=1 \
+  LZD_ROUTE_SKEW_SUM_GUARD=0.02 LZD_ROUTE_SKEW_PASSES=3 LZD_ROUTE_SKEW_SIZES=3
 $(ENGINE_RESULTS)/5_route_drt.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ENGINE_RESULTS)/5_route.odb $@
