@@ -142,8 +142,9 @@ run that covers each finding and its final figure. The runs are numbered as in
      - Each SRAM clock pin gets its own BUFx4 on the register tree.
      - Runs 37 and 38: bank clock pins at most 51.0 ps (engine) and 50.2 ps
        (top) at TT, and sign-off's clocks check passes at both levels. The
-       banks' lateness is open, with ``u_prob_store/g_bank[1]`` 86.6 ps after
-       the registers' mean at SS, so our clock-tree check fails.
+       banks' offsets from the registers' mean are within the clock budget's
+       27.8 ps at SS: -13.0 to +19.9 ps in the engine (run 75) and +10.0 to
+       +15.1 ps at the top (run 77), where our clock-tree checks pass.
    * - S1
      - The early-end path that the distance check needs was missing, and an
        input error fed zero bytes to the length.

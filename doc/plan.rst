@@ -672,9 +672,12 @@ database were tried and dropped: the detailed router, asked to route the
 changed nets again, laid new wires over the kept ones (``runs/engine_eco.rst``).
 What a Vt swap cannot close is left for the stages before routing.
 
-The top is placed and routed on the engine's views of its tree. The abstract
-LEF is the same at every stage, so the top's placement stands once the
-routed engine's views arrive, and the top's ECO times it on those.
+The top is placed on the views of the engine's tree stage, and its own tree
+is built and routed on the views of the engine's global route, written after
+the engine's second balance there. The abstract LEF is the same at every
+stage, so the top's placement stands when later views arrive. The top's ECOs
+and its second routed repair time it on the routed engine's views, and that
+repair trims the top's tree against them (see `Clock budget`_).
 
 ``pclk`` enters on the west edge with the APB pins and clocks only the APB
 block, about 300 registers (estimate). It has no root gate.
@@ -1721,37 +1724,39 @@ come with that depth:
   the trial reached at 216 ps, so it is 0.10 x (0.897 - 0.216) = 68 ps. The
   0.555 ns halves above carry neither, and those paths are closed by repair
   and ECO instead.
-- The top is balanced at the tree stage against the engine's tree views
-  (mean clock tree path 451.6 ps at SS, run 37's tree) and signed off on the
-  routed views (397.2 ps). On run 38 the engines' registers read -11.4 to
-  -3.0 ps from the top registers' mean at the tree stage and -37.3 to
-  -13.8 ps routed.
+- The top is balanced at the tree stage against the views of the engine's
+  global route and signed off on the routed views, which the engine's routed
+  repair moves (mean clock tree path 570.8 against 558.2 ps at SS, runs 69
+  and 71), and the top's own tree nets read differently once routed. The
+  top's second routed repair therefore trims its tree on its extraction and
+  the routed views (``flow/clock_skew_fix.tcl``): late branches go one Vt
+  faster, early ones one Vt slower or a size smaller, and where the engines'
+  registers stand more than 20 ps from the top registers' mean, the tree
+  delay chain above every top register moves the other way.
 
 .. list-table:: Routed levels against the budget at SS
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Engine, run 37
-     - Top, run 38
+     - Engine, run 75
+     - Top, run 77
    * - Register skew
      - 55.5 ps
-     - 95.7 ps
-     - 193.9 ps
+     - 49.4 ps
+     - 47.1 ps
    * - SRAM clock pins from the registers' mean
      - 27.8 ps
-     - +9.3 to +86.6 ps
-     - +64.4 to +66.5 ps
+     - -13.0 to +19.9 ps
+     - +10.0 to +15.1 ps
    * - Engine registers from the registers' mean
      - 27.8 ps
      - none
-     - -37.3 to -13.8 ps
+     - -12.1 to -0.8 ps (FF: +9.7 to +18.8 ps)
 
-Both levels fail the checks on their routed databases (runs 37 and 38). The
-top's tree has been rebuilt for it and tried to global route, where it meets
-the skew and SRAM figures and misses the engines' by less than 2 ps (see
-`Tree skew`_). The engine's tree has been rebuilt the same way and read
-61.0 ps at global route on run 40's placement (`Tree skew`_).
+Both levels meet the budget at every corner on their final databases (run 75
+from ``make signoff`` of 8e11b3e, run 77 from run 76's first ECO database
+through the second repair of 96b6aa1; ``runs/top_clock_views.rst``).
 
 Power and IR
 ------------

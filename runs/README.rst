@@ -55,7 +55,12 @@ are ``make signoff`` from a clean clone of bc06c5a brought to ede4ea7 and
 changed); run 68's routed repair was stopped by a memory kill and not
 resumed. Runs 71 and 72 took runs 69 and 70's routed databases through the
 stages and checks of 7a8c5d2 with make's targets in a copy of that build
-(``setup_buffers.rst``).
+(``setup_buffers.rst``). Runs 73 and 74 were trials of 8e11b3e's stages
+outside make, on copies of run 70's placement and run 72's first ECO
+database. Runs 75 and 76 are ``make signoff`` of 8e11b3e from a clean clone,
+start to end. Run 77 took run 76's first ECO database through the stages and
+checks of 96b6aa1 with make's targets in a copy of that build
+(``top_clock_views.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -937,10 +942,67 @@ stages and checks of 7a8c5d2 with make's targets in a copy of that build
      - 0
      - 80.96%, 22,922 cells, 3,285 um2
      - ``setup_buffers.rst``
+   * - 73
+     - lzd_top
+     - run 70's placement through 8e11b3e's tree stage on run 69's
+       global-route views, global route and part of the detailed route
+       (stopped by a memory kill), 4 and 6 threads
+     - -27.58 at global route
+     - -861.57 at global route
+     - +11.48 at global route
+     - 0
+     - not run
+     - not read
+     - ``top_clock_views.rst``
+   * - 74
+     - lzd_top
+     - run 72's first ECO database through 8e11b3e's second routed repair
+       on run 71's views, stopped in its detailed route
+     - not read
+     - not read
+     - +14.33 in the repair's session
+     - 0
+     - not run
+     - not read
+     - ``top_clock_views.rst``
+   * - 75
+     - lzd_engine
+     - ``make signoff`` of 8e11b3e to sign-off, 8 threads (SIGNOFF PASS)
+     - -295.62 on the detailed route's extraction; +8.49 at sign-off
+     - 0.00 at sign-off
+     - +10.1 at FF (sign-off)
+     - 0
+     - 0
+     - 45.83%, 40,588 cells
+     - ``top_clock_views.rst``
+   * - 76
+     - lzd_top
+     - ``make signoff`` of 8e11b3e to sign-off and the project's checks,
+       8 threads (SIGNOFF PASS; clock-tree check fails)
+     - -27.58 at global route; -51.55 on the detailed route's extraction;
+       +8.79 after the second ECO; +1.85 at sign-off
+     - 0.00 at sign-off
+     - +8.66 at FF (sign-off)
+     - 0
+     - 0
+     - 81.00%, 23,888 cells, 3,357 um2
+     - ``top_clock_views.rst``
+   * - 77
+     - lzd_top
+     - run 76's first ECO database through 96b6aa1's second repair, ECO,
+       finish, sign-off and the project's checks, 8 threads (SIGNOFF PASS;
+       every check passes)
+     - +10.76 after the second ECO; +11.6 at sign-off
+     - 0.00 at sign-off
+     - +9.9 at FF (sign-off)
+     - 0
+     - 0
+     - 81.00%, 23,885 cells, 3,355 um2
+     - ``top_clock_views.rst``
 
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``. Pictures of the routed levels: ``engine_routed.png``
-(run 71) and ``top_routed.png`` (run 72).
+(run 71, which run 75 repeats) and ``top_routed.png`` (run 77).
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
 figures of the last recorded sign-off run of each level: run 71 for the
