@@ -87,8 +87,8 @@ run that covers each finding and its final figure. The runs are numbered as in
        for a fall at least 0.8 ns before the edge (``doc/integration.rst``).
      - ``+test=core_reset`` passes. The constraints bound ``rst_n`` to each
        output pin to pin through the synchronizer's clear arc (a3d58eb). On
-       run 72's final top (SIGNOFF PASS), ``rst_n`` to ``s_desc_ready`` reads
-       244.0 ps against 270 ps at SS.
+       run 79's final top (SIGNOFF PASS), ``rst_n`` to ``s_desc_ready`` reads
+       245.6 ps against 270 ps at SS.
    * - R8
      - A one-condition select for the first ECO copies wrong data at
        distance 20, and after a match at 90 followed by one at 20.
@@ -143,8 +143,8 @@ run that covers each finding and its final figure. The runs are numbered as in
      - Runs 37 and 38: bank clock pins at most 51.0 ps (engine) and 50.2 ps
        (top) at TT, and sign-off's clocks check passes at both levels. The
        banks' offsets from the registers' mean are within the clock budget's
-       27.8 ps at SS: -13.0 to +19.9 ps in the engine (run 75) and +10.0 to
-       +15.1 ps at the top (run 77), where our clock-tree checks pass.
+       27.8 ps at SS: -13.0 to +19.9 ps in the engine (run 78) and +10.0 to
+       +15.1 ps at the top (run 79), where our clock-tree checks pass.
    * - S1
      - The early-end path that the distance check needs was missing, and an
        input error fed zero bytes to the length.

@@ -1739,8 +1739,8 @@ come with that depth:
 
    * - Figure
      - Limit
-     - Engine, run 75
-     - Top, run 77
+     - Engine, run 78
+     - Top, run 79
    * - Register skew
      - 55.5 ps
      - 49.4 ps
@@ -1754,9 +1754,8 @@ come with that depth:
      - none
      - -12.1 to -0.8 ps (FF: +9.7 to +18.8 ps)
 
-Both levels meet the budget at every corner on their final databases (run 75
-from ``make signoff`` of 8e11b3e, run 77 from run 76's first ECO database
-through the second repair of 96b6aa1; ``runs/top_clock_views.rst``).
+Both levels meet the budget at every corner on their final databases (runs
+78 and 79, ``make signoff`` of 1e4f201; ``runs/top_clock_views.rst``).
 
 Power and IR
 ------------

@@ -59,7 +59,8 @@ stages and checks of 7a8c5d2 with make's targets in a copy of that build
 outside make, on copies of run 70's placement and run 72's first ECO
 database. Runs 75 and 76 are ``make signoff`` of 8e11b3e from a clean clone,
 start to end. Run 77 took run 76's first ECO database through the stages and
-checks of 96b6aa1 with make's targets in a copy of that build
+checks of 96b6aa1 with make's targets in a copy of that build. Runs 78 and
+79 are ``make signoff`` of 1e4f201 from a clean clone, start to end
 (``top_clock_views.rst``).
 
 .. list-table::
@@ -999,16 +1000,40 @@ checks of 96b6aa1 with make's targets in a copy of that build
      - 0
      - 81.00%, 23,885 cells, 3,355 um2
      - ``top_clock_views.rst``
+   * - 78
+     - lzd_engine
+     - ``make signoff`` of 1e4f201 from a clean checkout to sign-off,
+       8 threads (SIGNOFF PASS)
+     - -295.62 on the detailed route's extraction; +8.49 at sign-off
+     - 0.00 at sign-off
+     - +10.1 at FF (sign-off)
+     - 0
+     - 0
+     - 45.83%, 40,588 cells
+     - ``top_clock_views.rst``
+   * - 79
+     - lzd_top
+     - ``make signoff`` of 1e4f201 from a clean checkout to sign-off and the
+       project's checks, 8 threads (SIGNOFF PASS; every check passes; make
+       exits 0)
+     - -27.58 at global route; -51.55 on the detailed route's extraction;
+       +10.76 after the second ECO; +11.6 at sign-off
+     - 0.00 at sign-off
+     - +9.9 at FF (sign-off)
+     - 0
+     - 0
+     - 81.00%, 23,885 cells, 3,355 um2
+     - ``top_clock_views.rst``
 
 Pictures of the placed levels, from runs 9 and 10: ``engine_placed.png`` and
 ``top_placed.png``. Pictures of the routed levels: ``engine_routed.png``
-(run 71, which run 75 repeats) and ``top_routed.png`` (run 77).
+(run 71, which runs 75 and 78 repeat) and ``top_routed.png`` (run 79, the
+same picture as run 77's).
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
-figures of the last recorded sign-off run of each level: run 71 for the
-engine (7a8c5d2, SIGNOFF PASS; it replaced run 65's record, SIGNOFF FAIL on
-slew) and run 72 for the top (7a8c5d2, SIGNOFF PASS; it replaced run 41's
-record, ``make signoff`` of 20ac61f). The earlier runs of ``make signoff`` (33, 37 and 38) are
+figures of the last recorded sign-off run of each level: run 78 for the
+engine and run 79 for the top, ``make signoff`` of 1e4f201 (the same figures
+as runs 75 and 77). The earlier runs of ``make signoff`` (33, 37 and 38) are
 not recorded there, since their targets did not pass ``--record``.
 
 ``results.rst`` holds the full figures behind the README's targets table, the

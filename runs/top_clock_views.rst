@@ -1,11 +1,12 @@
-The top's clock tree on the engine's later views (runs 73 to 77)
+The top's clock tree on the engine's later views (runs 73 to 79)
 =================================================================
 
 Run 72's final top failed the project's clock-tree check (``make
 check-clock-tree-top``) with 184.2 ps of register skew at SS, an SRAM pin
 +39.1 ps and the engines' registers +39.8 to +53.3 ps from the top
 registers' mean, against 55.5 ps and 27.8 ps. This record gives the causes
-found, the changes of 8e11b3e and 96b6aa1, and the runs that measured them.
+found, the changes of 8e11b3e and 96b6aa1, and the runs that measured them,
+up to ``make signoff`` of 1e4f201 (runs 78 and 79).
 
 Causes
 ------
@@ -285,11 +286,48 @@ bounds at SS, read in a session of our own on the final netlist and SPEF:
 ``rst_n`` to ``s_desc_ready`` 245.6 ps against 270 ps, ``presetn`` to
 ``prdata[14]`` 843.2 ps against 1,970 ps.
 
+Runs 78 and 79: ``make signoff`` of 1e4f201
+-------------------------------------------
+
+``make FLOW_CORES=8 signoff`` was started at 20:13 on a clean clone of
+1e4f201 (the flow of 96b6aa1) with an empty build folder, and ran start to
+end without a change to the clone; make exited 0 at 01:03 (4 h 50 min). The
+engine is run 78, the top run 79.
+
+- Engine, run 78: ``SIGNOFF PASS lzd_engine: 27 passed``, every figure that
+  ``--record`` writes equal to run 75's (setup +8.49 ps at SS, hold
+  +10.1 ps at FF, 47.82 mW, 40,588 cells). Its final GDS was written at
+  21:59.
+- Top, run 79: the stages up to the first ECO read as in run 76 (-27.58 ps
+  of setup at global route, -51.55 ps on the detailed route's extraction,
+  +13.59 and -38.76 ps in the first ECO's session). The second repair's
+  detailed route stopped four times on DRT-1231 and routed on the fifth
+  try; the first three stops were on run 77's pins, the fourth on
+  ``u_input_buffer.next_page[16][3]/D`` where run 77 stopped on
+  ``next_page[8][3]/D``. The second ECO read +10.76 ps of setup and
+  +12.53 ps of hold in its session, as in run 77. ``signoff run
+  signoff/lzd_top.toml`` ends ``SIGNOFF PASS lzd_top: 28 passed``, and
+  every figure that ``--record`` writes equals run 77's: setup +11.6 ps at
+  SS, hold +9.9 ps at FF, 217.02 mW, 23,885 cells.
+- Every one of the project's checks passes (``signoff-checks``). The
+  top's clock tree reads as on run 77::
+
+      check_clock_tree: PASS worst register skew 47.1 ps at slow (limits: skew 55.5 ps, SRAM offset 27.8 ps, block offset 27.8 ps)
+
+  with SRAM pins +10.0 to +15.1 ps and the engines' registers -12.1 to
+  -0.8 ps from the mean at SS (+9.7 to +18.8 ps at FF), and the engine's
+  reads 49.4 ps. Flat timing reads setup +8.5 ps and hold +25.0 ps at SS,
+  setup +145.8 ps and hold +7.9 ps at FF; IR drop over both levels
+  1.465%; idle power 13.9% at SS and 10.4% at TT at the top, 4.3% in the
+  engine; ECO room 44.25 um2 at the copier and 36.94 um2 at the APB block.
+- The reset pins on run 79's final netlist and SPEF, in a session of our
+  own at SS: ``rst_n`` to ``s_desc_ready`` 245.6 ps against 270 ps,
+  ``presetn`` to ``prdata[14]`` 843.2 ps against 1,970 ps.
+
 Open
 ----
 
-No ``make signoff`` of 96b6aa1 has run from a clean checkout, start to end.
-Run 77 differs from such a run only in the stages from the top's second
-repair on, which it ran with make's own targets. The top's second repair
-needed five tries of its detailed route in run 77 (DRT-1231 on flop pins
-that the repair did not touch), of the six that ``flow/route_fix.sh`` allows.
+The top's second repair needed five tries of its detailed route in runs 77
+and 79, of the six that ``flow/route_fix.sh`` allows (DRT-1231 on flop pins
+that the repair did not touch), and the fourth stop fell on different pins
+in the two runs.

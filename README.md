@@ -12,43 +12,36 @@ the APB registers. Streams are 128-bit AXI4-Stream with the record's tag on
 TID. The design has 36 SRAM macros (fakeram_256x128). The ports and registers
 are in `doc/interface.rst`, the design in `doc/plan.rst`.
 
-![lzd_top routed (run 77): four engines around the spine with the input buffer's banks](runs/top_routed.png)
+![lzd_top routed (run 79): four engines around the spine with the input buffer's banks](runs/top_routed.png)
 
-![lzd_engine routed (run 71, repeated by run 75): the probability store's and the window's SRAM columns with the logic channels between them](runs/engine_routed.png)
+![lzd_engine routed (run 71, repeated by runs 75 and 78): the probability store's and the window's SRAM columns with the logic channels between them](runs/engine_routed.png)
 
 ## Status
 
-Both levels are signed off by the command, and every one of the project's
-own checks passes on the final databases, but not yet in one run: `make
-signoff` of 8e11b3e from a clean checkout (runs 75 and 76) gives SIGNOFF
-PASS at both levels and fails the top's clock-tree check, which the routed
-trim of 96b6aa1 then meets on run 76's database (run 77). A start-to-end
-`make signoff` of 96b6aa1 has not been run, so no base revision for the two
-ECOs is named.
+Both levels are signed off. One `make signoff` of 1e4f201 from a clean
+checkout, start to end (runs 78 and 79, 8 threads, 4 h 50 min), gives
+SIGNOFF PASS for `lzd_engine` and `lzd_top`, and every one of the
+project's own checks passes on its final databases. The two ECOs take
+1e4f201 as their base revision.
 
-- 8e11b3e builds the top's tree on the engine's views of its global route
-  (written after the engine's second balance there) instead of its tree
-  stage, balances the root gates' enable registers, which a name match had
-  left 140 ps early, and trims the top's tree on its routed extraction and
-  the routed engine's views in the second routed repair.
-- Runs 75 and 76, `make signoff` of 8e11b3e from a clean clone, 5 h 10 min:
-  the engine repeats run 71 (setup +8.5 ps at SS, hold +10.1 ps at FF,
-  clock skew 49.4 ps, IR drop 0.41%, 47.82 mW, 40,588 cells); the top reads
-  setup +1.9 ps at SS and hold +8.7 ps at FF, and all the project's checks
-  pass but the top's clock tree: 78.7 ps of register skew at SS and an SRAM
-  pin +36.1 ps from the mean, with the engines' registers within -14.5 to
-  +16.5 ps of it (run 72: up to +53.3 ps).
-- 96b6aa1 lets the top's trim take one sink per leaf, refuse changes that
-  move the other registers away from the mean, try three steps of a cell and
-  take the cells again. Run 77 took run 76's first ECO database through the
-  second repair, ECO, finishing stage, sign-off and checks of 96b6aa1:
-  SIGNOFF PASS for `lzd_top` with setup +11.6 ps at SS and hold +9.9 ps at
-  FF, and the top's clock-tree check passes with 47.1 ps of register skew at
-  SS, SRAM pins +10.0 to +15.1 ps and the engines' registers -12.1 to
-  +18.8 ps from the mean (`runs/top_clock_views.rst`). The reset pins reach
-  their outputs in 245.6 ps (`rst_n`, bound 270 ps) and 843.2 ps (`presetn`,
-  bound 1,970 ps).
-- RTL and constraints since the last top signed off (run 48): a copy's words
+- Engine, run 78: setup +8.5 ps at SS, hold +10.1 ps at FF, clock skew
+  49.4 ps, IR drop 0.41%, 47.82 mW at TT, 40,588 cells; register skew
+  49.4 ps at SS against the plan's 55.5 ps.
+- Top, run 79: setup +11.6 ps at SS (`s_axis_tvalid` to `buffer_tready`),
+  hold +9.9 ps at FF; register skew 47.1 ps at SS, SRAM pins +10.0 to
+  +15.1 ps and the engines' registers -12.1 to -0.8 ps at SS (+9.7 to
+  +18.8 ps at FF) from the top registers' mean, against 55.5 and 27.8 ps
+  (`runs/top_clock_views.rst`). The reset pins reach their outputs in
+  245.6 ps (`rst_n`, bound 270 ps) and 843.2 ps (`presetn`, bound
+  1,970 ps).
+- The top's tree is built and routed on the engine's views of its global
+  route, written after the engine's second balance there; the register
+  balance includes the engine root gates' enable registers; the top's
+  second routed repair trims its tree on its routed extraction and the
+  routed engine's views, and keeps the engines' registers within 20 ps of
+  the top registers' mean (`doc/plan.rst`, Clock budget).
+- RTL and constraints of runs 78 and 79 that the top of run 48 did not
+  have: a copy's words
   after its first leave one a cycle when the copy ends on a word edge
   (5495693); `STATUS` shows `BUSY` 0 whenever it shows `CORE_RESET` and reads
   the core's state in the first cycle after an APB reset (5495693), and its
@@ -81,28 +74,28 @@ Runs are numbered as in `runs/README.rst`.
 | Mutants caught, top | 85% of 30, 70% of 20 | 96.7% (29 of 30), 85% (17 of 20) | 5a68c27, `signoff run signoff/lzd_top.toml --only mutants` (`runs/mutant_survivors.rst`) |
 | Engine cells at first synthesis | about 22,000 | 38,091 | run 1 in `runs/` |
 | Top cells at first synthesis | about 15,000 | 15,193 | runs 4 to 8 |
-| Engine setup slack | no negative slack | +8.5 ps at SS (run 75, SIGNOFF PASS; run 71 the same) | 8e11b3e, run 75, `make signoff` from a clean checkout (`signoff run signoff/lzd_engine.toml -j 4 --record`) |
-| Engine hold slack | no negative slack | +10.1 ps at FF (run 75) | 8e11b3e, run 75, as above |
-| Engine slew and capacitance | Liberty's limits | pass, no pin over, worst slew 315.4 ps at SS against 320 (run 75) | 8e11b3e, run 75, as above |
-| Engine DRC, LVS, routing | clean | pass | 8e11b3e, run 75, as above |
-| Engine clock tree | port skew within 5% of the period, clock-pin slew 60 ps (sign-off) | pass, port skew 24.5 ps, clock skew 49.4 ps, clock-pin slew 26.9 ps (run 75) | 8e11b3e, run 75, as above |
-| Engine outline | at most 36,200 um2 (locked goal), 3:2 at 46% | 36,179 um2, 155.088 x 233.28 um, 45.83% routed (40,588 cells) | 8e11b3e, run 75, sign-off goals and `make check-util-engine` |
-| Engine IR drop | 1% | 0.41% (run 75) | 8e11b3e, run 75, as above |
-| Engine power, sign-off workload | not bound | 47.82 mW at TT (run 75) | 8e11b3e, run 75, as above |
-| Top setup slack | no negative slack | +11.6 ps at SS (run 77, SIGNOFF PASS), `s_axis_tvalid` to `buffer_tready`; +1.9 ps at the `make signoff` of 8e11b3e (run 76, SIGNOFF PASS) | 96b6aa1, run 77, `make signoff-top signoff-checks` on run 76's first ECO database (`signoff run signoff/lzd_top.toml -j 4 --record`); 8e11b3e, run 76, `make signoff` |
-| Top hold slack | no negative slack | +9.9 ps at FF (run 77); +8.7 ps (run 76) | 96b6aa1, run 77, and 8e11b3e, run 76, as above |
-| Top slew | Liberty's limits | no pin over, worst 288.5 ps at SS against 320 (runs 76 and 77) | 96b6aa1, run 77, as above |
-| Top clock-pin slew | at most 60 ps at TT | passes, 47.1 ps; port skew of `clk` 23.6 ps at SS against 55.6 (run 77) | 96b6aa1, run 77, as above |
-| Top DRC, LVS, routing | clean | pass (runs 76 and 77) | 96b6aa1, run 77, as above |
-| Top IR drop | 2% | 1.09% (run 77) | 96b6aa1, run 77, as above |
-| IR drop over both levels | 3% | 1.465% on VDD (runs 75 and 77) | 96b6aa1, run 77, `make check-ir-share` (in `make signoff`) |
-| Top area | not bound | 81.00%, 3,355 um2 of cells (23,885 cells, run 77) | 96b6aa1, run 77, `make CHECK_STAGE=6_final check-util-top check-vt-top` (in `make signoff`) |
-| Flat timing, both levels | no negative slack | passes: setup +8.5 ps and hold +25.0 ps at SS, setup +145.8 ps and hold +7.9 ps at FF; across the engines' boundaries hold +32.9 ps at FF (run 77) | 96b6aa1, runs 75 and 77, `make check-flat-timing` (as in `make signoff`) |
-| Clock trees | (own check) register skew at most 55.5 ps, SRAM and engine offsets at most 27.8 ps (plan, Clock budget) | both pass: engine 49.4 ps at SS (run 75); top 47.1 ps at SS, SRAM pins +10.0 to +15.1 ps, engines' registers -12.1 to +18.8 ps (run 77); the top failed at the `make signoff` of 8e11b3e, 78.7 ps (run 76) | 96b6aa1, runs 75 and 77, `make CHECK_STAGE=6_final CHECK_TREE_STAGE=6_final check-clock-tree-engine check-clock-tree-top` |
-| ECO sites | room for 150 cells within 20 um of the logic | copier 44.25 um2 free (17.73 needed), sequencer 12.1 um away (run 75); APB 36.94 um2 (16.89 needed), 16.8 um away (run 77) | runs 75 and 77, `make check-eco-whitespace-engine check-eco-whitespace-top` |
+| Engine setup slack | no negative slack | +8.5 ps at SS (run 78, SIGNOFF PASS; runs 71 and 75 the same) | 1e4f201, run 78, `make signoff` from a clean checkout (`signoff run signoff/lzd_engine.toml -j 4 --record`) |
+| Engine hold slack | no negative slack | +10.1 ps at FF (run 78) | 1e4f201, run 78, as above |
+| Engine slew and capacitance | Liberty's limits | pass, no pin over, worst slew 315.4 ps at SS against 320 (run 78) | 1e4f201, run 78, as above |
+| Engine DRC, LVS, routing | clean | pass | 1e4f201, run 78, as above |
+| Engine clock tree | port skew within 5% of the period, clock-pin slew 60 ps (sign-off) | pass, port skew 24.5 ps, clock skew 49.4 ps, clock-pin slew 26.9 ps (run 78) | 1e4f201, run 78, as above |
+| Engine outline | at most 36,200 um2 (locked goal), 3:2 at 46% | 36,179 um2, 155.088 x 233.28 um, 45.83% routed (40,588 cells) | 1e4f201, run 78, sign-off goals and `make check-util-engine` |
+| Engine IR drop | 1% | 0.41% (run 78) | 1e4f201, run 78, as above |
+| Engine power, sign-off workload | not bound | 47.82 mW at TT (run 78) | 1e4f201, run 78, as above |
+| Top setup slack | no negative slack | +11.6 ps at SS (run 79, SIGNOFF PASS), `s_axis_tvalid` to `buffer_tready` | 1e4f201, run 79, `make signoff` from a clean checkout (`signoff run signoff/lzd_top.toml -j 4 --record`) |
+| Top hold slack | no negative slack | +9.9 ps at FF (run 79), `m_axis_tready` to `m_axis_tuser[2]` | 1e4f201, run 79, as above |
+| Top slew | Liberty's limits | no pin over, worst 288.5 ps at SS against 320 (run 79) | 1e4f201, run 79, as above |
+| Top clock-pin slew | at most 60 ps at TT | passes, 47.1 ps; port skew of `clk` 23.6 ps at SS against 55.6 (run 79) | 1e4f201, run 79, as above |
+| Top DRC, LVS, routing | clean | pass (run 79) | 1e4f201, run 79, as above |
+| Top IR drop | 2% | 1.09% (run 79) | 1e4f201, run 79, as above |
+| IR drop over both levels | 3% | 1.465% on VDD (runs 78 and 79) | 1e4f201, runs 78 and 79, `make check-ir-share` (in `make signoff`) |
+| Top area | not bound | 81.00%, 3,355 um2 of cells (23,885 cells, run 79) | 1e4f201, run 79, `make CHECK_STAGE=6_final check-util-top check-vt-top` (in `make signoff`) |
+| Flat timing, both levels | no negative slack | passes: setup +8.5 ps and hold +25.0 ps at SS, setup +145.8 ps and hold +7.9 ps at FF; across the engines' boundaries hold +32.9 ps at FF (runs 78 and 79) | 1e4f201, runs 78 and 79, `make check-flat-timing` (in `make signoff`) |
+| Clock trees | (own check) register skew at most 55.5 ps, SRAM and engine offsets at most 27.8 ps (plan, Clock budget) | both pass: engine 49.4 ps at SS (run 78); top 47.1 ps at SS, SRAM pins +10.0 to +15.1 ps, engines' registers -12.1 to -0.8 ps at SS and +9.7 to +18.8 ps at FF (run 79) | 1e4f201, runs 78 and 79, `make CHECK_STAGE=6_final CHECK_TREE_STAGE=6_final check-clock-tree-engine check-clock-tree-top` (in `make signoff`) |
+| ECO sites | room for 150 cells within 20 um of the logic | copier 44.25 um2 free (17.73 needed), sequencer 12.1 um away (run 78); APB 36.94 um2 (16.89 needed), 16.8 um away (run 79) | 1e4f201, runs 78 and 79, `make check-eco-whitespace-engine check-eco-whitespace-top` (in `make signoff`) |
 | Top outline and channels | at most 193,900 um2 (locked goal), channels at most 12 um | 190,879 um2, 398.736 x 478.71 um, channels 11.88 um | 20ac61f, run 41 floorplan |
-| SLVT share | at most 25% per level | 1.1% (engine, run 75), 0.7% (top, run 77) | `make CHECK_STAGE=6_final check-vt-engine check-vt-top` |
-| Idle power | at most 15% of full load | engine 4.3% at SS, top 13.9% at SS and 10.4% at TT (runs 75 and 77) | 96b6aa1, runs 75 and 77, `make check-idle-power-engine check-idle-power-top` |
+| SLVT share | at most 25% per level | 1.1% (engine, run 78), 0.7% (top, run 79) | 1e4f201, runs 78 and 79, `make CHECK_STAGE=6_final check-vt-engine check-vt-top` (in `make signoff`) |
+| Idle power | at most 15% of full load | engine 4.3% at SS, top 13.9% at SS and 10.4% at TT (runs 78 and 79) | 1e4f201, runs 78 and 79, `make check-idle-power-engine check-idle-power-top` (in `make signoff`) |
 
 ## Building and testing
 
@@ -119,21 +112,17 @@ off, which takes hours. Other targets are in `doc/build.rst`.
 
 ## Open items
 
-- No single `make signoff` of 96b6aa1 from a clean checkout has been run.
-  The make signoff of 8e11b3e (runs 75 and 76) passes the command at both
-  levels and fails the top's clock-tree check (78.7 ps of register skew at
-  SS); run 77 took run 76's first ECO database through the changed stages
-  of 96b6aa1 and passes it (47.1 ps). The stages before the top's second
-  repair are the same at both commits.
 - The top's second repair routes the trim's resized buffers and its hold
-  cells again, and its router stopped on DRT-1231 three times in run 76 and
-  four times in run 77 (six tries are allowed) on flop pins that the repair
-  did not touch.
-- The top's registers are clocked about 1 ns after the port at SS (run 77:
+  cells again, and its router stopped on DRT-1231 four times in run 79 and
+  routed on the fifth of the six tries that `flow/route_fix.sh` allows, on
+  flop pins that the repair did not touch. The fourth stop was on another
+  pin than in run 77, so these tries do not repeat exactly; a build that
+  needs a seventh stops `make signoff` there.
+- The top's registers are clocked about 1 ns after the port at SS (run 79:
   mean 1,004.5 ps), behind ten stages that wait for the engines' own trees;
   the derates on that depth are closed by repair and ECO.
 - The engine's second balance costs setup on the range decoder's input
-  paths, which the routed repair's buffers and the ECO recover (run 75:
+  paths, which the routed repair's buffers and the ECO recover (run 78:
   +8.5 ps at SS).
 - The window's output FIFO stands in the port strip and its logic in the
   window channel, across an SRAM column: on run 62's detailed route 603
